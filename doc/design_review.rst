@@ -1,0 +1,148 @@
+========================
+Kamnik-PCS design review
+========================
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through
+it and recomputing its budgets. Each fault found is a row below with its failing case. Rows R1 to R10 come
+from the review of the first plan. After the fixes the revised plan was reviewed again, which gave rows S1
+to S6. The plan in Kamnik-PCS specification, and the ports and rules in Kamnik-PCS ports and registers,
+carry every fix. The runs named in the last column are those of Kamnik-PCS specification, Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A 64GFC codeword with 17 errors gives deg Λ = 15, so its failure shows only in the root count. That
+       count is final about 90 cycles after the first corrected word has left, and most of the codeword
+       reaches the client unmarked although the plan said it would be replaced.
+     - high
+     - Holding a whole codeword is ruled out by the 101-cycle bound and the SRAM count. The receive
+       transcoder now holds each codeword's last 257-bit block until the status is known, so an
+       uncorrectable codeword always ends in four error blocks. Earlier blocks go out unmarked and are left
+       to the frame CRC, and the codeword is counted. The blocks a client can receive unmarked are
+       specified exactly.
+     - uncorrectable run
+   * - R2
+     - At 64GFC, 544 = 90 x 6 + 4, but the transmit FIFO took whole six-symbol words, so every codeword went
+       out as 546 symbols and each later codeword was misframed.
+     - high
+     - A repacking stage after the encoder joins each codeword's four-symbol tail with the next codeword's
+       first two symbols, and the transmit FIFO carries a continuous stream.
+     - 64GFC workload run (PMA stream against the model, markers exactly 5440·M bits apart)
+   * - R3
+     - Markers were judged on raw symbols. With 15 errors in a codeword, a four-symbol prefix is hit 10.6% of
+       the time, so three bad markers in a row unlock a lane about once in a thousand markers under traffic
+       that the decoder fully corrects.
+     - high
+     - Lock needs two exact markers. Once locked, a marker is good with at most two symbols differing, and
+       only three bad markers in a row unlock.
+     - 64GFC workload run (errors in marker symbols, no lock loss), relock run
+   * - R4
+     - At 128GFC a marker codeword carries 76 client blocks, not 80, and a codeword dropped under
+       backpressure vanished. A client counting blocks read codewords out of order from the first marker
+       on, and nothing was flagged.
+     - high
+     - Turns are marked on the ports. ``client_rx_last`` comes with each codeword's last block and
+       ``client_tx_last`` with ready on the slot that closes a transmit turn. Empty transmit slots are
+       filled, a lost codeword keeps its turn, and the dealing order survives relock and lane resets.
+     - 128GFC skew run, backpressure run, relock run
+   * - R5
+     - 128GFC lock at odd or small M. With M odd the markers fall 40 bits apart in the PMA word, so a search
+       for two markers at one offset never locks. With M of 4 or less a late lane's marker pairs with the
+       wrong one and every codeword is uncorrectable.
+     - high
+     - The next marker is expected by symbol count. A set of four markers is accepted only within a window
+       of the first, else the earliest is dropped (the window is now 330 symbols, see S6). M is at least 5
+       at 128GFC, and a smaller M is refused with pslverr.
+     - 128GFC skew run (M = 5), register run
+   * - R6
+     - A core reset of a few cycles against the APB toggle pair and a deskew FIFO. The core left reset
+       before the far side had seen it, replayed an old APB write and read a stale write pointer, and the
+       FIFO stayed broken until the next reset.
+     - high
+     - Every crossing flushes by handshake. The reset side holds its flush request until the far side
+       acknowledges through a synchronizer, which works for any reset width and stays held off while the
+       far clock is stopped.
+     - domain reset run (one-cycle core reset, core reset with rx_clk stopped, access in the first cycle
+       after), flush unit bench
+   * - R7
+     - A client stall in mid-codeword outlasts the small receive buffer. The plan dropped whole codewords,
+       but half of this one had already left, so the client got a spliced stream with no mark at the cut.
+     - medium
+     - The rest of the codeword is dropped and counted, one reserved slot carries an error block at the cut,
+       and the codeword still ends its turn with ``client_rx_last``.
+     - backpressure run
+   * - R8
+     - A speed change from 64GFC to 128GFC waited for lane resets that only top pins could give, so the
+       lanes kept searching for 64GFC markers and the link never trained.
+     - medium
+     - A group reset, raised by the link sequencer and by a mode write, enters the group's rx and tx reset
+       synchronizers and flushes its core-side units. The mode switches inside it.
+     - negotiation run
+   * - R9
+     - The transmit FIFO read four words in three tx cycles, so its Gray pointer could step by two and be
+       sampled wrongly across the crossing.
+     - low
+     - Every crossing pointer steps by at most one a cycle. The deskew FIFO uses even and odd banks with a
+       pointer each.
+     - FIFO unit benches at both clock ratios, crossing check at sign-off
+   * - R10
+     - The client output budget of 445 ps and the input hold at 0 ps were worked from an ideal clock at the
+       port, which gave a 200 ps setup miss and 390 um² of hold buffers.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the level's registers, so the insertion
+       cancels. Port registers sit at their pins within 30 ps of that mean, which the plan now states.
+     - sign-off timing and clock checks at the top, hold-buffer report
+   * - S1
+     - The group reset kept the transmitter silent until signal detect, so two linked ports each waited for
+       the other and deadlocked. One uncabled 64GFC lane also held its whole group.
+     - high
+     - The tx domain is released once the new rate and the tx clock are stable (``TX_SETTLE``), without
+       waiting for signal detect. Each lane's rx domain is held for its own signal detect only.
+     - negotiation run (PMA looped back, one lane uncabled)
+   * - S2
+     - At 128GFC the contiguous position of the transmit FIFO and of the deskew FIFO jumps by about nine
+       entries when overlapping codewords change over, so their Gray pointers jumped too.
+     - high
+     - Each crossing pointer follows the contiguous position by at most one step a cycle.
+     - FIFO unit benches (assertion on each crossing pointer), 128GFC skew run
+   * - S3
+     - At 128GFC a lane cannot tell whether an empty transmit slot lies inside a frame, because the group's
+       frames run across four ports, so it could fill a frame with idle blocks.
+     - medium
+     - A new input ``client_tx_frame_N`` selects an error fill inside a frame and an idle fill between
+       frames.
+     - transmit-fill checks
+   * - S4
+     - A long client stall lost a codeword whole, with no ``client_rx_last`` for it, so the client took the
+       next codeword for the lost one and read 128GFC codewords out of order.
+     - high
+     - Turns owed are counted and paid, when ready returns, with one error block with ``client_rx_last``
+       each before any later codeword. An overflow of the count raises the group reset.
+     - backpressure run (450-cycle stall)
+   * - S5
+     - A core reset could let a pending APB write complete as successful although the write was lost.
+     - medium
+     - Toggles cross in three flops and flush requests in two, and a flush has priority at the receiver.
+       An access pending when a flush arrives ends with pslverr.
+     - APB reset run
+   * - S6
+     - The 281-symbol marker window left no room for measurement. A true set at 100 ns of skew can be
+       measured up to 291 symbols wide and was rejected every time.
+     - high
+     - The window is widened to 330 symbols, half the minimum lane marker period. Wrong pairings stay at
+       least 368 symbols apart as measured.
+     - 128GFC skew run (odd M) and 128GFC phase run (even M), across word phases
+
+The review also recomputed these and found that they close: the 128GFC receive and transmit schedules with
+two codewords in flight, the deskew FIFO (about 65 of 128 words), the transmit FIFO (about 16 of 32), the
+delay buffer (about 190 of 256 words), the latency table (100 of 101 cycles), the solver slice loop (about
+650 ps of 862 ps), the delay-buffer read with the SRAM clock 80 ps early, SRAM input hold with that
+offset, and about 750 partition pins against some 1,480 slots on the north edge. The IR split was not
+recomputed, because it rests on the grid as drawn.

@@ -1,0 +1,634 @@
+========================
+Kamnik-PCS specification
+========================
+
+Kamnik-PCS is an eight-lane Fibre Channel PCS with RS-FEC in ASAP7, clocked at 1.125 GHz. Each lane runs
+64GFC on its own (57.8 Gb/s PAM4, RS(544,514), t = 15) or serves as one of four 128GFC lanes (28.05 Gb/s
+NRZ, RS(528,514), t = 7). Lanes 0-3 form group 0 and lanes 4-7 group 1, and each group is also one SerDes
+quad. The mode and the marker period are set per group.
+
+The design has two levels. The lane partition ``pcs_lane`` holds the receive front end, the decoder, both
+transcoders, the encoder and the transmit FIFO. It is hardened once and placed eight times, and it learns
+its lane number from ``lane_id``, which the top ties. The top ``pcs_top`` holds all 32 SRAMs (deskew FIFOs
+and delay buffers), the 128GFC aligner and distributor of each group, the client port registers, the APB
+slave and the top registers. The ports, formats, client protocols and registers are given in Kamnik-PCS
+ports and registers.
+
+
+Rates and codeword periods
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 22 22
+
+   * - mode
+     - lane rate
+     - lane clocks
+     - bits a lane a codeword
+     - codeword period
+   * - 64GFC
+     - 57.8 Gb/s
+     - 722.5 MHz x 80 bits
+     - 5440
+     - 94.1 ns, 106 cycles
+   * - 128GFC
+     - 28.05 Gb/s
+     - 350.6 MHz x 80 bits
+     - 1320 (5280 / 4)
+     - 47.1 ns, 53 cycles
+
+At 64GFC a lane carries a whole 544-symbol codeword, 5440 bits, which takes 5440 / 57.8 Gb/s = 94.1 ns,
+or 105.9 core cycles of 888.8 ps. We round this to 106 cycles, which is the decoder's budget per codeword.
+At 128GFC the 5280 bits of a codeword are spread over the group's four lanes, 1320 bits each, which take
+1320 / 28.05 Gb/s = 47.1 ns, or 53 cycles. The group's codewords are dealt to its four decoders in turn,
+so each decoder receives one every 212 cycles.
+
+A codeword carries 20 transcoded blocks of 257 bits, that is 80 client blocks, or 76 in a marker codeword.
+At 64GFC a client port therefore carries at most 80 blocks in 106 cycles (0.75 a cycle). At 128GFC a group
+carries 80 blocks in 53 cycles (1.51 a cycle), which is why two of its four ports are active at once.
+
+
+Data flow
+=========
+
+Receive, per lane:
+
+- ``rx_frontend`` (rx_clk, partition) registers the 80-bit PMA word, finds the marker and codeword
+  boundaries and cuts the stream into words of six symbols with four flag bits, up to two words per
+  rx cycle.
+- ``deskew_fifo`` (top) carries the words to core_clk in two 64x64 SRAMs used as even and odd banks.
+- ``lane_aligner`` (top, one per group) passes each lane straight to its own decoder at 64GFC. At 128GFC it
+  aligns the four lanes on their markers, rebuilds each codeword from the four lane slices and deals whole
+  codewords to the group's decoders in turn.
+- The decoder (partition) computes syndromes at six symbols a cycle, runs the key-equation solver, and
+  then runs Chien search and Forney correction on the codeword read back from the lane's delay buffer
+  (two 128x64 SRAMs in the top).
+- ``rx_transcoder`` (partition) removes the marker block, converts 257-bit blocks to 66-bit blocks and
+  drives the client port through a small output buffer.
+
+Transmit, per lane, mirrors this. ``tx_transcoder`` turns client blocks into 257-bit blocks and fills empty
+slots, ``tx_marker_insert`` places the marker block, ``rs_encoder`` adds the parity at six symbols a cycle,
+and ``tx_fifo`` (32 flop words) carries the symbols to the quad's tx_clk through a 60-to-80-bit gearbox.
+At 128GFC the group's ``tx_distributor`` spreads each codeword's symbols round-robin over the four lanes.
+
+At 64GFC, 544 = 90 x 6 + 4, so a repacking stage after the encoder joins each codeword's four-symbol tail
+with the first two symbols of the next codeword. The transmit FIFO then carries a continuous stream of full
+words. A 528-symbol codeword is exactly 88 words and needs no repacking.
+
+Control is ``link_sequencer`` (one per lane) for rate changes and link bring-up, ``apb_slave`` on apb_clk
+with a request and acknowledge toggle pair into core_clk, and a pipelined register bus to ``top_regs`` and
+to each lane's ``lane_regs``.
+
+
+Decoder schedule
+================
+
+The decoder takes one word of six symbols a cycle, with gaps allowed. A 544-symbol codeword is 91 words
+(90 full words and one short word of four symbols) and a 528-symbol codeword is 88 words. Every stage
+handles a codeword in at most 91 cycles, which is within the 106 cycles between 64GFC codewords, so one
+decoder per lane keeps up without backpressure.
+
+The solver is a folded reformulated inversionless Berlekamp-Massey with 3t + 1 = 46 processing elements,
+mapped onto ``SOLVER_SLICES`` slices. With 16 to 22 slices the 46 elements take three passes, so an
+iteration takes three cycles. From 23 slices up they take two. The solver runs 2t = 30 iterations, which
+is 90 cycles with 16 to 22 slices and 60 cycles with 23 or 24. Each slice update (a GF(2^10) multiply, an
+add and a select) is a single-cycle loop, estimated at about 650 ps of RVT logic against the 862 ps that
+remain of the 888.8 ps period after 3% uncertainty.
+
+Latency is counted from the cycle in which the last word enters ``rs_syndrome`` to the cycle in which the
+first corrected symbol leaves ``rs_corrector``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - step
+     - 16-22 slices
+     - 23-24 slices
+   * - syndrome completion and solver load
+     - 2
+     - 2
+   * - solver
+     - 90
+     - 60
+   * - Chien search and Forney to the first error value
+     - 7
+     - 7
+   * - delay-buffer read and correction
+     - 1
+     - 1
+   * - total (bound)
+     - 100 (101)
+     - 70 (71)
+
+A codeword is uncorrectable when deg Λ > t or when the number of roots found differs from deg Λ. The root
+count is final only after the last Chien position, about 90 cycles after the first corrected word has left.
+The latency bound and the SRAM count rule out holding a whole codeword, so the status comes late by design.
+The decoder gives it no later than 8 cycles after the codeword's last corrected word, and ``rx_transcoder``
+holds each codeword's last 257-bit block until then. An uncorrectable codeword therefore always ends in four
+error blocks, and its earlier blocks reach the client as they were received (Kamnik-PCS ports and registers,
+Uncorrectable codewords).
+
+
+Buffers
+=======
+
+Deskew FIFO
+-----------
+
+Each lane's deskew FIFO holds 128 words of six symbols (768 symbols) in two 64x64 SRAMs. At 64GFC it only
+carries the lane to core_clk. The lane fills it at 0.86 words a core cycle and the decoder drains one word
+a cycle. At 128GFC it must hold the lane skew and two codewords in flight.
+
+- A lane carries 2.805 Gsymbol/s, so 100 ns of skew is 280.5 symbols, or 47 words, held in the earliest
+  lane.
+- The aligner emits a codeword in 88 cycles, one row of four lane words every four cycles, so it reads a
+  lane slice of 22 words in 88 cycles while the lane writes one slice every 53 cycles. Two codewords are
+  therefore in flight, and the aligner reads each lane at two addresses. An entry is freed when both
+  readers are past it. While the older slice is read, the lane writes 88 x 22 / 53 = 36.5 words, so the
+  backlog beyond the skew peaks at about 14.5 words.
+- Pointer synchronization and the two-word write granularity add about three words.
+
+The peak is about 47 + 14.5 + 3 = 65 words of 128. A marker set accepted at the edge of the 330-symbol
+window (55 words) would need about 73.
+
+Delay buffer
+------------
+
+Each lane's delay buffer is one circular buffer of 256 words in two 128x64 SRAMs. Every decoder input word
+is written at the next address and read back once for correction. The corrector reads word 0 of a codeword
+about 99 cycles after the codeword's last word was written. By then at most 99 further words can have been
+written, since the writer takes at most one word a cycle, and the codeword's own 91 words are still live.
+The reader then advances one word a cycle, as fast as the writer can, so no more than about 91 + 99 = 190
+words are ever live at 64GFC, and fewer at 128GFC.
+
+Fixed slots of 91 words must not be used. Three codewords are touched at once (one being written, one in
+the solver and one being corrected), and 3 x 91 = 273 words do not fit in 256.
+
+Transmit FIFO
+-------------
+
+The transmit FIFO holds 32 words of six symbols in flops. At 64GFC the encoder is held by
+``enc_out_ready`` and the depth only sets the latency. At 128GFC two encoders of a group run at once,
+because encoding takes 88 cycles and a codeword leaves every 53, and the distributor writes each lane's
+FIFO at two bases 22 words apart (132 symbols a lane a codeword).
+
+- The distributor writes a lane slice at 0.25 words a cycle and the lane reads 22 words in 53 cycles
+  (0.415 a cycle). To read the slice's last word in time, reading must begin about 34 cycles after the
+  slice's first write, by which time about 8 words are written. The read side therefore starts only once
+  8 words are contiguous after a reset or flush.
+- When the next slice starts, 53 cycles after the current one, the reader is about 8 words into the current
+  slice and the new slice begins 22 words above the current slice's base. The span is then about 14 words,
+  and it shrinks afterwards.
+- The gearbox and the pointer synchronizer add about two words.
+
+The peak is about 16 words of 32.
+
+Receive output buffer
+---------------------
+
+The client can hold ``client_rx_ready`` low, but the decoder cannot be stopped, so ``rx_transcoder`` has a
+small output buffer. A stall that outlasts it cuts the current codeword (Kamnik-PCS ports and registers,
+Backpressure). The buffer depth is to be recorded from the RTL.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 16 30
+
+   * - use
+     - macro
+     - count
+     - clocks
+   * - deskew FIFO
+     - ``fakeregfile_64x64`` (1R1W)
+     - 2 a lane, 16
+     - write rx_clk_N, read core_clk
+   * - delay buffer
+     - ``fakeregfile_128x64`` (1R1W)
+     - 2 a lane, 16
+     - core_clk
+
+The kit gives typical views only (218 ps clock to output, 50 ps setup and hold on every input). Sign-off
+derates them by 10%, and every timing figure that rests on them is an estimate. The kit's Verilog model
+has the wrong ports, so the SRAM wrappers carry our own model. Write masks are tied on.
+
+
+Marker lock and lane deskew
+===========================
+
+The marker is placed at the start of every M-th codeword, and its content is chosen so that after 128GFC
+distribution each lane sees a common prefix followed by its own lane pattern (Kamnik-PCS ports and
+registers, Marker). The receive front end searches all 80 bit offsets of the PMA word for the six-symbol
+pattern.
+
+- Lock needs two exact matches, the second exactly one marker period after the first (5440·M bits at
+  64GFC, 1320·M bits at 128GFC). The next marker is expected by counting symbols, not by bit offset.
+  Because 5440 is a multiple of 80 the 64GFC marker keeps its bit offset, but 1320·M mod 80 is 40 for odd M,
+  so at 128GFC with odd M the marker moves by 40 bits in the PMA word from one marker to the next.
+- Once locked, a marker is good when at most two of its six symbols differ from the pattern. Three bad
+  markers in a row lose lock and restart the search. Random errors that the decoder corrects can then hit
+  marker symbols without unlocking the lane.
+- Codeword lock follows from the marker position.
+
+At 128GFC the aligner takes one marker from each of the four lanes and accepts the set only when all four
+lie within 330 symbols of the first. Otherwise it drops the earliest marker, counts a rejected set in
+``ALIGN_FAIL`` and waits for that lane's next marker. Once a set is accepted it discards words on the early
+lanes to align them and starts dealing at that marker codeword.
+
+The window is set as follows.
+
+- The largest true skew is 100 ns = 280.5 symbols.
+- The aligner measures a marker's position to the PMA word (8 symbols of word-boundary error) plus about
+  2.5 symbols of synchronizer uncertainty. A true set can therefore appear up to 280.5 + 10.5 = 291 symbols
+  wide.
+- With M at least 5 a lane's markers are 5 x 132 = 660 symbols apart, so a wrong pairing is at least
+  660 - 280.5 = 379 symbols apart, and can appear as close as 379 - 10.5 = 368.5.
+- The window is half the minimum marker period, 330 symbols, which leaves 39 symbols of margin above the
+  widest true set and 38 below the closest wrong pairing.
+
+M below 5 is refused at 128GFC because 660 symbols is the smallest period for which the two ranges stay
+apart.
+
+A codeword is never cut on the decoder input. If a lane's deskew FIFO flushes in mid-codeword, the aligner
+completes that codeword with zero words carrying the right flags, so the decoder schedule and the client
+turn order stay whole. Such a codeword is normally reported uncorrectable.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 24 36
+
+   * - clock
+     - enters the top
+     - period
+     - clocks
+   * - ``core_clk``
+     - north-west corner
+     - 888.8 ps (1.125 GHz)
+     - decoder, encoder, transcoders, aligner, distributor, FIFO read sides, delay buffers, registers
+   * - ``rx_clk_N``
+     - south edge at lane N
+     - 1384 ps, 2852 ps at 128GFC
+     - lane front end, deskew FIFO write side
+   * - ``tx_clk_Q``
+     - south edge at quad Q
+     - 1384 ps, 2852 ps at 128GFC
+     - transmit FIFO read side, PMA transmit register
+   * - ``apb_clk``
+     - west edge
+     - 10 ns
+     - APB slave
+   * - ``scan_clk``
+     - west edge
+     - 5 ns
+     - every scan flop, shift mode only
+
+The functional clocks are asynchronous to each other. Inside ``pcs_lane`` they are the ports ``core_clk``,
+``rx_clk``, ``tx_clk`` and ``scan_clk``. There are two modes. In ``func`` (test_mode = 0, scan_en = 0) the
+design is timed at the 64GFC rates, which also cover 128GFC. In ``shift`` (test_mode = 1, scan_en = 1) a
+clock mux at the root of every domain, at each level, selects scan_clk.
+
+The constraints hold only these exceptions, each with its reason in place:
+
+- the inputs of synchronizers, bounded by a maximum delay rather than cut
+- the static configuration inputs of the partition (``lane_id``, ``cfg_mode_128``, ``cfg_marker_period``),
+  which change only under the group reset
+- the scheduled clock offsets listed below
+
+
+Resets and crossings
+====================
+
+Reset pins
+----------
+
+The reset pins ``core_rst_n``, ``rx_rst_n_N``, ``tx_rst_n_Q`` and ``apb_rst_n`` are asynchronous. Each is
+released through a ``reset_sync`` in its own domain at each level, which asserts at once and releases two
+clock edges after the pin rises. Every other register has a synchronous active-high reset, because no
+ASAP7 scan flop has an asynchronous one. In test_mode the synchronizer outputs are held inactive. What a
+reset of each domain does at the ports is listed in Kamnik-PCS ports and registers, Resets.
+
+Flush handshake
+---------------
+
+A reset of one domain alone flushes every crossing that touches that domain. Each crossing has an
+``xing_flush`` unit, which works as follows:
+
+1. The side entering reset raises its flush request.
+2. The far side, on seeing the request, clears its half of the crossing (pointers, toggles and pending
+   state) and raises its acknowledgement.
+3. The reset side resumes only after it has left reset and seen the acknowledgement, and then drops its
+   request.
+4. The far side drops its acknowledgement when the request falls, and resumes.
+
+This works for a reset of any width, including a single cycle, and a crossing whose far clock has stopped
+stays held off until that clock returns. Both halves of the crossing hold their ports closed while they
+flush.
+
+Crossing rule
+-------------
+
+Every crossing toggle and every crossing pointer passes through three flops in the receiving domain. Flush
+requests and acknowledgements pass through two, and at the receiver a flush takes priority over a toggle
+or pointer change seen in the same cycle. A toggle launched in the cycle that a flush starts, or later,
+can therefore never be seen before the flush. For the APB crossing this means that an access pending when
+a flush arrives ends with pslverr, and a write that was lost to a core reset is never reported as done.
+
+Pointer rule
+------------
+
+A pointer that crosses a clock moves by at most one step a cycle of its own clock, and is Gray coded, so a
+synchronizer never samples a change of more than one bit.
+
+- The deskew FIFO has a write pointer for each bank, so two words in one rx cycle still step each pointer
+  by one.
+- At 128GFC the contiguous position of a FIFO can jump, because two overlapping codewords complete out of
+  order. In ``tx_fifo`` the written-up-to position jumps by up to about nine words when the older slice
+  completes, and in the deskew FIFO the freed position jumps when the older of the aligner's two readers
+  finishes its slice. The crossing pointer is therefore a separate register that follows the true position
+  one step a cycle. The lag is at most about nine cycles, which the depths above already cover.
+
+Group reset and link sequencer
+------------------------------
+
+Each group has an internal group reset, a core_clk level from the top. It drives the reset synchronizers
+of the group's four rx domains and its tx quad, and it flushes the group's core-side units (aligner,
+distributor, decoders, encoders, transcoders and their buffers). The group's mode and M change only while
+it is high. It is raised:
+
+- by a write to the group's ``GROUPn_CTRL`` register
+- by a lane's ``grp_rst_req``, which is a retrain request through ``LANE_CTRL`` or an overflow of the
+  receive turns owed (Kamnik-PCS ports and registers, Backpressure)
+- by a core reset, during which it stays high
+
+It stays high for 64 core cycles after the last of these events, so a request that arrives while it is
+high restarts the count.
+
+After the group reset falls, each lane's ``link_sequencer`` releases its lanes in two steps.
+
+- The lane's tx domain is released after ``TX_SETTLE`` = 256 core cycles, by which time the new rate and
+  the tx clock are taken as stable. It does not wait for signal detect, so both ends of a link start to
+  transmit and neither waits for the other.
+- The lane's rx domain is held until its own synchronized ``serdes_sig_det`` and ``serdes_adapt_done`` are
+  both 1, separately for each lane at both rates. An uncabled lane holds only its own receiver.
+- A loss of signal detect lasting 16 core cycles puts only that lane's rx domain back in reset.
+
+Software runs speed negotiation through the group's control register. The sequencer carries out each rate
+change and drives ``serdes_rate`` and ``serdes_eq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - state
+     - name
+     - lane condition
+   * - 0
+     - ``RESET``
+     - group reset high, rx and tx held
+   * - 1
+     - ``TX_SETTLE``
+     - counting the 256 cycles, rx and tx held
+   * - 2
+     - ``WAIT_SIGNAL``
+     - tx released, rx held until signal detect and adaptation done
+   * - 3
+     - ``UP``
+     - tx and rx released
+
+The state is read in ``LANE_STATUS[7:4]``. A loss of signal detect returns the lane to state 2. Codes 4 to
+15 are not used.
+
+
+Floorplan
+=========
+
+Sizes are planned from a mean of about 0.155 um² a cell, with scan flops (SDFHx1, 0.365 um²) as a fifth of
+the cells, and fixed from the first placed netlist.
+
+Lane partition
+--------------
+
+``pcs_lane`` is a 1:2 rectangle at 58% utilization. For 27,000 cells the cell area is about 27,000 x
+0.155 = 4,185 um², so the core needs 4,185 / 0.58 = 7,216 um², or about 60 x 120 um. We use 61 x 122 um,
+which leaves 3% for tap and boundary cells.
+
+- The PMA, SerDes, rx_clk and tx_clk pins and their resets are on the south edge, with the front end and
+  the transmit gearbox beside them.
+- All other pins, about 750 signals, are on the north edge on M3 and M5. Using every second track, 61 um
+  gives 61 / 0.036 / 2 + 61 / 0.048 / 2 = about 1,480 slots.
+- The decoder and corrector sit at the north edge, under the delay-buffer pins.
+- Signals route on M1-M5.
+
+Top
+---
+
+``pcs_top`` is a 2.5:1 rectangle of about 580 x 232 um.
+
+- The eight partitions stand in a row along the south edge, all in R0, with 10 um channels (12 um at most).
+  The row is 8 x 61 + 7 x 10 = 558 um, which leaves 11 um at each end.
+- The north band lies above a 10 um channel. Above each lane it holds that lane's two 128x64 delay-buffer
+  SRAMs (8.36 x 33.6 um) at the bottom, nearest the corrector pins, and its two 64x64 deskew SRAMs
+  (8.36 x 28.0 um) above them. Each SRAM has all its pins on one vertical edge on M4, so each pair is
+  placed facing inwards with its FIFO or delay-buffer logic between them. The client port registers sit at
+  the north edge of the band.
+- The SRAM stack is 33.6 + 28.0 = 61.6 um high, and with halos, the FIFO logic and the client registers the
+  band is about 100 um, so the height is 122 + 10 + 100 = 232 um.
+- Each group's aligner and distributor sit between its lanes 1 and 2 (and 5 and 6).
+- The APB slave and the top registers sit at the west end.
+- Client pins are on the north edge above their lanes. The APB pins, core_clk, apb_clk, their resets and
+  the test pins are on the west edge. The PMA, SerDes, rx_clk and tx_clk pins and their resets are on the
+  south edge at their lanes.
+- Signals route on M1-M7. M8 and M9 carry power.
+
+Power and IR drop
+-----------------
+
+The partition has M1/M2 rails and M5 straps, which are its supply pins. The top meets them with M6 straps
+and carries power on an M8/M9 mesh. The drops of the two levels add, so the 3% static IR limit is split as
+1.0% inside the partition and 2.0% at the top. The SRAM load is 16 x 2.0 mW + 16 x 1.2 mW = 51.2 mW, all
+in the north band.
+
+
+Clock trees and scheduled offsets
+=================================
+
+``core_clk`` runs on M6/M7 from the north-west corner to the die centre, and then through a balanced H-tree
+to a tap above each lane column. Each tap feeds that column's SRAMs and flops and the partition's core_clk
+pin. The farthest flops are about 750 um of route from the corner. The 595 ps insertion limit is shared
+out as 360 ps to a partition pin, 200 ps inside the partition and 35 ps of margin. Skew across all core_clk
+sinks is at most 100 ps outside the scheduled offsets.
+
+``rx_clk_N`` feeds partition N's pin and, up the channel, the deskew FIFO write side above it. ``tx_clk_Q``
+feeds four partitions. Both stay within 595 ps of insertion and 100 ps of skew.
+
+Port budgets count from the mean clock arrival at the level's registers, as the chip balances its tree to
+it, so each port register sits at its pin and within 30 ps of that mean.
+
+The scheduled offsets stand in a table in the constraints folder with their reasons. The clock-tree stage
+reads it and a report checks it. Each offset is at most 120 ps and is met within 20 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - sinks
+     - offset
+     - reason
+   * - SRAM clock pins
+     - about -80 ps
+     - covers the SRAM input hold of 55 ps (50 ps derated 10%) without buffers, and gives the same 80 ps to
+       the delay-buffer read into the corrector
+   * - solver broadcast registers (discrepancy and its companion)
+     - early, set from placed timing
+     - their fanout to every slice is the longest wire of the slice loop
+   * - syndrome and encoder input registers
+     - early where placed timing asks
+     - single-cycle accumulator and parity feedback loops
+
+Hold is fixed with buffers only within a budget of 8% of cell area in the partition (about 335 um² of
+4,185) and 10% at the top (about 250 um² of the top's own 2,480). The budget covers the offsets at the fast
+corner, the crossings and the scan paths.
+
+
+Scan
+====
+
+Each level swaps its flops to scan flops after the floorplan and stitches its chains by location after
+global placement. A partition has four chains and the top has four, each of at most 1,500 flops. A
+partition's 5,400 flops give four chains of about 1,350, and the top's 3,200 give four of about 800.
+
+- Lockup latches are placed where a chain changes clock tree.
+- A chain never ends on the first stage of a synchronizer.
+- All 36 chains reach top ports, chains 4N to 4N+3 in lane N and 32 to 35 in the top.
+- The ASAP7 scan flop has only a QN output, so every flop inverts the shifted data, and a chain of L flops
+  delivers its input inverted L times.
+
+Chain lengths are to be recorded from the stitched layout.
+
+
+Area and solver slices
+======================
+
+``SOLVER_SLICES`` is set after the first synthesis, within 16 to 24, to bring the partition nearest 27,000
+cells. From 23 slices up the latency falls by 30 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - plan
+     - first synthesis
+   * - ``pcs_lane`` cells
+     - about 27,000
+     - to be recorded from the first synthesis
+   * - ``pcs_top`` cells (own logic)
+     - about 16,000
+     - to be recorded from the first synthesis
+   * - ``SOLVER_SLICES``
+     - 16
+     - to be recorded from the first synthesis
+
+Until then the RTL uses 16 slices.
+
+
+Verification
+============
+
+The specification and a reference model come first. The self-checking top-level testbench is written
+from this specification by an engineer other than the RTL's author. It drives the PMA, client, APB and
+SerDes sideband ports, checks every client block, PMA transmit word, pslverr and register value against
+the model, and runs the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - run
+     - stimulus
+     - checks
+   * - 64GFC workload run
+     - all eight lanes at 64GFC with sustained traffic, random symbol errors up to t in every codeword,
+       marker symbols included, empty client slots inside and between frames
+     - client streams, no lock loss, PMA transmit stream with markers exactly 5440·M bits apart, fills,
+       counters, ``FIGURE codeword_cycles`` (core cycles per codeword delivered at a client port, worst
+       lane) at most 106. Its activity gives the power
+   * - 128GFC skew run
+     - both groups at 128GFC, M = 5, 100 ns of skew with the late lane behind and ahead, skews stepped
+       across the word phases, empty slots with ``client_tx_frame`` high and low
+     - codeword order across the four ports of each group, transmit dealing order, fills, ``ALIGN_FAIL``
+   * - 128GFC phase run
+     - as the skew run with an even M (8), and a late lane at each symbol phase of the PMA word
+     - marker sets accepted at every phase, no false set, codeword order
+   * - uncorrectable run
+     - t + 1 to t + 5 errors in chosen codewords at both rates, marker codewords included
+     - last four blocks of each such codeword are error blocks, earlier blocks as received, counters,
+       no correctable codeword marked
+   * - backpressure run
+     - client stalls in mid-codeword and between codewords on each port in turn at both rates, and one
+       stall of 450 cycles
+     - cut codewords end with one error block and ``client_rx_last``, turns owed paid before any later
+       codeword, ``CW_DROPPED``
+   * - relock run
+     - three bad markers in a row on one lane, two bad markers on another, then relock, at both rates
+     - lock lost only after three, ``LOCK_LOSS``, dealing order kept across the relock
+   * - domain reset run
+     - each reset alone in mid-traffic (core, each rx lane, each tx quad, group), a one-cycle core reset,
+       a core reset with rx_clk stopped
+     - behaviour of Kamnik-PCS ports and registers, Resets, and a transfer in the first cycle after each
+       reset ends
+   * - APB reset run
+     - apb and core resets while APB reads and writes are pending, and an access in the first cycle after
+     - every access pending at a flush ends with pslverr, and no lost write is reported as done
+   * - negotiation run
+     - 64GFC to 128GFC and back on one group with traffic on the other, PMA looped back, one lane uncabled
+     - both ends transmit, the uncabled lane holds only its own receiver, traffic on the other group
+       undisturbed
+   * - register run
+     - every register, every access type, the pslverr cases and the collisions of Kamnik-PCS ports and
+       registers, Registers
+     - reset values, read data, side effects, pslverr
+
+The transmit-fill checks (an empty slot becomes an error block inside a frame and an idle block between
+frames, and ``client_tx_last`` comes on the 80th or 76th slot) run in every run and are driven hardest in
+the 64GFC workload and 128GFC skew runs.
+
+Unit benches:
+
+- the decoder unit bench, with random codewords at both rates, measures the latency of the table above and
+  checks the status of uncorrectable codewords
+- the FIFO unit benches run ``deskew_fifo`` and ``tx_fifo`` at both clock ratios and both rates, with an
+  assertion that each crossing pointer moves by at most one step a cycle
+- the flush unit bench runs ``xing_flush`` with resets of one cycle and of many, and with the far clock
+  stopped
+
+Beyond the testbench, the project runs a scan shift simulation through every chain, a short four-state
+simulation in which no control output is unknown after reset, and flat timing across the hierarchy. The
+crossing, timing, clock-offset and hold-buffer checks are part of sign-off.
+
+Results of these runs are recorded in the runs folder.
+
+
+Status
+======
+
+The RTL freeze has not been declared.
+
+
+References
+==========
+
+- Clause 91 and Clause 108 FEC Architecture in High-Speed Ethernet, sections 3 (Reed-Solomon FEC Codeword
+  Structure), 4 (RS(528,514) and RS(544,514) Are Not the Same Configuration) and 6 (Clause 108 FEC
+  Architecture).
+- RS-FEC codeword synchronization options, "Alignment markers", "Desired appearance of TAMs at RS-FEC
+  output" and "Option #1: use 257-bit TAMs".
