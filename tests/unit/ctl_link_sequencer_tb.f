@@ -1,0 +1,4 @@
+rtl/pcs_pkg.sv
+rtl/sync_bit.sv
+rtl/link_sequencer.sv
+tests/unit/ctl_link_sequencer_tb.sv

@@ -1,0 +1,255 @@
+`timescale 1ns/1ps
+// Flush handshake testbench: resets of either side, of any width, and a stopped far clock.
+module ctl_xing_flush_tb;
+
+  // CLOCKS
+  realtime a_half = 0.692;
+  realtime b_half = 0.4444;
+  logic a_run = 1'b1;
+  logic b_run = 1'b1;
+  logic clk_a = 1'b0;
+  logic clk_b = 1'b0;
+
+  always begin
+    #(a_half);
+    if (a_run) clk_a = !clk_a;
+  end
+
+  always begin
+    #(b_half);
+    if (b_run) clk_b = !clk_b;
+  end
+
+  // RESETS
+  // Each side gets either a synchronous reset of a chosen width or a pin reset through reset_sync.
+  logic rst_a_direct = 1'b1;
+  logic rst_b_direct = 1'b1;
+  logic arst_a_n = 1'b1;
+  logic arst_b_n = 1'b1;
+  logic rst_a_pin;
+  logic rst_b_pin;
+  logic rst_a;
+  logic rst_b;
+  logic hold_a;
+  logic hold_b;
+
+  reset_sync u_a_reset (.clk(clk_a), .arst_n(arst_a_n), .test_mode(1'b0), .rst(rst_a_pin));
+  reset_sync u_b_reset (.clk(clk_b), .arst_n(arst_b_n), .test_mode(1'b0), .rst(rst_b_pin));
+
+  assign rst_a = rst_a_direct || rst_a_pin;
+  assign rst_b = rst_b_direct || rst_b_pin;
+
+  xing_flush dut (
+    .clk_a, .rst_a, .hold_a,
+    .clk_b, .rst_b, .hold_b
+  );
+
+  int errors = 0;
+  int a_flushes = 0;
+  int b_flushes = 0;
+
+  // SAFETY
+  // A side that leaves its own flush must find that the far side was held at one of its clock
+  // edges after the reset had ended, so the far half of the crossing was cleared behind it.
+  logic a_own_flush = 1'b0;
+  logic b_own_flush = 1'b0;
+  logic a_hold_last = 1'b1;
+  logic b_hold_last = 1'b1;
+  realtime a_reset_seen = 0;
+  realtime b_reset_seen = 0;
+  realtime a_hold_seen = 0;
+  realtime b_hold_seen = 0;
+
+  always @(posedge clk_a) begin
+    if (rst_a) begin
+      a_reset_seen = $realtime;
+      a_own_flush = 1'b1;
+    end
+    if (hold_a) begin
+      a_hold_seen = $realtime;
+    end
+    #0.01;
+    if (a_hold_last && !hold_a && a_own_flush) begin
+      a_flushes++;
+      a_own_flush = 1'b0;
+      if (b_hold_seen <= a_reset_seen) begin
+        $error("side a resumed before side b was held after its reset");
+        errors++;
+      end
+    end
+    a_hold_last = hold_a;
+  end
+
+  always @(posedge clk_b) begin
+    if (rst_b) begin
+      b_reset_seen = $realtime;
+      b_own_flush = 1'b1;
+    end
+    if (hold_b) begin
+      b_hold_seen = $realtime;
+    end
+    #0.01;
+    if (b_hold_last && !hold_b && b_own_flush) begin
+      b_flushes++;
+      b_own_flush = 1'b0;
+      if (a_hold_seen <= b_reset_seen) begin
+        $error("side b resumed before side a was held after its reset");
+        errors++;
+      end
+    end
+    b_hold_last = hold_b;
+  end
+
+  // STIMULUS
+  task automatic reset_a_cycles(input int cycles);
+    @(posedge clk_a);
+    #0.05;
+    rst_a_direct = 1'b1;
+    repeat (cycles) @(posedge clk_a);
+    #0.05;
+    rst_a_direct = 1'b0;
+  endtask
+
+  task automatic reset_b_cycles(input int cycles);
+    @(posedge clk_b);
+    #0.05;
+    rst_b_direct = 1'b1;
+    repeat (cycles) @(posedge clk_b);
+    #0.05;
+    rst_b_direct = 1'b0;
+  endtask
+
+  task automatic pulse_a_pin(input realtime width);
+    arst_a_n = 1'b0;
+    #(width);
+    arst_a_n = 1'b1;
+  endtask
+
+  task automatic pulse_b_pin(input realtime width);
+    arst_b_n = 1'b0;
+    #(width);
+    arst_b_n = 1'b1;
+  endtask
+
+  task automatic expect_released(input string what);
+    int cycles;
+    cycles = 0;
+    while ((hold_a || hold_b) && cycles < 400) begin
+      #1;
+      cycles++;
+    end
+    if (hold_a || hold_b) begin
+      $error("%s: still held (a %b, b %b)", what, hold_a, hold_b);
+      errors++;
+    end
+  endtask
+
+  task automatic mixed_resets(input int count, input int seed);
+    int unsigned draw;
+    draw = $urandom(seed);
+    repeat (count) begin
+      draw = $urandom % 8;
+      case (draw)
+        0: reset_a_cycles(1);
+        1: reset_b_cycles(1);
+        2: reset_a_cycles(1 + $urandom % 20);
+        3: reset_b_cycles(1 + $urandom % 20);
+        4: pulse_a_pin(0.1);
+        5: pulse_b_pin(0.1);
+        6: fork
+             reset_a_cycles(1 + $urandom % 4);
+             reset_b_cycles(1 + $urandom % 4);
+           join
+        default: ;
+      endcase
+      #($urandom % 30);
+    end
+  endtask
+
+  initial begin
+    #10;
+    rst_a_direct = 1'b0;
+    rst_b_direct = 1'b0;
+    expect_released("power-on");
+
+    // one-cycle and long resets of each side
+    reset_a_cycles(1);
+    expect_released("one-cycle reset of a");
+    reset_b_cycles(1);
+    expect_released("one-cycle reset of b");
+    reset_a_cycles(37);
+    expect_released("long reset of a");
+    reset_b_cycles(50);
+    expect_released("long reset of b");
+    pulse_a_pin(0.05);
+    expect_released("short pin reset of a");
+    pulse_b_pin(0.05);
+    expect_released("short pin reset of b");
+
+    // a second reset just after the first flush ends, while the old acknowledgement is still high
+    reset_a_cycles(1);
+    wait (!hold_a);
+    @(posedge clk_a);
+    #0.05;
+    rst_a_direct = 1'b1;
+    @(posedge clk_a);
+    #0.05;
+    rst_a_direct = 1'b0;
+    expect_released("back-to-back resets of a");
+    reset_b_cycles(1);
+    wait (!hold_b);
+    @(posedge clk_b);
+    #0.05;
+    rst_b_direct = 1'b1;
+    @(posedge clk_b);
+    #0.05;
+    rst_b_direct = 1'b0;
+    expect_released("back-to-back resets of b");
+
+    // far clock stopped: the reset side stays held until the far clock returns
+    b_run = 1'b0;
+    reset_a_cycles(2);
+    #300;
+    if (!hold_a) begin
+      $error("side a released while clock b was stopped");
+      errors++;
+    end
+    b_run = 1'b1;
+    expect_released("reset of a with clock b stopped");
+    a_run = 1'b0;
+    reset_b_cycles(1);
+    #300;
+    if (!hold_b) begin
+      $error("side b released while clock a was stopped");
+      errors++;
+    end
+    a_run = 1'b1;
+    expect_released("reset of b with clock a stopped");
+
+    // random resets at two clock ratios
+    mixed_resets(150, 1);
+    expect_released("random resets, fast side a");
+    a_half = 5.0;
+    mixed_resets(60, 2);
+    expect_released("random resets, slow side a");
+
+    if (a_flushes < 20 || b_flushes < 20) begin
+      $error("too few completed flushes: a %0d, b %0d", a_flushes, b_flushes);
+      errors++;
+    end
+    $display("flushes completed: a %0d, b %0d", a_flushes, b_flushes);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
