@@ -8,23 +8,22 @@ module xing_flush (
   output logic hold_b
 );
 
-  logic a_wait_q;       // a reset seen, waiting for the old acknowledgement to fall
-  logic a_req_q;        // a flush request to side b
+  logic a_req_q;        // flush request to side b, raised on entering reset
   logic a_ack_q;        // side a has flushed for the request of side b
   logic a_sees_req;
   logic a_sees_ack;
 
-  logic b_wait_q;
   logic b_req_q;
   logic b_ack_q;
   logic b_sees_req;
   logic b_sees_ack;
 
   // SIDE A
-  // The acknowledgement synchronizer resets to 1, so a new request is raised only after the
-  // acknowledgement of any earlier handshake has been seen low. A stale acknowledgement then
-  // never ends a flush that side b has not answered.
-  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_a_ack_sync (
+  // The request rises in the first cycle of reset, so it reaches side b no later than any
+  // crossing pointer that the reset clears (two flops against three). The side leaves hold
+  // only after the acknowledgement has risen and fallen again, so a stale acknowledgement can
+  // at worst end a flush that side b never left.
+  sync_bit #(.STAGES(2)) u_a_ack_sync (
     .clk (clk_a),
     .rst (rst_a),
     .d   (b_ack_q),
@@ -40,12 +39,8 @@ module xing_flush (
 
   always_ff @(posedge clk_a) begin
     if (rst_a) begin
-      a_wait_q <= 1'b1;
-      a_req_q <= 1'b0;
-    end else if (a_wait_q && !a_sees_ack) begin
-      a_wait_q <= 1'b0;
       a_req_q <= 1'b1;
-    end else if (a_req_q && a_sees_ack) begin
+    end else if (a_sees_ack) begin
       a_req_q <= 1'b0;
     end
   end
@@ -58,10 +53,10 @@ module xing_flush (
     end
   end
 
-  assign hold_a = rst_a || a_wait_q || a_req_q || a_sees_req;
+  assign hold_a = rst_a || a_req_q || a_sees_ack || a_sees_req;
 
   // SIDE B
-  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_b_ack_sync (
+  sync_bit #(.STAGES(2)) u_b_ack_sync (
     .clk (clk_b),
     .rst (rst_b),
     .d   (a_ack_q),
@@ -77,12 +72,8 @@ module xing_flush (
 
   always_ff @(posedge clk_b) begin
     if (rst_b) begin
-      b_wait_q <= 1'b1;
-      b_req_q <= 1'b0;
-    end else if (b_wait_q && !b_sees_ack) begin
-      b_wait_q <= 1'b0;
       b_req_q <= 1'b1;
-    end else if (b_req_q && b_sees_ack) begin
+    end else if (b_sees_ack) begin
       b_req_q <= 1'b0;
     end
   end
@@ -95,6 +86,6 @@ module xing_flush (
     end
   end
 
-  assign hold_b = rst_b || b_wait_q || b_req_q || b_sees_req;
+  assign hold_b = rst_b || b_req_q || b_sees_ack || b_sees_req;
 
 endmodule
