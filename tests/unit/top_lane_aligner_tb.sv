@@ -1,0 +1,443 @@
+`timescale 1ns/1ps
+// Group receive testbench: four deskew FIFOs and the lane aligner.
+module top_lane_aligner_tb;
+  import pcs_pkg::*;
+
+  localparam realtime CORE_HALF = 0.4444;
+
+  // SETTINGS
+  int          marker_period = 5;
+  int          mode_128 = 1;
+  int          rx_period_ps = 2852;
+  int          sparse = 0;              // two words in three rx cycles instead of four in three
+  int          skew_ps [4] = '{0, 0, 0, 0};
+  int          gear_phase [4] = '{0, 1, 2, 0};
+  int          first_codeword [4] = '{0, 0, 0, 0};
+  int          flush_lane = -1;
+  int          flush_ns = 0;
+  int          expect_aligned = 1;
+  int          expect_fail_min = 0;
+  int          expect_fail_max = 0;
+  int          expect_lost_max = 0;
+  int          codewords_wanted = 40;
+  int          run_ns = 30000;
+  realtime     rx_half;
+
+  initial begin
+    void'($value$plusargs("M=%d", marker_period));
+    void'($value$plusargs("mode128=%d", mode_128));
+    void'($value$plusargs("rx_ps=%d", rx_period_ps));
+    void'($value$plusargs("sparse=%d", sparse));
+    void'($value$plusargs("skew0=%d", skew_ps[0]));
+    void'($value$plusargs("skew1=%d", skew_ps[1]));
+    void'($value$plusargs("skew2=%d", skew_ps[2]));
+    void'($value$plusargs("skew3=%d", skew_ps[3]));
+    void'($value$plusargs("gear0=%d", gear_phase[0]));
+    void'($value$plusargs("gear1=%d", gear_phase[1]));
+    void'($value$plusargs("gear2=%d", gear_phase[2]));
+    void'($value$plusargs("gear3=%d", gear_phase[3]));
+    void'($value$plusargs("first2=%d", first_codeword[2]));
+    void'($value$plusargs("flush_lane=%d", flush_lane));
+    void'($value$plusargs("flush_ns=%d", flush_ns));
+    void'($value$plusargs("aligned=%d", expect_aligned));
+    void'($value$plusargs("fail_min=%d", expect_fail_min));
+    void'($value$plusargs("fail_max=%d", expect_fail_max));
+    void'($value$plusargs("lost_max=%d", expect_lost_max));
+    void'($value$plusargs("codewords=%d", codewords_wanted));
+    void'($value$plusargs("run_ns=%d", run_ns));
+    rx_half = rx_period_ps / 2000.0;
+  end
+
+  // CLOCKS AND RESETS
+  logic       core_clk = 1'b0;
+  logic [3:0] rx_clk = '0;
+  logic       core_rst = 1'b1;
+  logic [3:0] rx_rst = '1;
+
+  always #(CORE_HALF) core_clk = !core_clk;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_clock
+    initial begin
+      #(0.1 + 0.613 * lane);
+      forever begin
+        #(rx_half) rx_clk[lane] = !rx_clk[lane];
+      end
+    end
+  end
+
+  initial begin
+    #40;
+    @(posedge core_clk);
+    core_rst <= 1'b0;
+  end
+
+  // DUT
+  logic [3:0][1:0]  dsk_valid;
+  logic [3:0][63:0] dsk_data0;
+  logic [3:0][63:0] dsk_data1;
+  logic [3:0]       dsk_locked;
+  logic [3:0]       dsk_rst;
+  logic [3:0]       fifo_rd_en;
+  logic [3:0][6:0]  fifo_rd_addr;
+  logic [3:0][63:0] fifo_rd_data;
+  logic [3:0][7:0]  fifo_wr_ptr;
+  logic [3:0][7:0]  fifo_free_ptr;
+  logic [3:0]       fifo_locked;
+  logic [3:0]       fifo_flush;
+  logic [3:0]       dec_in_valid;
+  logic [3:0][63:0] dec_in_data;
+  logic             aligned;
+  logic             align_fail;
+
+  lane_aligner dut (
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .mode_128      (mode_128 != 0),
+    .fifo_rd_en    (fifo_rd_en),
+    .fifo_rd_addr  (fifo_rd_addr),
+    .fifo_rd_data  (fifo_rd_data),
+    .fifo_wr_ptr   (fifo_wr_ptr),
+    .fifo_free_ptr (fifo_free_ptr),
+    .fifo_locked   (fifo_locked),
+    .fifo_flush    (fifo_flush),
+    .dec_in_valid  (dec_in_valid),
+    .dec_in_data   (dec_in_data),
+    .aligned       (aligned),
+    .align_fail    (align_fail)
+  );
+
+  function automatic logic [9:0] symbol(int lane, int codeword, int index);
+    return 10'((codeword * 529 + index + (mode_128 != 0 ? 0 : lane * 97)) % 1024);
+  endfunction
+
+  function automatic logic [6:0] gray_to_bin(logic [6:0] gray);
+    logic [6:0] bin;
+    for (int i = 0; i < 7; i++) begin
+      bin[i] = ^(gray >> i);
+    end
+    return bin;
+  endfunction
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    deskew_fifo u_fifo (
+      .rx_clk     (rx_clk[lane]),
+      .rx_rst     (rx_rst[lane]),
+      .dsk_valid  (dsk_valid[lane]),
+      .dsk_data0  (dsk_data0[lane]),
+      .dsk_data1  (dsk_data1[lane]),
+      .dsk_locked (dsk_locked[lane]),
+      .dsk_rst    (dsk_rst[lane]),
+      .core_clk   (core_clk),
+      .core_rst   (core_rst),
+      .mode_128   (mode_128 != 0),
+      .rd_en      (fifo_rd_en[lane]),
+      .rd_addr    (fifo_rd_addr[lane]),
+      .rd_data    (fifo_rd_data[lane]),
+      .free_ptr   (fifo_free_ptr[lane]),
+      .wr_ptr     (fifo_wr_ptr[lane]),
+      .locked     (fifo_locked[lane]),
+      .flush      (fifo_flush[lane])
+    );
+
+    // CROSSING POINTER STEPS
+    // Each Gray pointer, sampled at every edge of the clock that receives it while that
+    // side's synchronizers run, may move by at most one.
+    logic [6:0] even_wr_seen = '0;
+    logic [6:0] odd_wr_seen = '0;
+    logic [6:0] even_free_seen = '0;
+    logic [6:0] odd_free_seen = '0;
+    bit         core_sampling = 0;
+    bit         rx_sampling = 0;
+
+    always @(posedge core_clk) begin
+      automatic logic [6:0] even_now = gray_to_bin(u_fifo.even_wr_gray_q);
+      automatic logic [6:0] odd_now = gray_to_bin(u_fifo.odd_wr_gray_q);
+      if (core_sampling && !u_fifo.read_flush) begin
+        assert (7'(even_now - even_wr_seen) <= 7'd1)
+          else $error("lane %0d even write pointer stepped %0d -> %0d", lane, even_wr_seen, even_now);
+        assert (7'(odd_now - odd_wr_seen) <= 7'd1)
+          else $error("lane %0d odd write pointer stepped %0d -> %0d", lane, odd_wr_seen, odd_now);
+      end
+      core_sampling <= !u_fifo.read_flush;
+      even_wr_seen <= even_now;
+      odd_wr_seen <= odd_now;
+    end
+
+    always @(posedge rx_clk[lane]) begin
+      automatic logic [6:0] even_now = gray_to_bin(u_fifo.even_free_gray_q);
+      automatic logic [6:0] odd_now = gray_to_bin(u_fifo.odd_free_gray_q);
+      if (rx_sampling && !u_fifo.rx_hold && u_fifo.valid_q) begin
+        assert (7'(even_now - even_free_seen) <= 7'd1)
+          else $error("lane %0d even free pointer stepped %0d -> %0d", lane, even_free_seen, even_now);
+        assert (7'(odd_now - odd_free_seen) <= 7'd1)
+          else $error("lane %0d odd free pointer stepped %0d -> %0d", lane, odd_free_seen, odd_now);
+      end
+      rx_sampling <= !u_fifo.rx_hold && u_fifo.valid_q;
+      even_free_seen <= even_now;
+      odd_free_seen <= odd_now;
+    end
+
+    always @(posedge rx_clk[lane]) begin
+      assert (!u_fifo.flush_start_q || rx_rst[lane] || dsk_rst[lane] || u_fifo.locked_q)
+        else $error("lane %0d deskew FIFO overflowed", lane);
+    end
+
+    // LANE SOURCE
+    // Words leave the lane front end four in three rx cycles (1, 1, 2), or two in three
+    // when the rx clock runs at the 64GFC rate in a 128GFC test.
+    int codeword;
+    int word;
+    int cycle;
+    int slice_words;
+
+    function automatic logic [63:0] lane_word(int n, int w);
+      logic [63:0] value = '0;
+      if (mode_128 != 0) begin
+        for (int k = 0; k < 6; k++) begin
+          value[10*k +: 10] = symbol(lane, n, 24 * w + 4 * k + lane);
+        end
+        value[FLAG_LAST] = w == SLICE_WORDS - 1;
+      end else begin
+        for (int k = 0; k < 6; k++) begin
+          if (w < WORDS_544 - 1 || k < 4) begin
+            value[10*k +: 10] = symbol(lane, n, 6 * w + k);
+          end
+        end
+        value[FLAG_LAST] = w == WORDS_544 - 1;
+        value[FLAG_SHORT] = w == WORDS_544 - 1;
+      end
+      value[FLAG_FIRST] = w == 0;
+      value[FLAG_MARKER] = n % marker_period == 0;
+      return value;
+    endfunction
+
+    initial begin
+      dsk_valid[lane] = '0;
+      dsk_data0[lane] = '0;
+      dsk_data1[lane] = '0;
+      dsk_locked[lane] = 1'b0;
+      dsk_rst[lane] = 1'b0;
+      #20;
+      @(posedge rx_clk[lane]);
+      rx_rst[lane] <= 1'b0;
+      #(100.0 + skew_ps[lane] / 1000.0);
+      @(posedge rx_clk[lane]);
+      slice_words = mode_128 != 0 ? SLICE_WORDS : WORDS_544;
+      codeword = first_codeword[lane];
+      word = 0;
+      cycle = gear_phase[lane];
+      dsk_locked[lane] <= 1'b1;
+      forever begin
+        automatic int count = sparse != 0 ? (cycle % 3 == 0 ? 0 : 1) : (cycle % 3 == 2 ? 2 : 1);
+        dsk_valid[lane] <= count == 2 ? 2'b11 : count == 1 ? 2'b01 : 2'b00;
+        if (count >= 1) begin
+          dsk_data0[lane] <= lane_word(codeword, word);
+          word++;
+          if (word == slice_words) begin
+            word = 0;
+            codeword++;
+          end
+        end
+        if (count == 2) begin
+          dsk_data1[lane] <= lane_word(codeword, word);
+          word++;
+          if (word == slice_words) begin
+            word = 0;
+            codeword++;
+          end
+        end
+        cycle++;
+        @(posedge rx_clk[lane]);
+      end
+    end
+
+    // A flush of the lane's front end: the words go on, the FIFO drops them meanwhile.
+    initial begin
+      if (flush_lane == lane) begin
+        #(flush_ns);
+        @(posedge rx_clk[lane]);
+        dsk_rst[lane] <= 1'b1;
+        dsk_locked[lane] <= 1'b0;
+        repeat (20) @(posedge rx_clk[lane]);
+        dsk_rst[lane] <= 1'b0;
+        repeat (30) @(posedge rx_clk[lane]);
+        dsk_locked[lane] <= 1'b1;
+      end
+    end
+  end
+
+  // CHECKER
+  // Decoder t collects its codeword. Codewords are dealt to decoders 0, 1, 2, 3 in turn at
+  // 128GFC. A codeword must be whole, and hold either the next transmitted codeword or,
+  // after a flush, zeros.
+  int cw_words;
+  int lost;
+  int checked;
+  int fails;
+  int errors;
+  int deal_next;
+  int last_codeword [4];
+  bit last_real [4];
+  int count [4];
+  logic [63:0] words [4][WORDS_544];
+  int previous_codeword;
+  bit previous_real;
+
+  initial begin
+    cw_words = mode_128 != 0 ? WORDS_528 : WORDS_544;
+    lost = 0;
+    checked = 0;
+    fails = 0;
+    errors = 0;
+    deal_next = 0;
+    previous_real = 0;
+    for (int t = 0; t < 4; t++) begin
+      count[t] = 0;
+      last_real[t] = 0;
+    end
+  end
+
+  function automatic int codeword_of(logic [9:0] first_symbol, int lane);
+    // 529 * 753 = 1 modulo 1024
+    int base = (int'(first_symbol) - (mode_128 != 0 ? 0 : lane * 97) + 1024 * 4) % 1024;
+    return (base * 753) % 1024;
+  endfunction
+
+  task automatic check_codeword(int t);
+    bit zero = 0;
+    bit good = 1;
+    int n;
+    int cut = -1;
+    int errors_before = errors;
+    n = codeword_of(words[t][0][9:0], t);
+    if (words[t][0][59:0] == '0) n = -1;
+    for (int w = 0; w < cw_words; w++) begin
+      for (int k = 0; k < 6; k++) begin
+        automatic int index = 6 * w + k;
+        automatic logic [9:0] want = index < (mode_128 != 0 ? N_528 : N_544) ? symbol(t, n, index) : 10'd0;
+        if (words[t][w][10*k +: 10] != want && cut < 0) cut = w;
+      end
+      if (words[t][w][FLAG_FIRST] != (w == 0) || words[t][w][FLAG_LAST] != (w == cw_words - 1)) begin
+        $error("decoder %0d word %0d flags %b", t, w, words[t][w][63:60]);
+        errors++;
+      end
+      if (n >= 0 && words[t][w][FLAG_MARKER] != (n % marker_period == 0)) good = 0;
+      if (mode_128 == 0 && words[t][w][FLAG_SHORT] != (w == cw_words - 1)) begin
+        $error("decoder %0d word %0d short flag", t, w);
+        errors++;
+      end
+    end
+    // A codeword cut by a flush is the transmitted one up to some word and zeros after it.
+    if (cut >= 0) begin
+      zero = 1;
+      for (int w = cut; w < cw_words; w++) begin
+        if (words[t][w][59:0] != '0) zero = 0;
+      end
+      if (!zero) good = 0;
+    end
+    if (zero) begin
+      lost++;
+      if (mode_128 != 0) previous_real = 0; else last_real[t] = 0;
+    end else if (!good) begin
+      for (int w = 0; w < cw_words; w++) begin
+        for (int k = 0; k < 6; k++) begin
+          automatic int index = 6 * w + k;
+          automatic logic [9:0] want = index < (mode_128 != 0 ? N_528 : N_544) ? symbol(t, n, index) : 10'd0;
+          if (words[t][w][10*k +: 10] != want && errors_before >= 0) begin
+            $display("first difference: word %0d symbol %0d is %h, expected %h", w, k, words[t][w][10*k +: 10], want);
+            errors_before = -1;
+          end
+        end
+      end
+      errors_before = errors;
+      $error("decoder %0d codeword %0d content wrong", t, n);
+      errors++;
+    end else begin
+      if (mode_128 != 0) begin
+        if (previous_real && n != (previous_codeword + 1) % 1024) begin
+          $error("codeword %0d follows %0d", n, previous_codeword);
+          errors++;
+        end
+        previous_codeword = n;
+        previous_real = 1;
+      end else begin
+        if (last_real[t] && n != (last_codeword[t] + 1) % 1024) begin
+          $error("lane %0d codeword %0d follows %0d", t, n, last_codeword[t]);
+          errors++;
+        end
+        last_codeword[t] = n;
+        last_real[t] = 1;
+      end
+      if (errors == errors_before) checked++;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (!core_rst) begin
+      if (align_fail) fails++;
+      for (int t = 0; t < 4; t++) begin
+        if (dec_in_valid[t]) begin
+          if (dec_in_data[t][FLAG_FIRST]) begin
+            if (count[t] != 0) begin
+              $error("decoder %0d codeword cut after %0d words", t, count[t]);
+              errors++;
+            end
+            count[t] = 0;
+            if (mode_128 != 0) begin
+              if (t != deal_next) begin
+                $error("codeword dealt to decoder %0d, expected %0d", t, deal_next);
+                errors++;
+              end
+              deal_next = (deal_next + 1) % 4;
+            end
+          end
+          if (count[t] < WORDS_544) words[t][count[t]] = dec_in_data[t];
+          count[t]++;
+          if (dec_in_data[t][FLAG_LAST]) begin
+            if (count[t] != cw_words) begin
+              $error("decoder %0d codeword of %0d words", t, count[t]);
+              errors++;
+            end else begin
+              check_codeword(t);
+            end
+            count[t] = 0;
+          end
+        end
+      end
+    end
+  end
+
+  // END OF RUN
+  initial begin
+    #(run_ns);
+    $display("checked %0d codewords, %0d lost, %0d rejected marker sets, aligned %0d",
+             checked, lost, fails, aligned);
+    if (expect_aligned != 0 && checked < codewords_wanted) begin
+      $error("only %0d codewords checked", checked);
+      errors++;
+    end
+    if (expect_aligned == 0 && (checked != 0 || aligned)) begin
+      $error("group aligned although the skew is too large");
+      errors++;
+    end
+    if (mode_128 != 0 && expect_aligned != 0 && !aligned) begin
+      $error("group not aligned at the end");
+      errors++;
+    end
+    if (fails < expect_fail_min || fails > expect_fail_max) begin
+      $error("%0d rejected marker sets, expected %0d to %0d", fails, expect_fail_min, expect_fail_max);
+      errors++;
+    end
+    if (lost > expect_lost_max) begin
+      $error("%0d lost codewords, at most %0d expected", lost, expect_lost_max);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("TEST PASS");
+    end else begin
+      $display("TEST FAIL");
+    end
+    $finish;
+  end
+
+endmodule
