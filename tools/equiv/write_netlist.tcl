@@ -1,0 +1,8 @@
+# Writes a saved stage as Verilog for the equivalence check, without the physical-only cells.
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_db $::env(STAGE_ODB)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)
