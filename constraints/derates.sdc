@@ -1,0 +1,6 @@
+# OCV
+# 5% on every cell and net, early and late, at each corner.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

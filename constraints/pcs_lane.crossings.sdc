@@ -1,0 +1,34 @@
+# ASYNCHRONOUS INPUTS
+# Raw resets and SerDes status enter through synchronizers, so only their wire length is bounded.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n tx_rst_n serdes_sig_det serdes_adapt_done}]
+# No hold relation exists for these inputs, which arrive at any time.
+set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tx_rst_n serdes_sig_det serdes_adapt_done}]
+
+# RECEIVE CLOCK AND CORE CLOCK
+# Lock status toggles and the flush handshake cross through synchronizers; the bound keeps each bit within one core period.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+# Asynchronous clocks have no hold relation; the synchronizers take the metastability.
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+# Flush request and acknowledge back to the receive side, through synchronizers.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+# Asynchronous clocks have no hold relation; the synchronizers take the metastability.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
+# CORE CLOCK AND TRANSMIT CLOCK
+# Transmit FIFO words and Gray pointers; a word is written three tx cycles before its pointer can arrive, so one core period bounds the skew.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
+# Asynchronous clocks have no hold relation; the synchronizers take the metastability.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
+# Read pointer and flush acknowledge back to the core side, through synchronizers.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks core_clk]
+# Asynchronous clocks have no hold relation; the synchronizers take the metastability.
+set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
+
+# STATIC CONFIGURATION
+# cfg_mode_128 and cfg_marker_period change only inside a group reset, which holds every unit that
+# reads them in reset for 64 core cycles, and lane_id is tied at the top. Two core cycles are allowed.
+set_multicycle_path -setup 2 -from [get_ports {cfg_mode_128 cfg_marker_period* lane_id*}]
+# Hold stays at the launching edge, as for any two-cycle path.
+set_multicycle_path -hold 1 -from [get_ports {cfg_mode_128 cfg_marker_period* lane_id*}]
+# The receive front end reads the same static bits; two rx periods, in place of the crossing bound above.
+set_max_delay 2768 -ignore_clock_latency -from [get_ports {cfg_mode_128 cfg_marker_period* lane_id*}] -to [get_clocks rx_clk]

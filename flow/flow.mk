@@ -1,0 +1,99 @@
+# Partition and top flows. Needs tools/tools.mk for the commands.
+FLOW_WORK ?= build
+FLOW_THREADS ?= 8
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFHQx4_* DFFLQx4_*
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
+# PARTITION
+LANE_RTL ?= $(call design_files,designs/pcs_lane.json)
+LANE_WORK = $(abspath $(FLOW_WORK))/pcs_lane
+LANE_SYNTH = $(LANE_WORK)/synth/synth.v
+LANE_RESULTS = $(LANE_WORK)/results/asap7/pcs_lane/base
+LANE_SLOW_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
+LANE_FAST_LIBS = $(filter-out %_250407.lib.gz,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*.lib*))
+LANE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pcs_lane/config.mk \
+  WORK_HOME=$(LANE_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+  SYNTH_NETLIST_FILES=$(LANE_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
+
+$(LANE_SYNTH): $(LANE_RTL) $(wildcard constraints/pcs_lane.*.sdc constraints/d*.sdc tools/synth/*)
+	mkdir -p $(dir $@)
+	$(call synthesize,pcs_lane,$(dir $@),constraints/pcs_lane.flow.sdc,$(LANE_RTL)) > $(dir $@)synth.log 2>&1
+
+# A new netlist restarts the flow at its first stage; later stages restart from the database
+# of the stage before them.
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH)
+	mkdir -p $(dir $@)
+	rm -f $(LANE_RESULTS)/[1-6]_*
+	cp $< $@
+	echo "source $(CURDIR)/constraints/pcs_lane.flow.sdc" > $(LANE_RESULTS)/1_2_yosys.sdc
+
+.PHONY: pcs_lane-synth pcs_lane-floorplan pcs_lane-place pcs_lane-check
+pcs_lane-synth: $(LANE_SYNTH)
+pcs_lane-floorplan: $(LANE_RESULTS)/1_2_yosys.v
+	$(LANE_FLOW) floorplan
+pcs_lane-place: $(LANE_RESULTS)/1_2_yosys.v
+	$(LANE_FLOW) place
+
+# Fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or cell,
+# or an unconnected supply pin, in each mode's constraints; then holds the placed DEF to the plan.
+LANE_CHECK = RESULTS_DIR=$(LANE_RESULTS) STAGE=3_place SLOW_LIBS="$(LANE_SLOW_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS)"
+pcs_lane-check: pcs_lane-place
+	for mode in flow func shift; do \
+	  $(LANE_CHECK) SDC_FILE=$(CURDIR)/constraints/pcs_lane.$$mode.sdc $(PNR) $(CURDIR)/flow/scripts/check_stage.tcl \
+	    > $(LANE_WORK)/check_$$mode.log 2>&1 || { grep "CHECK" $(LANE_WORK)/check_$$mode.log | head -40; exit 1; }; \
+	  tail -1 $(LANE_WORK)/check_$$mode.log; \
+	done
+	python3 scripts/check_floorplan.py --def $(LANE_RESULTS)/3_place.def --config flow/pcs_lane/config.mk
+
+# ABSTRACT VIEWS
+# LEF and a timing view per corner, from the placed partition and an SDC without driving cells.
+LANE_ABSTRACT = $(LANE_WORK)/abstract
+$(LANE_ABSTRACT)/pcs_lane.lef: $(LANE_RESULTS)/3_place.odb constraints/pcs_lane.abstract.sdc
+	mkdir -p $(LANE_ABSTRACT)
+	ABSTRACT_CORNER=slow ABSTRACT_LIBS="$(LANE_SLOW_LIBS)" ABSTRACT_ODB=$< ABSTRACT_SDC=$(CURDIR)/constraints/pcs_lane.abstract.sdc \
+	  ABSTRACT_DIR=$(LANE_ABSTRACT) DESIGN=pcs_lane $(PNR) flow/scripts/write_abstract.tcl > $(LANE_ABSTRACT)/slow.log 2>&1
+	ABSTRACT_CORNER=fast ABSTRACT_LIBS="$(LANE_FAST_LIBS)" ABSTRACT_ODB=$< ABSTRACT_SDC=$(CURDIR)/constraints/pcs_lane.abstract.sdc \
+	  ABSTRACT_DIR=$(LANE_ABSTRACT) DESIGN=pcs_lane $(PNR) flow/scripts/write_abstract.tcl > $(LANE_ABSTRACT)/fast.log 2>&1
+.PHONY: pcs_lane-abstract
+pcs_lane-abstract: $(LANE_ABSTRACT)/pcs_lane.lef
+
+# TOP
+# The partition enters as a macro: its placed LEF and timing views, and a black box in synthesis.
+TOP_RTL ?= $(call design_files,designs/pcs_top.json)
+TOP_WORK = $(abspath $(FLOW_WORK))/pcs_top
+TOP_SYNTH = $(TOP_WORK)/synth/synth.v
+TOP_RESULTS = $(TOP_WORK)/results/asap7/pcs_top/base
+TOP_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pcs_top/config.mk \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) LANE_VIEWS=$(LANE_ABSTRACT) \
+  SYNTH_NETLIST_FILES=$(TOP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+$(TOP_SYNTH): $(TOP_RTL) $(LANE_ABSTRACT)/pcs_lane.lef $(wildcard constraints/pcs_top.*.sdc constraints/d*.sdc constraints/s*.sdc tools/synth/*)
+	mkdir -p $(dir $@)
+	SYNTH_BLOCK_LIBS=$(LANE_ABSTRACT)/pcs_lane_slow.lib SYNTH_BLACKBOXES=pcs_lane \
+	  $(call synthesize,pcs_top,$(dir $@),constraints/pcs_top.flow.sdc,$(TOP_RTL)) > $(dir $@)synth.log 2>&1
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)
+	mkdir -p $(dir $@)
+	rm -f $(TOP_RESULTS)/[1-6]_*
+	cp $< $@
+	echo "source $(CURDIR)/constraints/pcs_top.flow.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: pcs_top-synth pcs_top-floorplan pcs_top-place pcs_top-check
+pcs_top-synth: $(TOP_SYNTH)
+pcs_top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) floorplan
+pcs_top-place: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) place
+
+TOP_CHECK = RESULTS_DIR=$(TOP_RESULTS) STAGE=3_place EXTRA_LEFS="$(LANE_ABSTRACT)/pcs_lane.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_*64.lef)" \
+  SLOW_LIBS="$(LANE_SLOW_LIBS) $(LANE_ABSTRACT)/pcs_lane_slow.lib $(TOP_SRAM_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS) $(LANE_ABSTRACT)/pcs_lane_fast.lib $(TOP_SRAM_LIBS)"
+pcs_top-check: pcs_top-place
+	for mode in flow func shift; do \
+	  $(TOP_CHECK) SDC_FILE=$(CURDIR)/constraints/pcs_top.$$mode.sdc $(PNR) $(CURDIR)/flow/scripts/check_stage.tcl \
+	    > $(TOP_WORK)/check_$$mode.log 2>&1 || { grep "CHECK" $(TOP_WORK)/check_$$mode.log | head -40; exit 1; }; \
+	  tail -1 $(TOP_WORK)/check_$$mode.log; \
+	done
+	python3 scripts/check_floorplan.py --def $(TOP_RESULTS)/3_place.def --config flow/pcs_top/config.mk

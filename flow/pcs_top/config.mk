@@ -1,0 +1,67 @@
+export DESIGN_NAME = pcs_top
+export DESIGN_NICKNAME = pcs_top
+export PLATFORM = asap7
+
+PROJECT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_SCRIPTS = $(PROJECT)/flow/scripts
+LANE_VIEWS ?= $(PROJECT)/build/pcs_lane/abstract
+SRAM_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step, with pcs_lane read as a cell.
+export SDC_FILE = $(PROJECT)/constraints/pcs_top.flow.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# MACROS
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/pcs_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/pcs_lane_slow.lib $(SRAM_VIEWS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# CORNERS
+# The SRAMs have a typical view only; it stands in at both corners, derated in the constraints.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/pcs_lane_slow.lib $(SRAM_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/pcs_lane_fast.lib $(SRAM_VIEWS)
+
+# FLOORPLAN
+# 2.5:1 die. Eight 86.4 um partitions with 10 um channels take 761 um of the width; the 130 um
+# above them holds the SRAM band, the FIFO and aligner logic and the client registers.
+export DIE_AREA = 0 0 765.0 306.0
+export CORE_AREA = 1.08 1.08 763.884 304.83
+export TOP_LANE_WIDTH = 86.4
+export TOP_CHANNEL = 10
+export TOP_SRAM_INSET = 12
+export TOP_SRAM_GAP = 5
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 5
+export MACRO_ROWS_HALO_Y = 2
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PINS
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -corner_avoidance 2.0
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 32
+export SCAN_CHAIN_MAX = 1500
+
+# REPAIR
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export PLACE_SETUP_MARGIN = 5
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each run below was placed with the flow in ``flow/`` and judged with the stage check
+(``flow/scripts/check_stage.tcl``) in the flow, func and shift constraints. Timing is at
+placement, with placement parasitics and ideal clocks, at the slow (SS, 0.63 V, 100 C) and
+fast (FF) corners with 5% OCV. Hold before the tree is only indicative. Routing has not been run,
+so there is no overflow or DRC figure yet. Figures that rest on the partition's abstract or on the
+typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Slow WNS / TNS (ps)
+     - Hold slow / fast (ps)
+     - Overflow
+     - Cell area (um2)
+     - Cells
+     - Record
+   * - pcs_lane 00
+     - detailed placement (scratch netlist)
+     - not kept
+     - not kept
+     - none
+     - not kept
+     - 30,592 synthesized
+     - ``pcs_lane_00_bringup.rst``
+   * - pcs_lane 01
+     - global placement, stopped at stitching
+     - none
+     - none
+     - none
+     - 7,713 synthesized
+     - 55,280 synthesized
+     - ``pcs_lane_01_first_netlist.rst``
+   * - pcs_lane 02a
+     - detailed placement, no setup repair
+     - -59.3 / -117.4
+     - 6.0 / -1.4
+     - none
+     - 8,640
+     - 59,914
+     - ``pcs_lane_02_placed.rst``
+   * - pcs_lane 02b
+     - detailed placement with setup repair
+     - +28.9 / 0
+     - 14.0 / 6.3
+     - none
+     - 8,503
+     - 61,422
+     - ``pcs_lane_02_placed.rst``
+   * - pcs_top 01
+     - detailed placement
+     - -350.1 / -12,178 (estimate)
+     - 24.9 / 4.8
+     - none
+     - 7,150 (top cells)
+     - 56,066
+     - ``pcs_top_01_first_placement.rst``
