@@ -186,10 +186,10 @@ Minimum delays are 0 ps. Every input is driven by BUFx4_ASAP7_75t_R and every ou
      - 0 in functional mode, 1 in shift mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 36
+     - 53
      - scan_clk
      - west
-     - shift mode only, chains 4N..4N+3 in lane N and 32..35 in the top
+     - shift mode only, chains 6N..6N+5 in lane N and 48..52 in the top
 
 Every client input and output passes through a port register in the top, so a partition never drives or
 reads a top pin directly. The receive port unit in the top is a skid buffer, so the pin interface stays a
@@ -379,6 +379,11 @@ edge, all others on the north edge. "Word" means a 64-bit word with flags (see F
      - 6
      - core_clk
      - transmit FIFO read pointer synchronized into core_clk, binary mod 64
+   * - ``txd_hold``
+     - out
+     - 1
+     - core_clk
+     - the FIFO's core half is flushed; the writer restarts at entry 0 and holds its pointer at 0
    * - ``reg_req``, ``reg_wr``
      - in
      - 1
@@ -402,7 +407,7 @@ edge, all others on the north edge. "Word" means a 64-bit word with flags (see F
      - test
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4
+     - 6
      - scan_clk
      - chains, ``scan_out`` tied 0 in the RTL and the chains stitched in layout
 
@@ -632,7 +637,9 @@ Backpressure
 ------------
 
 The client may hold ``client_rx_ready_N`` low at any time. The receive output buffer absorbs a short stall.
-Its depth, and so the longest stall that never cuts a codeword, is to be recorded from the RTL.
+It holds two 257-bit blocks (eight client blocks). While a codeword streams in, blocks arrive at 4 every
+4.28 cycles, so a stall of one or two cycles in each codeword never cuts it, and a client that keeps ready
+high for fewer than about 94% of the cycles of a codeword will see cuts.
 
 - A stall that outlasts the buffer cuts the current codeword. The blocks before the cut are delivered, the
   rest of the codeword is dropped, and one error block with ``client_rx_last_N`` follows in a reserved slot

@@ -189,8 +189,10 @@ Receive output buffer
 ---------------------
 
 The client can hold ``client_rx_ready`` low, but the decoder cannot be stopped, so ``rx_transcoder`` has a
-small output buffer. A stall that outlasts it cuts the current codeword (Kamnik-PCS ports and registers,
-Backpressure). The buffer depth is to be recorded from the RTL.
+small output buffer of two 257-bit entries (eight client blocks). A stall that outlasts it cuts the current
+codeword (Kamnik-PCS ports and registers, Backpressure). While a codeword streams out of the decoder the
+buffer fills at 4 blocks every 4.28 cycles, so a client that holds ready high for fewer than about 94% of
+those cycles will see cuts. A third entry would lift this at about 600 cells, and has not been added.
 
 
 Memories
@@ -417,9 +419,10 @@ the cells, and fixed from the first placed netlist.
 Lane partition
 --------------
 
-``pcs_lane`` is a 1:2 rectangle at 58% utilization. For 27,000 cells the cell area is about 27,000 x
-0.155 = 4,185 um², so the core needs 4,185 / 0.58 = 7,216 um², or about 60 x 120 um. We use 61 x 122 um,
-which leaves 3% for tap and boundary cells.
+``pcs_lane`` is a 1:2 rectangle at 58% utilization. For 27,000 cells the cell area would be about 27,000 x
+0.155 = 4,185 um², so the core would need 4,185 / 0.58 = 7,216 um², or about 61 x 122 um. The first
+netlist after the scan swap has about 8,300 um² of cells, so the die is fixed at 86.4 x 172.8 um with the
+core at 58%.
 
 - The PMA, SerDes, rx_clk and tx_clk pins and their resets are on the south edge, with the front end and
   the transmit gearbox beside them.
@@ -431,7 +434,8 @@ which leaves 3% for tap and boundary cells.
 Top
 ---
 
-``pcs_top`` is a 2.5:1 rectangle of about 580 x 232 um.
+``pcs_top`` is a 2.5:1 rectangle. The plan's 580 x 232 um assumed 61 um partitions. With the partition at
+86.4 um the row is 8 x 86.4 + 7 x 10 = 761 um, and the die is fixed at 765 x 306 um.
 
 - The eight partitions stand in a row along the south edge, all in R0, with 10 um channels (12 um at most).
   The row is 8 x 61 + 7 x 10 = 558 um, which leaves 11 um at each end.
@@ -503,12 +507,13 @@ Scan
 ====
 
 Each level swaps its flops to scan flops after the floorplan and stitches its chains by location after
-global placement. A partition has four chains and the top has four, each of at most 1,500 flops. A
-partition's 5,400 flops give four chains of about 1,350, and the top's 3,200 give four of about 800.
+global placement. Each chain holds at most 1,500 flops. The plan had four chains a level for about 5,400
+partition flops, but the first netlists have 7,925 flops in the partition and 6,818 in the top, so a
+partition has six chains (about 1,320 flops each) and the top has five (about 1,360 each).
 
 - Lockup latches are placed where a chain changes clock tree.
 - A chain never ends on the first stage of a synchronizer.
-- All 36 chains reach top ports, chains 4N to 4N+3 in lane N and 32 to 35 in the top.
+- All 53 chains reach top ports, chains 6N to 6N+5 in lane N and 48 to 52 in the top.
 - The ASAP7 scan flop has only a QN output, so every flop inverts the shifted data, and a chain of L flops
   delivers its input inverted L times.
 
@@ -530,15 +535,20 @@ cells. From 23 slices up the latency falls by 30 cycles.
      - first synthesis
    * - ``pcs_lane`` cells
      - about 27,000
-     - to be recorded from the first synthesis
+     - 55,280 (7,931 registers, 7,713 um²)
    * - ``pcs_top`` cells (own logic)
      - about 16,000
-     - to be recorded from the first synthesis
+     - 28,722 (6,838 registers)
    * - ``SOLVER_SLICES``
      - 16
-     - to be recorded from the first synthesis
+     - 16
 
-Until then the RTL uses 16 slices.
+The decoder alone takes 24,824 cells at 16 slices and 28,000 at 24, so every legal slice count leaves the
+partition near twice its estimate, and 16 slices comes nearest to 27,000. The transmit path takes about
+20,200 cells (the encoder's two XOR trees and the 1,920 storage flops of the transmit FIFO), the receive
+front end and transcoder about 7,000. Neither level is padded or cut to reach its estimate. Both
+estimates were too low by about a factor of two, and the floorplans are sized from the first netlists
+(Floorplan). The figures come from the first synthesis of each level in the runs folder.
 
 
 Verification
