@@ -642,3 +642,145 @@ References
   Architecture).
 - RS-FEC codeword synchronization options, "Alignment markers", "Desired appearance of TAMs at RS-FEC
   output" and "Option #1: use 257-bit TAMs".
+
+
+Protocol models
+===============
+
+The APB crossing and the 128GFC receive turn order are the two protocols whose ordering and replay rules
+the design depends on. Each is checked with a small Murphi model in the model folder, with Rumur, at the
+smallest sizes at which requests collide. ``make model`` runs both. They are not part of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 14 13 13
+
+   * - model
+     - sizes
+     - states
+     - run time
+     - result
+   * - ``flush_handshake.m``
+     - one APB master, two access identities, register bus answering after one or more core cycles
+     - 1,559,895
+     - 144 s
+     - no error
+   * - ``turn_order.m``
+     - four ports, codewords of 3 blocks, output buffer of 2 blocks plus the reserved slot, 2-bit owed
+       counter, two codewords leaving the decoders at once
+     - 467,672
+     - 5 s
+     - no error
+
+Run times are for two threads. Each run also checks, as a liveness property, that a quiet state can be
+reached from every state. Counterexamples F1 to F5 and T1 to T2 below were found with the rules of the
+time, and each is a case of the APB reset run or the backpressure run.
+
+Flush handshake model
+---------------------
+
+The model holds ``apb_slave``, the core side of the register crossing and one ``xing_flush``. Each rule is
+one edge of apb_clk or of core_clk, so the clocks interleave freely and either can stop. Every synchronizer
+is a chain of flops that shifts only on its own clock. The first flop of a request or toggle synchronizer
+may keep its old value for one edge, as a metastable flop can. Either reset pin can be asserted and released
+at any time, and the reset synchronizer releases two edges later. The APB master issues reads and writes
+back to back or with gaps.
+
+It checks the following.
+
+- No access ends with pready and without pslverr unless the core executed it, exactly once, and the read
+  data belong to that access.
+- The core never executes an access twice, never executes the request fields at their reset value, and
+  never executes an access after it has ended, except during the flush that ended it with pslverr.
+- Every access ends and both sides leave hold once the resets are released and both clocks run.
+- The sequence of review case S5 is reached and ends with pslverr: an odd number of accesses, a write, and
+  a core reset before the core has seen it (covered 27,093 times).
+
+The model leaves out the pointer crossings of the FIFOs, error answers of the register bus, the APB setup
+phase and metastability on the acknowledgement, which races no toggle. Liveness is checked without
+fairness, as reachability of a quiet state.
+
+Turn order model
+----------------
+
+The model deals codewords in turn to four decoders. Each decoder sends its codeword into its port's
+``rx_transcoder`` one block at a time and cannot be held. The client reads port 0 up to
+``client_rx_last``, then port 1, and so on, with ready low on the other ports, and can stall the port that
+it reads for any time. It checks that the client never takes a block of codeword k + 4 as part of
+codeword k on any port, that every codeword dealt gives exactly one last, and that the group always drains.
+An owed turn beyond the counter raises the group reset, which restarts dealing and the client at port 0.
+
+The model leaves out a client that reads ahead on the next port. Such a client, which can take from any
+port at any time, gave more than 80 million states in ten minutes without an error, so it was cut down to
+the client above. It also leaves out the hold of the last 257-bit block for the decoder status, the shorter
+marker codeword, and group resets other than the owed-turn overflow.
+
+Rules decided
+-------------
+
+These rules are part of the specification, and the RTL must follow them.
+
+- A side raises a new flush request only after it has seen the acknowledgement of its previous request low.
+- A side entering reset raises its request in its first reset cycle when the old acknowledgement is already
+  seen low, and otherwise as soon as it is. Until the request rises the side keeps its toggles and pointers
+  as they are. It clears them in the cycle in which its request rises or in which it sees the far request.
+- The flush request and acknowledgement synchronizers have no reset, and a side acknowledges a far
+  request in reset too.
+- The data that goes with a toggle (address, write flag and write data one way, read data and error the
+  other) is loaded only in the cycle in which its toggle flips, and is never reset or cleared.
+- On a port, the buffered blocks leave first, then the error block of a cut codeword from the reserved slot,
+  then one error block with ``client_rx_last`` for each owed turn, and only then later codewords.
+- A codeword whose first block finds the reserved slot full or a turn owed is lost whole and owed, even when
+  the buffer has room. A codeword whose first block finds the buffer full and the reserved slot free is cut
+  at that block.
+
+Counterexamples
+---------------
+
+Each row is a testbench case. F1 to F5 go into the APB reset run, T1 and T2 into the backpressure run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - case
+     - sequence
+     - failure without the rule
+   * - F1
+     - A core reset completes half its handshake: the apb side acknowledges and the core drops its request.
+       Before the apb side sees the request fall, the core is reset again for one cycle and raises its
+       request again. The apb side leaves hold for one cycle and starts an access, then sees the new request
+       and ends the access with pslverr.
+     - The core takes the acknowledgement still high from the first handshake, leaves hold at once and
+       executes the access after its pslverr.
+   * - F2
+     - An apb reset one or two apb cycles after a write has launched its toggle, held for several apb cycles.
+     - With the request raised only after the reset is released, the toggle cleared by the reset reaches
+       the core before the request. The core executes the write, answers it, and takes the toggle's fall
+       as a second access.
+   * - F3
+     - A core reset, and an apb reset during its handshake. After the apb release the core request is still
+       high. The apb side starts an access at once.
+     - A reset request synchronizer shows the core request low for two apb cycles, so the apb side
+       launches its toggle, then ends the access with pslverr, and the core executes it after the flush.
+   * - F4
+     - An apb reset while the toggle of a pending write is still in the core's synchronizer.
+     - With the request fields reset, the core executes an access with the fields at their reset value.
+   * - F5
+     - A core reset one to three core cycles after the core has answered a read, after the apb side has seen
+       the acknowledgement.
+     - With the read data cleared by the reset, the read ends with pready, without pslverr and with data 0.
+   * - T1
+     - On port 0 the client stalls during codeword 0, which is cut at its third block. Codeword 4 arrives on
+       port 0 while the stall lasts.
+     - Without an owed count the cut of codeword 4 overwrites the reserved error block of codeword 0. The
+       client closes codeword 0 with the error block of codeword 4 and then reads port 0 one codeword late.
+   * - T2
+     - On port 1 codeword 1 is cut at its third block. The client takes its two buffered blocks, and
+       codeword 5 starts while the error block of codeword 1 is still waiting.
+     - If codeword 5 is buffered because there is room, its first block reaches the client before the error
+       block of codeword 1 and is taken as part of codeword 1.
+
+The flush handshake model keeps the constant ``FLUSH_RULE``. Set to ``RULE_ENTRY`` (request in the first
+reset cycle without waiting for the old acknowledgement) it gives F1, and set to ``RULE_AFTER`` (request
+after the release) it gives F2.
