@@ -31,19 +31,25 @@ module apb_slave (
 );
 
   logic apb_hold;
+  logic apb_clear;
   logic ack_sync;
   logic ack_seen_q;
   logic busy_q;
   logic access;
+  logic launch;
 
   // FLUSH
+  // The core half needs no clear of its own, because reg_bus clears its answer toggle through
+  // the whole hold.
   xing_flush u_flush (
-    .clk_a  (apb_clk),
-    .rst_a  (apb_rst),
-    .hold_a (apb_hold),
-    .clk_b  (core_clk),
-    .rst_b  (core_rst),
-    .hold_b (core_hold)
+    .clk_a   (apb_clk),
+    .rst_a   (apb_rst),
+    .hold_a  (apb_hold),
+    .clear_a (apb_clear),
+    .clk_b   (core_clk),
+    .rst_b   (core_rst),
+    .hold_b  (core_hold),
+    .clear_b ()
   );
 
   sync_bit #(.STAGES(3)) u_ack_sync (
@@ -54,13 +60,13 @@ module apb_slave (
   );
 
   assign access = psel && penable && !pready;
+  assign launch = access && !busy_q && !apb_hold;
 
   // ACCESS CONTROL
   // A flush wins over an acknowledgement seen in the same cycle: the access then ends with
   // pslverr, because the far side may have been reset under it.
   always_ff @(posedge apb_clk) begin
     if (apb_hold) begin
-      xfer_req_toggle <= 1'b0;
       ack_seen_q <= 1'b0;
       busy_q <= 1'b0;
       pready <= access;
@@ -77,19 +83,27 @@ module apb_slave (
           prdata <= xfer_rdata;
         end
       end else if (access) begin
-        xfer_req_toggle <= !xfer_req_toggle;
         busy_q <= 1'b1;
       end
     end
   end
 
-  // REQUEST FIELDS
+  // REQUEST TOGGLE
+  // Kept through a reset until the flush request has risen, so the core never sees the toggle
+  // move before it sees the flush.
   always_ff @(posedge apb_clk) begin
-    if (apb_rst) begin
-      xfer_wr <= 1'b0;
-      xfer_addr <= '0;
-      xfer_wdata <= '0;
-    end else if (access && !busy_q && !apb_hold) begin
+    if (apb_clear) begin
+      xfer_req_toggle <= 1'b0;
+    end else if (launch) begin
+      xfer_req_toggle <= !xfer_req_toggle;
+    end
+  end
+
+  // REQUEST FIELDS
+  // Loaded only with the toggle and never reset, because the core may still be taking a toggle
+  // launched before an APB reset.
+  always_ff @(posedge apb_clk) begin
+    if (launch) begin
       xfer_wr <= pwrite;
       xfer_addr <= paddr;
       xfer_wdata <= pwdata;

@@ -26,6 +26,7 @@ module deskew_fifo
 
   logic        rx_hold;
   logic        core_hold;
+  logic        core_clear;
   logic        flush_start_q;
   logic        rx_hold_q;
   logic [1:0]  quiet_q;
@@ -34,6 +35,7 @@ module deskew_fifo
   logic        valid_core;
   logic [1:0]  tail_q;
   logic        read_flush;
+  logic        free_clear;
 
   // write side
   logic        locked_q;
@@ -86,20 +88,22 @@ module deskew_fifo
   // A lock loss or an overflow restarts the lane through the same flush as a reset, so
   // both halves always start again empty and at a codeword boundary.
   xing_flush u_flush (
-    .clk_a  (rx_clk),
-    .rst_a  (rx_rst || dsk_rst || flush_start_q),
-    .hold_a (rx_hold),
-    .clk_b  (core_clk),
-    .rst_b  (core_rst),
-    .hold_b (core_hold)
+    .clk_a   (rx_clk),
+    .rst_a   (rx_rst || dsk_rst || flush_start_q),
+    .hold_a  (rx_hold),
+    .clear_a (),
+    .clk_b   (core_clk),
+    .rst_b   (core_rst),
+    .hold_b  (core_hold),
+    .clear_b (core_clear)
   );
 
   // POINTER VALIDITY
-  // The far side learns of a flush only once the reset behind it has ended, so the write
-  // pointers are frozen, not cleared, when a flush begins. The valid flag falls first, and
-  // the pointers clear only after four rx cycles, by which time the read side has seen the
-  // flag low and holds its synchronizers in reset. A reset that arrives from the read side
-  // takes the same path.
+  // The far side can learn of a flush late, because a flush request waits until the
+  // acknowledgement of the previous one has fallen. The write pointers are therefore frozen,
+  // not cleared, when a flush begins. The valid flag falls first, and the pointers clear only
+  // after four rx cycles, by which time the read side has seen the flag low and holds its
+  // synchronizers in reset. A reset that arrives from the read side takes the same path.
   assign quiet_done = quiet_q == 2'd3;
 
   always_ff @(posedge rx_clk) begin
@@ -291,6 +295,10 @@ module deskew_fifo
   // The freed position can jump by a codeword slice, so each bank count walks towards it.
   // It steps at most once per rx period (two core cycles at 64GFC, four at 128GFC), so the
   // write side never samples a move of more than one between its own edges.
+  // In a core reset the pointers keep their value until the flush request has risen, since
+  // the write side still samples them until it sees that request.
+  assign free_clear = core_clear || (read_flush && !core_hold);
+
   assign even_free_target = free_ptr[7:1] + {6'd0, free_ptr[0]};
   assign odd_free_target = free_ptr[7:1];
   assign step = pace_q == 2'd0;
@@ -299,13 +307,13 @@ module deskew_fifo
   assign odd_free_next = odd_free_q + {6'd0, step && odd_free_q != odd_free_target};
 
   always_ff @(posedge core_clk) begin
-    if (read_flush) begin
+    if (free_clear) begin
       pace_q <= '0;
       even_free_q <= '0;
       odd_free_q <= '0;
       even_free_gray_q <= '0;
       odd_free_gray_q <= '0;
-    end else begin
+    end else if (!read_flush) begin
       if (step) begin
         pace_q <= mode_128 ? 2'd3 : 2'd1;
       end else begin

@@ -48,6 +48,7 @@ module lane_regs (
   logic        write_access;
 
   logic        rx_hold;
+  logic        rx_clear;
   logic        core_hold;
   logic        loss_toggle_q;
   logic        loss_toggle_sync;
@@ -72,18 +73,20 @@ module lane_regs (
   // LOCK LOSS CROSSING
   // The toggle is flushed with the receive domain, so a reset of either side never counts an event.
   xing_flush u_flush (
-    .clk_a  (rx_clk),
-    .rst_a  (rx_rst),
-    .hold_a (rx_hold),
-    .clk_b  (clk),
-    .rst_b  (rst),
-    .hold_b (core_hold)
+    .clk_a   (rx_clk),
+    .rst_a   (rx_rst),
+    .hold_a  (rx_hold),
+    .clear_a (rx_clear),
+    .clk_b   (clk),
+    .rst_b   (rst),
+    .hold_b  (core_hold),
+    .clear_b ()
   );
 
   always_ff @(posedge rx_clk) begin
-    if (rx_hold) begin
+    if (rx_clear) begin
       loss_toggle_q <= 1'b0;
-    end else if (rx_lock_loss) begin
+    end else if (rx_lock_loss && !rx_hold) begin
       loss_toggle_q <= !loss_toggle_q;
     end
   end

@@ -33,6 +33,8 @@ module reg_bus (
   logic        req_seen_q;
   logic        busy_q;
   logic        new_request;
+  logic        miss;
+  logic        answer;
   logic        top_hit;
   logic        lane_hit;
   logic [7:0]  lane_select;
@@ -73,35 +75,46 @@ module reg_bus (
 
   // BUS CONTROL
   // An address outside the top and lane blocks is answered here with an error.
+  assign miss = new_request && !top_hit && !lane_hit;
+  assign answer = !hold && (miss || (busy_q && any_ack));
+
   always_ff @(posedge clk) begin
     if (hold) begin
       req_seen_q <= 1'b0;
       busy_q <= 1'b0;
       top_req <= 1'b0;
       lane_req <= '0;
-      xfer_ack_toggle <= 1'b0;
-      xfer_err <= 1'b0;
-      xfer_rdata <= '0;
     end else begin
       top_req <= 1'b0;
       lane_req <= '0;
       if (new_request) begin
         req_seen_q <= req_sync;
-        if (top_hit || lane_hit) begin
-          busy_q <= 1'b1;
-          top_req <= top_hit;
-          lane_req <= lane_select;
-        end else begin
-          xfer_ack_toggle <= !xfer_ack_toggle;
-          xfer_err <= 1'b1;
-          xfer_rdata <= '0;
-        end
+        busy_q <= !miss;
+        top_req <= top_hit;
+        lane_req <= lane_select;
       end else if (busy_q && any_ack) begin
         busy_q <= 1'b0;
-        xfer_ack_toggle <= !xfer_ack_toggle;
-        xfer_err <= any_err;
-        xfer_rdata <= any_rdata;
       end
+    end
+  end
+
+  // ANSWER TOGGLE
+  // Cleared through the whole hold. After its own flush the core answers nothing until it has
+  // seen the old acknowledgement low, so the toggle is already 0 while its flush request waits.
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      xfer_ack_toggle <= 1'b0;
+    end else if (answer) begin
+      xfer_ack_toggle <= !xfer_ack_toggle;
+    end
+  end
+
+  // The answer fields are loaded only with the toggle and never cleared, because the APB side
+  // may take them after a core reset that follows the answer.
+  always_ff @(posedge clk) begin
+    if (answer) begin
+      xfer_err <= miss || any_err;
+      xfer_rdata <= miss ? '0 : any_rdata;
     end
   end
 

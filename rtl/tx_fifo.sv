@@ -41,21 +41,22 @@ module tx_fifo
   endfunction
 
   // FLUSH
-  logic tx_hold;
+  // Each side keeps its own pointers through a reset until its flush request has risen, and
+  // clears them then or when it sees the far request.
   logic core_clear;
+  logic tx_hold;
   logic tx_clear;
 
   xing_flush u_flush (
-    .clk_a  (core_clk),
-    .rst_a  (core_rst),
-    .hold_a (core_hold),
-    .clk_b  (tx_clk),
-    .rst_b  (tx_rst),
-    .hold_b (tx_hold)
+    .clk_a   (core_clk),
+    .rst_a   (core_rst),
+    .hold_a  (core_hold),
+    .clear_a (core_clear),
+    .clk_b   (tx_clk),
+    .rst_b   (tx_rst),
+    .hold_b  (tx_hold),
+    .clear_b (tx_clear)
   );
-
-  assign core_clear = core_rst || core_hold;
-  assign tx_clear = tx_rst || tx_hold;
 
   // STORAGE
   // Even and odd entries sit in separate banks, so a tx cycle that takes two words reads one
@@ -83,7 +84,7 @@ module tx_fifo
     if (core_clear) begin
       write_follow <= '0;
       write_gray <= '0;
-    end else begin
+    end else if (!core_hold) begin
       write_follow <= write_follow_next;
       write_gray <= gray6(write_follow_next);
     end
@@ -102,14 +103,14 @@ module tx_fifo
 
   sync_bit #(.WIDTH(5), .STAGES(3)) u_even_sync (
     .clk (core_clk),
-    .rst (core_clear),
+    .rst (core_hold),
     .d   (even_gray),
     .q   (even_gray_sync)
   );
 
   sync_bit #(.WIDTH(5), .STAGES(3)) u_odd_sync (
     .clk (core_clk),
-    .rst (core_clear),
+    .rst (core_hold),
     .d   (odd_gray),
     .q   (odd_gray_sync)
   );
@@ -119,7 +120,7 @@ module tx_fifo
   assign bank_lead = even_seen - odd_seen;
 
   always_ff @(posedge core_clk) begin
-    if (core_clear)
+    if (core_hold)
       txd_rd_ptr <= '0;
     else if (bank_lead != 5'd0 && !bank_lead[4])
       txd_rd_ptr <= {even_seen, 1'b0} - 6'd1;
@@ -133,7 +134,7 @@ module tx_fifo
 
   sync_bit #(.WIDTH(6), .STAGES(3)) u_write_sync (
     .clk (tx_clk),
-    .rst (tx_clear),
+    .rst (tx_hold),
     .d   (write_gray),
     .q   (write_gray_sync)
   );
@@ -145,7 +146,7 @@ module tx_fifo
 
   sync_bit #(.STAGES(3)) u_mode_sync (
     .clk (tx_clk),
-    .rst (tx_clear),
+    .rst (tx_hold),
     .d   (cfg_mode_128),
     .q   (mode_128)
   );
@@ -171,7 +172,7 @@ module tx_fifo
   assign available = write_seen - read_count;
   assign enough = (phase == 2'd0) ? (available >= 6'd2) : (available != 6'd0);
   assign start = available >= (mode_128 ? 6'(START_WORDS_128) : 6'(START_WORDS_64));
-  assign read = (running || start) && enough;
+  assign read = !tx_hold && (running || start) && enough;
   assign read_even = read && phase != 2'd2;
   assign read_odd = read && phase != 2'd1;
   assign word_even = bank_even[even_count[3:0]];

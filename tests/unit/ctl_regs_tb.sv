@@ -4,6 +4,7 @@ module ctl_regs_tb;
 
   localparam realtime APB_HALF = 5.0;
   localparam realtime CORE_HALF = 0.4444;
+  localparam logic [15:0] SCRATCH = 16'h0004;
   localparam realtime RX_HALF = 0.692;
 
   // CLOCKS AND RESETS
@@ -15,7 +16,10 @@ module ctl_regs_tb;
   logic rx_rst_n = 1'b0;
 
   always #(APB_HALF) apb_clk = !apb_clk;
-  always #(CORE_HALF) core_clk = !core_clk;
+  // The core clock is slowed in some reset cases, so that a toggle can sit in its synchronizer
+  // across an APB edge.
+  realtime core_half = CORE_HALF;
+  always #(core_half) core_clk = !core_clk;
   always #(RX_HALF) rx_clk = !rx_clk;
 
   // APB
@@ -217,6 +221,281 @@ module ctl_regs_tb;
     penable = 1'b0;
   endtask
 
+
+  // EXECUTION MONITOR
+  // Each reset case issues one write of a watched value to SCRATCH. Every register bus request
+  // while it is watched counts as a run of that write, and in a fields check a request with any
+  // other fields is an error. A write that has ended with pslverr may still run while the flush
+  // that ended it lasts, never after.
+  logic        watch_on = 1'b0;
+  logic [31:0] watch_value = '0;
+  int          watch_execs = 0;
+  int          watch_late = 0;
+  logic        watch_failed = 1'b0;
+  logic        fields_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (watch_on && (top_req || lane_req != '0)) begin
+      watch_execs++;
+      if (watch_failed && !u_apb.apb_hold) begin
+        watch_late++;
+      end
+    end
+    if (fields_on && (top_req || lane_req != '0)
+        && !(bus_wr && bus_addr == SCRATCH[7:0] && bus_wdata == watch_value)) begin
+      $error("core executed fields wr %b addr %h data %h, not the access issued", bus_wr, bus_addr, bus_wdata);
+      errors++;
+    end
+  end
+
+  task automatic watch(input logic [31:0] value);
+    watch_value = value;
+    watch_execs = 0;
+    watch_late = 0;
+    watch_failed = 1'b0;
+    watch_on = 1'b1;
+  endtask
+
+  // An access that ended without pslverr ran exactly once, and one that ended with pslverr never
+  // runs after it ended.
+  task automatic check_watched(input string name, input logic err, input realtime ended);
+    #300;
+    if (!err && watch_execs != 1) begin
+      $error("%s: write ended without error and ran %0d times", name, watch_execs);
+      errors++;
+    end
+    if (watch_late > 0) begin
+      $error("%s: write ended with pslverr at %0t and ran after the flush", name, ended);
+      errors++;
+    end
+    if (watch_execs > 1) begin
+      $error("%s: write ran %0d times", name, watch_execs);
+      errors++;
+    end
+    watch_on = 1'b0;
+  endtask
+
+  task automatic apb_setup(input logic write, input logic [15:0] addr, input logic [31:0] wdata);
+    @(posedge apb_clk);
+    #1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = addr;
+    pwdata = wdata;
+  endtask
+
+  task automatic apb_complete(output logic [31:0] rdata, output logic err, output realtime ended);
+    int wait_cycles;
+    wait_cycles = 0;
+    while (!pready && wait_cycles < 200) begin
+      @(posedge apb_clk);
+      #1;
+      wait_cycles++;
+    end
+    if (!pready) begin
+      $error("APB access to %h never completed", paddr);
+      errors++;
+    end
+    rdata = prdata;
+    err = pslverr;
+    ended = $realtime;
+    watch_failed = pslverr;
+    @(posedge apb_clk);
+    #1;
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic pulse_apb_reset(input realtime width);
+    apb_rst_n = 1'b0;
+    #(width);
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(input realtime width);
+    core_rst_n = 1'b0;
+    #(width);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic settle();
+    logic [31:0] rdata;
+    #400;
+    read_after_flush(16'h0000, rdata);
+  endtask
+
+  // F1: a second core reset after the core has dropped its flush request, before the APB side
+  // has seen it fall. The APB side leaves hold for a moment and starts a write, which must not
+  // run after it has ended with pslverr.
+  task automatic case_f1(input int delay);
+    logic [31:0] rdata;
+    logic err;
+    realtime ended;
+    watch(32'hF1F1_0000 + delay);
+    apb_setup(1'b1, SCRATCH, watch_value);
+    fork
+      begin
+        pulse_core_reset(0.3);
+        @(negedge u_apb.u_flush.b_req_q);
+        repeat (delay) @(posedge core_clk);
+        #0.1;
+        pulse_core_reset(0.3);
+      end
+      begin
+        @(posedge u_apb.apb_hold);
+        do begin
+          @(posedge apb_clk);
+          #0.1;
+        end while (u_apb.apb_hold);
+        penable = 1'b1;
+        #0.9;
+        apb_complete(rdata, err, ended);
+      end
+    join
+    check_watched($sformatf("F1 delay %0d", delay), err, ended);
+    settle();
+  endtask
+
+  // F2: an APB reset one or two APB cycles after a write launched its toggle, while the
+  // acknowledgement of the previous APB flush is still seen high.
+  task automatic case_f2(input int delay);
+    logic [31:0] rdata;
+    logic err;
+    realtime ended;
+    watch(32'hF2F2_0000 + delay);
+    apb_setup(1'b1, SCRATCH, watch_value);
+    pulse_apb_reset(0.3);
+    do begin
+      @(posedge apb_clk);
+      #0.1;
+    end while (u_apb.apb_hold);
+    penable = 1'b1;
+    @(posedge apb_clk);
+    repeat (delay - 1) @(posedge apb_clk);
+    #0.1;
+    fork
+      pulse_apb_reset(30.0);
+      begin
+        #0.9;
+        apb_complete(rdata, err, ended);
+      end
+    join
+    check_watched($sformatf("F2 delay %0d", delay), err, ended);
+    settle();
+  endtask
+
+  // F3: an APB reset during the flush of a core reset. The core request is still high at the
+  // APB release, and a write is presented in the first APB cycle after it.
+  task automatic case_f3(input realtime offset);
+    logic [31:0] rdata;
+    logic err;
+    realtime ended;
+    watch(32'hF3F3_0000 + int'(offset));
+    core_rst_n = 1'b0;
+    #(offset);
+    pulse_apb_reset(0.3);
+    @(negedge apb_rst);
+    #0.5;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = SCRATCH;
+    pwdata = watch_value;
+    @(posedge apb_clk);
+    #1;
+    penable = 1'b1;
+    fork
+      begin
+        #60;
+        core_rst_n = 1'b1;
+      end
+      apb_complete(rdata, err, ended);
+    join
+    if (!err) begin
+      $error("F3: write during a core reset ended without pslverr");
+      errors++;
+    end
+    check_watched("F3", err, ended);
+    settle();
+    read_after_flush(SCRATCH, rdata);
+    if (rdata !== 32'h0) begin
+      $error("F3: scratch is %h after the flush, the failed write ran", rdata);
+      errors++;
+    end
+  endtask
+
+  // F4: an APB reset while the toggle of a write is still in the core synchronizer. The core
+  // runs at a quarter of the APB rate here, so it takes the toggle after the next APB edge.
+  task automatic case_f4(input realtime half, input realtime offset);
+    logic [31:0] rdata;
+    logic err;
+    realtime ended;
+    core_half = half;
+    #100;
+    watch(32'hF4F4_0000 + int'(half * 10.0));
+    apb_setup(1'b1, SCRATCH, watch_value);
+    @(posedge apb_clk);
+    #(offset);
+    penable = 1'b1;
+    @(u_apb.xfer_req_toggle);
+    fields_on = 1'b1;
+    #0.1;
+    fork
+      pulse_apb_reset(0.3);
+      begin
+        #0.9;
+        apb_complete(rdata, err, ended);
+      end
+    join
+    #300;
+    fields_on = 1'b0;
+    check_watched($sformatf("F4 core half period %0.1f", half), err, ended);
+    core_half = CORE_HALF;
+    settle();
+  endtask
+
+  // F5: a core reset just after the core has answered a read. With a slow core the reset lands
+  // one to three core cycles after the answer, and with the normal core it lands after the APB
+  // side has seen the acknowledgement.
+  task automatic case_f5(input realtime half, input int cycles);
+    logic [31:0] rdata;
+    logic err;
+    realtime ended;
+    logic [31:0] value;
+    core_half = half;
+    #100;
+    value = 32'hF5F5_0000 + cycles;
+    expect_write(SCRATCH, value, 1'b0);
+    apb_setup(1'b0, SCRATCH, '0);
+    @(posedge apb_clk);
+    #1;
+    penable = 1'b1;
+    fork
+      begin
+        if (cycles > 0) begin
+          @(xfer_ack_toggle);
+          repeat (cycles - 1) @(posedge core_clk);
+          #0.1;
+        end else begin
+          do begin
+            @(posedge apb_clk);
+            #0.1;
+          end while (!(u_apb.busy_q && u_apb.ack_sync != u_apb.ack_seen_q));
+        end
+        pulse_core_reset(0.3);
+      end
+      apb_complete(rdata, err, ended);
+    join
+    if (!err && rdata !== value) begin
+      $error("F5 (core half period %0.1f, %0d cycles): read ended with data %h and no pslverr, expected %h",
+             half, cycles, rdata, value);
+      errors++;
+    end
+    core_half = CORE_HALF;
+    settle();
+  endtask
+
   // CHECKS
   initial begin
     logic [31:0] rdata;
@@ -376,6 +655,24 @@ module ctl_regs_tb;
     expect_write(16'h0004, 32'h8888_8888, 1'b0);
     expect_read(16'h0004, 32'h8888_8888, 1'b0);
 
+    // counterexamples of the flush handshake model
+    for (int delay = 0; delay < 21; delay++) begin
+      case_f1(delay);
+    end
+    case_f2(1);
+    case_f2(2);
+    case_f3(5.0);
+    case_f3(25.0);
+    case_f4(2.0, 1.0);
+    case_f4(2.0, 3.0);
+    case_f4(1.5, 2.0);
+    case_f5(CORE_HALF, 0);
+    case_f5(6.0, 1);
+    case_f5(6.0, 2);
+    case_f5(6.0, 3);
+    expect_write(SCRATCH, 32'h9999_9999, 1'b0);
+    expect_read(SCRATCH, 32'h9999_9999, 1'b0);
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -393,7 +690,7 @@ module ctl_regs_tb;
   end
 
   initial begin
-    #200000;
+    #400000;
     $error("watchdog");
     $finish;
   end

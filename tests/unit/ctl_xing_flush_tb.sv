@@ -49,54 +49,84 @@ module ctl_xing_flush_tb;
   int b_flushes = 0;
 
   // SAFETY
-  // A side that leaves its own flush must find that the far side was held at one of its clock
-  // edges after the reset had ended, so the far half of the crossing was cleared behind it.
+  // A side that leaves its own flush must find that the far side acknowledged its current
+  // request after that request rose. A stale acknowledgement from an earlier request does not
+  // count. When the request falls in the cycle the side resumes, the far side must still be held.
   logic a_own_flush = 1'b0;
   logic b_own_flush = 1'b0;
   logic a_hold_last = 1'b1;
   logic b_hold_last = 1'b1;
-  realtime a_reset_seen = 0;
-  realtime b_reset_seen = 0;
-  realtime a_hold_seen = 0;
-  realtime b_hold_seen = 0;
+  logic a_req_fell;
+  logic b_req_fell;
+  logic a_req_last = 1'b0;
+  logic b_req_last = 1'b0;
+  logic a_ack_last = 1'b0;
+  logic b_ack_last = 1'b0;
+  realtime a_req_rise = 0;
+  realtime b_req_rise = 0;
+  realtime a_ack_rise = 0;
+  realtime b_ack_rise = 0;
+  logic [1:0] a_far_req = '0;    // far request sampled at the last two edges of this side
+  logic [1:0] b_far_req = '0;
 
   always @(posedge clk_a) begin
     if (rst_a) begin
-      a_reset_seen = $realtime;
       a_own_flush = 1'b1;
     end
-    if (hold_a) begin
-      a_hold_seen = $realtime;
-    end
     #0.01;
+    if (dut.a_req_q === 1'b1 && a_req_last !== 1'b1) begin
+      a_req_rise = $realtime;
+    end
+    if (dut.a_ack_q === 1'b1 && a_ack_last !== 1'b1) begin
+      a_ack_rise = $realtime;
+    end
+    a_req_fell = a_req_last === 1'b1 && dut.a_req_q === 1'b0;
+    a_req_last = dut.a_req_q;
+    a_ack_last = dut.a_ack_q;
     if (a_hold_last && !hold_a && a_own_flush) begin
       a_flushes++;
       a_own_flush = 1'b0;
-      if (b_hold_seen <= a_reset_seen) begin
-        $error("side a resumed before side b was held after its reset");
+      if (b_ack_rise <= a_req_rise || (a_req_fell && !b_hold_last)) begin
+        $error("side a resumed before side b acknowledged its current request");
         errors++;
       end
     end
+    // A far request that was high at both earlier edges must hold this side now.
+    if (a_far_req == 2'b11 && hold_a !== 1'b1) begin
+      $error("side a not held although side b has requested a flush for two cycles");
+      errors++;
+    end
+    a_far_req = {a_far_req[0], dut.b_req_q === 1'b1};
     a_hold_last = hold_a;
   end
 
   always @(posedge clk_b) begin
     if (rst_b) begin
-      b_reset_seen = $realtime;
       b_own_flush = 1'b1;
     end
-    if (hold_b) begin
-      b_hold_seen = $realtime;
-    end
     #0.01;
+    if (dut.b_req_q === 1'b1 && b_req_last !== 1'b1) begin
+      b_req_rise = $realtime;
+    end
+    if (dut.b_ack_q === 1'b1 && b_ack_last !== 1'b1) begin
+      b_ack_rise = $realtime;
+    end
+    b_req_fell = b_req_last === 1'b1 && dut.b_req_q === 1'b0;
+    b_req_last = dut.b_req_q;
+    b_ack_last = dut.b_ack_q;
     if (b_hold_last && !hold_b && b_own_flush) begin
       b_flushes++;
       b_own_flush = 1'b0;
-      if (a_hold_seen <= b_reset_seen) begin
-        $error("side b resumed before side a was held after its reset");
+      if (a_ack_rise <= b_req_rise || (b_req_fell && !a_hold_last)) begin
+        $error("side b resumed before side a acknowledged its current request");
         errors++;
       end
     end
+    if (b_far_req == 2'b11 && hold_b !== 1'b1) begin
+      $error("side b not held although side a has requested a flush for two cycles");
+      errors++;
+    end
+    b_far_req = {b_far_req[0], dut.a_req_q === 1'b1};
     b_hold_last = hold_b;
   end
 
@@ -226,6 +256,35 @@ module ctl_xing_flush_tb;
     a_run = 1'b1;
     expect_released("reset of b with clock a stopped");
 
+    // F1: side b is reset again after it has dropped its request and before side a, on a slow
+    // clock, has seen the request fall. Side b must wait for a new acknowledgement.
+    a_half = 5.0;
+    for (int delay = 0; delay < 24; delay++) begin
+      reset_b_cycles(1);
+      @(negedge dut.b_req_q);
+      repeat (delay) @(posedge clk_b);
+      #0.05;
+      rst_b_direct = 1'b1;
+      @(posedge clk_b);
+      #0.05;
+      rst_b_direct = 1'b0;
+      expect_released($sformatf("F1, second reset %0d cycles after the request fell", delay));
+    end
+
+    // F3: side a is reset during the flush of a long reset of side b. After the release of a
+    // the request of b is still high and must hold side a without a gap.
+    for (int offset = 1; offset < 12; offset++) begin
+      fork
+        reset_b_cycles(120);
+        begin
+          repeat (offset) @(posedge clk_b);
+          pulse_a_pin(0.3);
+        end
+      join
+      expect_released($sformatf("F3, reset of a %0d cycles into the flush of b", offset));
+    end
+    a_half = 0.692;
+
     // random resets at two clock ratios
     mixed_resets(150, 1);
     expect_released("random resets, fast side a");
@@ -247,7 +306,7 @@ module ctl_xing_flush_tb;
   end
 
   initial begin
-    #100000;
+    #200000;
     $error("watchdog");
     $finish;
   end
