@@ -663,7 +663,7 @@ smallest sizes at which requests collide. ``make model`` runs both. They are not
    * - ``flush_handshake.m``
      - one APB master, two access identities, register bus answering after one or more core cycles
      - 1,559,895
-     - 144 s
+     - 193 s
      - no error
    * - ``turn_order.m``
      - four ports, codewords of 3 blocks, output buffer of 2 blocks plus the reserved slot, 2-bit owed
@@ -695,6 +695,9 @@ It checks the following.
 - Every access ends and both sides leave hold once the resets are released and both clocks run.
 - The sequence of review case S5 is reached and ends with pslverr: an odd number of accesses, a write, and
   a core reset before the core has seen it (covered 27,093 times).
+
+The core side clears its answer toggle for the whole of its hold, as ``reg_bus`` does, rather than only on
+the clear output of ``xing_flush``. The model carries that choice and still finds no error.
 
 The model leaves out the pointer crossings of the FIFOs, error answers of the register bus, the APB setup
 phase and metastability on the acknowledgement, which races no toggle. Liveness is checked without

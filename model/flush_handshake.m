@@ -338,7 +338,7 @@ ruleset miss_req : boolean; miss_toggle : boolean; answer : boolean do
     held := hold(CORE);
     seen := req_sync.stage[2];
 
-    if flush_edge(CORE, miss_req) then
+    if flush_edge(CORE, miss_req) | held then
       ack_toggle := false;
     end;
 
