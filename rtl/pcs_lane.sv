@@ -360,7 +360,8 @@ module pcs_lane
     .core_hold   (txd_hold),
     .tx_clk      (tx_clock),
     .tx_rst      (tx_rst),
-    .pma_tx_data (pma_tx_data)
+    .pma_tx_data (pma_tx_data),
+    .test_mode   (test_mode)
   );
 
   // SCAN

@@ -14,7 +14,9 @@ module tx_fifo
 
   input  logic              tx_clk,
   input  logic              tx_rst,
-  output logic [79:0]       pma_tx_data
+  output logic [79:0]       pma_tx_data,
+
+  input  logic              test_mode
 );
 
   // At 128GFC a lane slice arrives at one word every four core cycles until the next codeword
@@ -60,15 +62,47 @@ module tx_fifo
 
   // STORAGE
   // Even and odd entries sit in separate banks, so a tx cycle that takes two words reads one
-  // from each.
+  // from each. Each entry has a clock gate that opens only in the cycle that writes it. The
+  // enables are kept to a short decode of the write port, because the gate samples them at its
+  // own clock pin, ahead of the flops that it drives.
   logic [WORD_W-1:0] bank_even [16];
   logic [WORD_W-1:0] bank_odd [16];
 
-  always_ff @(posedge core_clk) begin
-    if (txd_wr_en && !txd_wr_addr[0])
-      bank_even[txd_wr_addr[4:1]] <= txd_wr_data;
-    if (txd_wr_en && txd_wr_addr[0])
-      bank_odd[txd_wr_addr[4:1]] <= txd_wr_data;
+  for (genvar row = 0; row < 16; row++) begin : g_row
+    logic              even_write;
+    logic              odd_write;
+    logic              even_clock;
+    logic              odd_clock;
+    logic [WORD_W-1:0] even_word;
+    logic [WORD_W-1:0] odd_word;
+
+    assign even_write = txd_wr_en && txd_wr_addr == {4'(row), 1'b0};
+    assign odd_write = txd_wr_en && txd_wr_addr == {4'(row), 1'b1};
+
+    clock_gate u_even_gate (
+      .clk     (core_clk),
+      .en      (even_write),
+      .test_en (test_mode),
+      .gclk    (even_clock)
+    );
+
+    clock_gate u_odd_gate (
+      .clk     (core_clk),
+      .en      (odd_write),
+      .test_en (test_mode),
+      .gclk    (odd_clock)
+    );
+
+    always_ff @(posedge even_clock) begin
+      even_word <= txd_wr_data;
+    end
+
+    always_ff @(posedge odd_clock) begin
+      odd_word <= txd_wr_data;
+    end
+
+    assign bank_even[row] = even_word;
+    assign bank_odd[row] = odd_word;
   end
 
   // WRITE POINTER CROSSING

@@ -16,6 +16,7 @@ rtl/tx_transcoder.sv
 rtl/tx_marker_insert.sv
 rtl/rs_encoder.sv
 rtl/tx_repack.sv
+rtl/clock_gate.sv
 rtl/tx_fifo.sv
 rtl/rx_transcoder.sv
 rtl/pcs_lane.sv

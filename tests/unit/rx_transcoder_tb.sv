@@ -170,7 +170,9 @@ module rx_transcoder_tb;
   int message_bits = 5140;
   int block_bits = 257;
 
-  task automatic make_codeword(bit mode_128, bit marker);
+  // A codeword with a tag of zero or more is all data, and every block carries the tag and its
+  // own position in the top 16 bits of its payload.
+  task automatic make_codeword(bit mode_128, bit marker, int tag = -1);
     tblock_t     tblocks [20];
     block_t      group [4];
     block_t      wanted [$];
@@ -182,6 +184,9 @@ module rx_transcoder_tb;
     for (int b = 0; b < message_blocks; b++) begin
       for (int k = 0; k < 4; k++)
         group[k] = random_block(data_percent);
+      if (tag >= 0)
+        for (int k = 0; k < 4; k++)
+          group[k] = {8'(tag), 8'(4 * b + k), 16'($urandom), $urandom, SYNC_DATA};
       tblocks[b] = encode_257(group);
       if ($urandom_range(99, 0) < corrupt_percent)
         tblocks[b] = corrupt_257(tblocks[b]);
@@ -285,6 +290,9 @@ module rx_transcoder_tb;
   int  symbols_count = 0;
   int  grp_requests = 0;
   bit  checking = 1'b1;
+  int  take_budget = -1;             // transfers left before ready drops, -1 for no limit
+  block_t taken_data [$];
+  bit     taken_last [$];
 
   task automatic check_transfer();
     int   size;
@@ -325,6 +333,14 @@ module rx_transcoder_tb;
       client_rx_ready = 1'b0;
     end else begin
       client_rx_ready = $urandom_range(99, 0) < ready_percent;
+    end
+    if (take_budget == 0)
+      client_rx_ready = 1'b0;
+    if (!rst && client_rx_valid && client_rx_ready) begin
+      taken_data.push_back(client_rx_data);
+      taken_last.push_back(client_rx_last);
+      if (take_budget > 0)
+        take_budget--;
     end
     if (!rst && client_rx_valid && client_rx_ready && checking)
       check_transfer();
@@ -382,6 +398,66 @@ module rx_transcoder_tb;
              cuts_seen, uncorrectable_count);
   endtask
 
+  // TURN CHECK
+  // Walks what the client took on one port against the tagged codewords dealt to it. A turn
+  // holds its own codeword's blocks from position 0 in order and ends with client_rx_last, on
+  // the codeword's last block or on an error block after whole 257-bit blocks. kept gives the
+  // blocks expected before that error block, 80 for a whole codeword, or -1 for either.
+  task automatic check_turns(string name, int numbers [$], int kept [$]);
+    int     turn;
+    int     position;
+    block_t data;
+    string  outcome;
+    turn = 0;
+    position = 0;
+    outcome = "";
+    foreach (taken_data[i]) begin
+      data = taken_data[i];
+      if (turn >= numbers.size()) begin
+        $error("%s: transfer %0d after the last turn, data %h", name, i, data);
+        errors++;
+        break;
+      end
+      if (data === ERROR_BLOCK) begin
+        if (!taken_last[i]) begin
+          $error("%s: codeword %0d has an error block without last at block %0d", name, numbers[turn],
+                 position);
+          errors++;
+        end else if (position % 4 != 0) begin
+          $error("%s: codeword %0d cut inside a 257-bit block, after %0d blocks", name, numbers[turn],
+                 position);
+          errors++;
+        end
+      end else begin
+        if (data[1:0] !== SYNC_DATA || data[65:58] !== 8'(numbers[turn]) || data[57:50] !== 8'(position)) begin
+          $error("%s: turn of codeword %0d took block %0d of codeword %0d as its block %0d", name,
+                 numbers[turn], data[57:50], data[65:58], position);
+          errors++;
+        end
+        position++;
+        if (taken_last[i] && position != 80) begin
+          $error("%s: codeword %0d ended with a data block after %0d blocks", name, numbers[turn], position);
+          errors++;
+        end
+      end
+      if (taken_last[i]) begin
+        if (kept[turn] >= 0 && position != kept[turn]) begin
+          $error("%s: codeword %0d gave %0d blocks before its last, expected %0d", name, numbers[turn],
+                 position, kept[turn]);
+          errors++;
+        end
+        outcome = {outcome, $sformatf(" %0d:%0d", numbers[turn], position)};
+        turn++;
+        position = 0;
+      end
+    end
+    if (turn != numbers.size()) begin
+      $error("%s: %0d turns closed for %0d codewords", name, turn, numbers.size());
+      errors++;
+    end
+    $display("%s: blocks per codeword%s", name, outcome);
+  endtask
+
   task automatic restart(int cycles = 3);
     rst = 1'b1;
     repeat (cycles)
@@ -410,6 +486,9 @@ module rx_transcoder_tb;
     status_expected_symbols = 0;
     stall_left = 0;
     checking = 1'b1;
+    take_budget = -1;
+    taken_data.delete();
+    taken_last.delete();
     rst = 1'b0;
   endtask
 
@@ -523,6 +602,58 @@ module rx_transcoder_tb;
     send(1'b0, 6, 3);
     wait_drained();
     expect_whole("one-cycle reset", 0);
+
+    // T1: port 0 stalls through codeword 0, which is cut at its third 257-bit block, and
+    // codeword 4 arrives while the stall lasts
+    restart();
+    fail_percent = 0;
+    corrupt_percent = 0;
+    codeword_gap = 212 - WORDS_528;
+    take_budget = 0;
+    make_codeword(1'b1, 1'b0, 0);
+    make_codeword(1'b1, 1'b0, 4);
+    make_codeword(1'b1, 1'b0, 8);
+    while (word_queue.size() > WORDS_528)
+      @(negedge clk);
+    repeat (20)
+      @(negedge clk);
+    if (taken_data.size() != 0 || dropped_count != 2) begin
+      $error("T1: %0d blocks taken and %0d codewords cut during the stall, expected 0 and 2",
+             taken_data.size(), dropped_count);
+      errors++;
+    end
+    take_budget = -1;
+    wait_drained();
+    check_turns("T1", '{0, 4, 8}, '{8, 0, 80});
+    expect_whole("T1", 2);
+
+    // T2: port 1 cuts codeword 1 at its third block, the client takes the buffered blocks and
+    // stalls again, and codeword 5 starts while the error block of codeword 1 waits. With 7
+    // taken the eighth block still sits in the port register and the turn is owed, so codeword
+    // 5 must be lost whole. With 8 taken the error block has reached the port register.
+    for (int taken = 7; taken <= 8; taken++) begin
+      restart();
+      take_budget = 0;
+      make_codeword(1'b1, 1'b0, 1);
+      make_codeword(1'b1, 1'b0, 5);
+      make_codeword(1'b1, 1'b0, 9);
+      while (dropped_count == 0)
+        @(negedge clk);
+      take_budget = taken;
+      while (word_queue.size() > 2 * WORDS_528 - 6)
+        @(negedge clk);
+      repeat (2)
+        @(negedge clk);
+      if (taken_data.size() != taken || taken_last.sum() with (int'(item)) != 0) begin
+        $error("T2: %0d blocks and %0d lasts taken when codeword 5 started, expected %0d and 0",
+               taken_data.size(), taken_last.sum() with (int'(item)), taken);
+        errors++;
+      end
+      take_budget = -1;
+      wait_drained();
+      check_turns($sformatf("T2 after %0d", taken), '{1, 5, 9}, '{8, (taken == 7) ? 0 : -1, 80});
+      expect_whole($sformatf("T2 after %0d", taken), -1);
+    end
 
     if (errors == 0)
       $display("BENCH PASS");

@@ -36,7 +36,8 @@ module tx_fifo_tb;
     .core_hold   (core_hold),
     .tx_clk      (tx_clk),
     .tx_rst      (tx_rst),
-    .pma_tx_data (pma_tx_data)
+    .pma_tx_data (pma_tx_data),
+    .test_mode   (1'b0)
   );
 
   // FAILURES

@@ -6,5 +6,6 @@ rtl/tx_transcoder.sv
 rtl/tx_marker_insert.sv
 rtl/rs_encoder.sv
 rtl/tx_repack.sv
+rtl/clock_gate.sv
 rtl/tx_fifo.sv
 tests/unit/tx_path_tb.sv
