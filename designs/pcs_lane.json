@@ -1,0 +1,117 @@
+{
+  "top": "pcs_lane",
+  "files": [
+    "rtl/pcs_pkg.sv",
+    "rtl/gf_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/lane_regs.sv",
+    "rtl/link_sequencer.sv",
+    "rtl/pcs_lane.sv",
+    "rtl/reset_sync.sv",
+    "rtl/rs_chien_forney.sv",
+    "rtl/rs_corrector.sv",
+    "rtl/rs_decoder.sv",
+    "rtl/rs_encoder.sv",
+    "rtl/rs_kes.sv",
+    "rtl/rs_syndrome.sv",
+    "rtl/rx_frontend.sv",
+    "rtl/rx_transcoder.sv",
+    "rtl/sync_bit.sv",
+    "rtl/tx_fifo.sv",
+    "rtl/tx_marker_insert.sv",
+    "rtl/tx_repack.sv",
+    "rtl/tx_transcoder.sv",
+    "rtl/xing_flush.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.384,
+      "target_ns": 1.384
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.384,
+      "target_ns": 1.384
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pcs_top_tb",
+    "files": [
+      "rtl/apb_slave.sv",
+      "rtl/client_port_rx.sv",
+      "rtl/client_port_tx.sv",
+      "rtl/delay_buffer.sv",
+      "rtl/deskew_fifo.sv",
+      "rtl/lane_aligner.sv",
+      "rtl/pcs_top.sv",
+      "rtl/reg_bus.sv",
+      "rtl/sram_128x64.sv",
+      "rtl/sram_64x64.sv",
+      "rtl/top_regs.sv",
+      "rtl/tx_distributor.sv",
+      "tb/model/rs_model_pkg.sv",
+      "tb/model/pcs_model_pkg.sv",
+      "tb/pcs_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/100fs",
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=skew128 +m=5 +seed=2",
+      "+test=skew128 +m=6 +seed=3",
+      "+test=uncorrectable +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=domain_reset +seed=6",
+      "+test=negotiate +seed=7",
+      "+test=relock +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=registers +seed=10"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/model/pcs_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
