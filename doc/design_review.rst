@@ -69,7 +69,7 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
      - Every crossing flushes by handshake. The reset side holds its flush request until the far side
        acknowledges through a synchronizer, which works for any reset width and stays held off while the
        far clock is stopped.
-     - domain reset run (one-cycle core reset, core reset with rx_clk stopped, access in the first cycle
+     - core reset run (one-cycle core reset, core reset with rx_clk stopped, access in the first cycle
        after), flush unit bench
    * - R7
      - A client stall in mid-codeword outlasts the small receive buffer. The plan dropped whole codewords,
@@ -105,33 +105,33 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
      - high
      - The tx domain is released once the new rate and the tx clock are stable (``TX_SETTLE``), without
        waiting for signal detect. Each lane's rx domain is held for its own signal detect only.
-     - negotiation run (PMA looped back, one lane uncabled)
+     - negotiation run (PMA looped back, one lane uncabled), sequencer unit bench
    * - S2
      - At 128GFC the contiguous position of the transmit FIFO and of the deskew FIFO jumps by about nine
        entries when overlapping codewords change over, so their Gray pointers jumped too.
      - high
      - Each crossing pointer follows the contiguous position by at most one step a cycle.
-     - FIFO unit benches (assertion on each crossing pointer), 128GFC skew run
+     - FIFO and aligner unit benches (assertion on each crossing pointer), 128GFC skew run
    * - S3
      - At 128GFC a lane cannot tell whether an empty transmit slot lies inside a frame, because the group's
        frames run across four ports, so it could fill a frame with idle blocks.
      - medium
      - A new input ``client_tx_frame_N`` selects an error fill inside a frame and an idle fill between
        frames.
-     - transmit-fill checks
+     - transmit-fill checks of every testbench run
    * - S4
      - A long client stall lost a codeword whole, with no ``client_rx_last`` for it, so the client took the
        next codeword for the lost one and read 128GFC codewords out of order.
      - high
      - Turns owed are counted and paid, when ready returns, with one error block with ``client_rx_last``
        each before any later codeword. An overflow of the count raises the group reset.
-     - backpressure run (450-cycle stall)
+     - backpressure run (450-cycle stall), receive transcoder unit bench (cases T1 and T2)
    * - S5
      - A core reset could let a pending APB write complete as successful although the write was lost.
      - medium
      - Toggles cross in three flops and flush requests in two, and a flush has priority at the receiver.
        An access pending when a flush arrives ends with pslverr.
-     - APB reset run
+     - core reset run, register and flush unit benches (cases F1 to F5)
    * - S6
      - The 281-symbol marker window left no room for measurement. A true set at 100 ns of skew can be
        measured up to 291 symbols wide and was rejected every time.

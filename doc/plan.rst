@@ -557,7 +557,7 @@ Verification
 The specification and a reference model come first. The self-checking top-level testbench is written
 from this specification by an engineer other than the RTL's author. It drives the PMA, client, APB and
 SerDes sideband ports, checks every client block, PMA transmit word, pslverr and register value against
-the model, and runs the following.
+the model, and has ten runs, each named by its ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -566,64 +566,64 @@ the model, and runs the following.
    * - run
      - stimulus
      - checks
-   * - 64GFC workload run
-     - all eight lanes at 64GFC with sustained traffic, random symbol errors up to t in every codeword,
+   * - 64GFC workload run (``workload``)
+     - all eight lanes at 64GFC, M = 3, with sustained traffic both ways, random symbol errors up to t,
        marker symbols included, empty client slots inside and between frames
-     - client streams, no lock loss, PMA transmit stream with markers exactly 5440·M bits apart, fills,
-       counters, ``FIGURE codeword_cycles`` (core cycles per codeword delivered at a client port, worst
-       lane) at most 106. Its activity gives the power
-   * - 128GFC skew run
-     - both groups at 128GFC, M = 5, 100 ns of skew with the late lane behind and ahead, skews stepped
-       across the word phases, empty slots with ``client_tx_frame`` high and low
-     - codeword order across the four ports of each group, transmit dealing order, fills, ``ALIGN_FAIL``
-   * - 128GFC phase run
-     - as the skew run with an even M (8), and a late lane at each symbol phase of the PMA word
-     - marker sets accepted at every phase, no false set, codeword order
-   * - uncorrectable run
-     - t + 1 to t + 5 errors in chosen codewords at both rates, marker codewords included
-     - last four blocks of each such codeword are error blocks, earlier blocks as received, counters,
-       no correctable codeword marked
-   * - backpressure run
-     - client stalls in mid-codeword and between codewords on each port in turn at both rates, and one
-       stall of 450 cycles
+     - client streams, no lock loss, PMA transmit stream against the model with markers exactly 5440·M bits
+       apart, fills, counters, ``FIGURE codeword_cycles`` (core cycles per codeword delivered at a client
+       port, worst lane) at most 106. Its activity gives the power
+   * - 128GFC skew run (``skew128``, M = 5)
+     - both groups at 128GFC, one lane 279 symbols (99.5 ns) late in group 0 and one early in group 1,
+       empty slots with ``client_tx_frame`` high and low
+     - codeword order across the four ports of each group, transmit dealing order, fills
+   * - 128GFC phase run (``skew128``, M = 6)
+     - as the skew run with an even M, with the lanes in different word phases
+     - marker sets accepted, codeword order
+   * - uncorrectable run (``uncorrectable``)
+     - t + 1 to t + 5 errors in chosen codewords at both rates
+     - last four blocks of each such codeword are error blocks, earlier blocks as received,
+       ``CW_UNCORRECTABLE`` and ``CW_CORRECTED``, no correctable codeword marked
+   * - core reset run (``core_reset``)
+     - a long core reset, a one-cycle core reset and a core reset with rx_clk_2 stopped, all in mid-traffic,
+       and the APB write of review case S5 (odd number of accesses, then a write, then a core reset)
+     - ready and valid low during reset, an APB access in the first cycle after each reset, the S5 write
+       ends with pslverr
+   * - domain reset run (``domain_reset``)
+     - an rx lane reset, a tx quad reset and an apb reset, each alone in mid-traffic
+     - the other lanes undisturbed, PMA idle while held, first access after each reset
+   * - negotiation run (``negotiate``)
+     - 64GFC to 128GFC and back on group 0 with its PMA transmit looped back to its receive, traffic on
+       group 1, lane 3 uncabled on the way back
+     - both ends transmit, the uncabled lane holds only its own receiver, group 1 undisturbed
+   * - relock run (``relock``)
+     - five bad markers on a 64GFC lane, three on a 128GFC lane, then relock
+     - lock lost only after three, ``LOCK_LOSS``, dealing order kept across the relock
+   * - backpressure run (``backpressure``)
+     - client stalls of 3 and 200 cycles in mid-codeword on ports 0 to 3 in turn, 30-cycle stalls and one
+       stall of 450 cycles at 128GFC
      - cut codewords end with one error block and ``client_rx_last``, turns owed paid before any later
        codeword, ``CW_DROPPED``
-   * - relock run
-     - three bad markers in a row on one lane, two bad markers on another, then relock, at both rates
-     - lock lost only after three, ``LOCK_LOSS``, dealing order kept across the relock
-   * - domain reset run
-     - each reset alone in mid-traffic (core, each rx lane, each tx quad, group), a one-cycle core reset,
-       a core reset with rx_clk stopped
-     - behaviour of Kamnik-PCS ports and registers, Resets, and a transfer in the first cycle after each
-       reset ends
-   * - APB reset run
-     - apb and core resets while APB reads and writes are pending, and an access in the first cycle after
-     - every access pending at a flush ends with pslverr, and no lost write is reported as done
-   * - negotiation run
-     - 64GFC to 128GFC and back on one group with traffic on the other, PMA looped back, one lane uncabled
-     - both ends transmit, the uncabled lane holds only its own receiver, traffic on the other group
-       undisturbed
-   * - register run
-     - every register, every access type, the pslverr cases and the collisions of Kamnik-PCS ports and
-       registers, Registers
+   * - register run (``registers``)
+     - ID, SCRATCH, the pslverr cases, the equalizer setting, clear-on-read counters, retrain
      - reset values, read data, side effects, pslverr
 
 The transmit-fill checks (an empty slot becomes an error block inside a frame and an idle block between
-frames, and ``client_tx_last`` comes on the 80th or 76th slot) run in every run and are driven hardest in
-the 64GFC workload and 128GFC skew runs.
+frames, and ``client_tx_last`` comes on the 80th or 76th slot) run in every run.
 
-Unit benches:
+Unit benches in ``tests/unit`` add the cases that are hard to reach from the pins:
 
 - the decoder unit bench, with random codewords at both rates, measures the latency of the table above and
   checks the status of uncorrectable codewords
-- the FIFO unit benches run ``deskew_fifo`` and ``tx_fifo`` at both clock ratios and both rates, with an
-  assertion that each crossing pointer moves by at most one step a cycle
-- the flush unit bench runs ``xing_flush`` with resets of one cycle and of many, and with the far clock
-  stopped
+- the FIFO and aligner unit benches run ``deskew_fifo``, ``lane_aligner`` and ``tx_fifo`` at both clock
+  ratios and both rates, with an assertion that each crossing pointer moves by at most one step a cycle
+- the flush and register unit benches run ``xing_flush`` with resets of one cycle and of many and with the
+  far clock stopped, and the APB crossing through the model's counterexamples F1 to F5
+- the receive transcoder unit bench runs the model's counterexamples T1 and T2
+- the sequencer unit bench brings two sequencers up against each other and one uncabled lane
 
-Beyond the testbench, the project runs a scan shift simulation through every chain, a short four-state
-simulation in which no control output is unknown after reset, and flat timing across the hierarchy. The
-crossing, timing, clock-offset and hold-buffer checks are part of sign-off.
+A scan shift simulation through every chain, a short four-state simulation in which no control output is
+unknown after reset, and flat timing across the hierarchy belong to the first full pass to GDS and have not
+been run yet.
 
 Results of these runs are recorded in the runs folder.
 
@@ -674,7 +674,7 @@ smallest sizes at which requests collide. ``make model`` runs both. They are not
 
 Run times are for two threads. Each run also checks, as a liveness property, that a quiet state can be
 reached from every state. Counterexamples F1 to F5 and T1 to T2 below were found with the rules of the
-time, and each is a case of the APB reset run or the backpressure run.
+time, and each is a directed case of a unit bench.
 
 Flush handshake model
 ---------------------
@@ -740,7 +740,8 @@ These rules are part of the specification, and the RTL must follow them.
 Counterexamples
 ---------------
 
-Each row is a testbench case. F1 to F5 go into the APB reset run, T1 and T2 into the backpressure run.
+Each row is a directed case. F1 to F5 are cases of the register and flush unit benches, T1 and T2 of the
+receive transcoder unit bench.
 
 .. list-table::
    :header-rows: 1
