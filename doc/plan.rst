@@ -577,8 +577,9 @@ the model, and has ten runs, each named by its ``+test`` argument.
        empty slots with ``client_tx_frame`` high and low
      - codeword order across the four ports of each group, transmit dealing order, fills
    * - 128GFC phase run (``skew128``, M = 6)
-     - as the skew run with an even M, with the lanes in different word phases
-     - marker sets accepted, codeword order
+     - as the skew run with an even M, with the lanes in different word phases, then loss of signal detect
+       on lanes 2 and 7
+     - marker sets accepted, codeword order, ``GROUP_STATUS``, realignment with the dealing order kept
    * - uncorrectable run (``uncorrectable``)
      - t + 1 to t + 5 errors in chosen codewords at both rates
      - last four blocks of each such codeword are error blocks, earlier blocks as received,
@@ -589,15 +590,18 @@ the model, and has ten runs, each named by its ``+test`` argument.
      - ready and valid low during reset, an APB access in the first cycle after each reset, the S5 write
        ends with pslverr
    * - domain reset run (``domain_reset``)
-     - an rx lane reset, a tx quad reset and an apb reset, each alone in mid-traffic
-     - the other lanes undisturbed, PMA idle while held, first access after each reset
+     - an rx lane reset, a tx quad reset and an apb reset, each alone in mid-traffic; a signal detect drop
+       under eight core cycles on every lane, then loss of signal detect on every lane in turn
+     - the other lanes undisturbed, PMA idle while held, first access after each reset, ``LANE_STATUS``,
+       relock, ``LOCK_LOSS`` 0
    * - negotiation run (``negotiate``)
      - 64GFC to 128GFC and back on group 0 with its PMA transmit looped back to its receive, traffic on
        group 1, lane 3 uncabled on the way back
      - both ends transmit, the uncabled lane holds only its own receiver, group 1 undisturbed
    * - relock run (``relock``)
-     - five bad markers on a 64GFC lane, three on a 128GFC lane, then relock
-     - lock lost only after three, ``LOCK_LOSS``, dealing order kept across the relock
+     - two bad markers on lane 1, then three bad markers on every lane of both groups, one marker apart
+     - lock lost only after three, ``LOCK_LOSS`` of every lane, relock of every lane, dealing order kept
+       across the relock, the other group undisturbed
    * - backpressure run (``backpressure``)
      - client stalls of 3 and 200 cycles in mid-codeword on ports 0 to 3 in turn, 30-cycle stalls and one
        stall of 450 cycles at 128GFC

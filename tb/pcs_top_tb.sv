@@ -305,6 +305,7 @@ module pcs_top_tb;
   // Every generator waits for 1 ns so that the settings of time 0 are in place.
   bit loopback [2];
   bit uncabled [8];
+  bit signal_drop [8];
   bit rx_stop [8];
   bit far_mode_128 [2];
   real rx_phase [8];
@@ -369,8 +370,8 @@ module pcs_top_tb;
   bit marker_errors [10];
   int bad_every [10];
   int bad_serial [10];
-  int bad_markers [10];
-  int bad_marker_lane [10];
+  int bad_markers [8];          // per lane, damaged markers still to send
+  int bad_marker_delay [8];     // per lane, good markers to send first
   int skip_window [10];
   record_queue expect_q [16];
 
@@ -413,15 +414,26 @@ module pcs_top_tb;
 
     // marker damage
     if (record.marker) begin
-      if (bad_markers[stream] > 0) begin
+      bit damaged;
+      damaged = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if ((mode ? lane / 4 != stream - 8 : lane != stream) || bad_markers[lane] == 0)
+          continue;
+        if (bad_marker_delay[lane] > 0) begin
+          bad_marker_delay[lane]--;
+          continue;
+        end
         for (int k = 0; k < 3; k++) begin
-          flip_symbol(codeword, used, marker_position(mode, bad_marker_lane[stream], 2 * k));
+          flip_symbol(codeword, used, marker_position(mode, lane, 2 * k));
           count++;
         end
-        bad_markers[stream]--;
-        note($sformatf("stream %0d: marker of codeword %0d sent with three symbols damaged", stream, record.index));
+        bad_markers[lane]--;
+        damaged = 1;
+        note($sformatf("stream %0d: marker of codeword %0d sent with three symbols of lane %0d damaged",
+                       stream, record.index, lane));
         skip_window[stream] = 4 * far_period[stream >= 8 ? stream - 8 : stream / 4] + 2;
-      end else if (marker_errors[stream]) begin
+      end
+      if (!damaged && marker_errors[stream]) begin
         for (int lane = 0; lane < lanes; lane++) begin
           int hits;
           hits = rand_range(0, 2);
@@ -531,7 +543,8 @@ module pcs_top_tb;
 
   // PMA RECEIVE AND SERDES MODEL
   // Signal detect follows the far end transmitting: in loopback that is the lane's own transmit
-  // output, which stays all zeros while its transmit side is in reset.
+  // output, which stays all zeros while its transmit side is in reset. A signal drop clears signal
+  // detect alone and leaves the data and adaptation running.
   int activity [8];
   int adapt_count [8];
 
@@ -565,7 +578,7 @@ module pcs_top_tb;
         adapt_count[n] = (adapt_count[n] < 1000) ? adapt_count[n] + 1 : adapt_count[n];
       else
         adapt_count[n] = 0;
-      serdes_sig_det[n] <= signal;
+      serdes_sig_det[n] <= signal && !signal_drop[n];
       serdes_adapt_done[n] <= (adapt_count[n] >= 24);
     end
   end
@@ -1186,7 +1199,9 @@ module pcs_top_tb;
       rx_rst_n[n] = 1'b1;
     tx_rst_n[0] = 1'b1;
     tx_rst_n[1] = 1'b1;
-    #50;
+
+    // The APB crossing may still flush for 16 apb_clk cycles, and answers pslverr until then.
+    repeat (16) @(posedge apb_clk);
   endtask
 
   // Forget what a group's ports and streams carried, around a reset that restarts them.
@@ -1260,6 +1275,10 @@ module pcs_top_tb;
     if (which[3])
       expect_register(lane_reg(lane, SYM_CORRECTED), corrected_symbols[lane], $sformatf("lane %0d SYM_CORRECTED", lane));
   endtask
+
+  // LANE_STATUS of a lane that is up, and of one whose receiver waits for signal detect
+  localparam logic [31:0] STATUS_UP = 32'h39;
+  localparam logic [31:0] STATUS_NO_SIGNAL = 32'h22;
 
   task automatic expect_locked(int lane, bit locked);
     logic [31:0] status;
@@ -1376,6 +1395,36 @@ module pcs_top_tb;
     expect_transmit(8'hFF, 4, "128GFC");
     expect_no_skips(10'h300, "128GFC");
     expect_order_clean("128GFC");
+
+    // loss of signal on one lane of each group in turn
+    if (phases) begin
+      int lost [2];
+      lost = '{2, 7};
+      for (int group = 0; group < 2; group++) begin
+        logic [31:0] status;
+        int lane;
+        lane = lost[group];
+        signal_drop[lane] = 1;
+        rx_disrupt[8 + group] = 1;
+        disrupt_until[group] = core_cycle + 600;
+        repeat (40) @(posedge core_clk);
+        expect_register(lane_reg(lane, LANE_STATUS), STATUS_NO_SIGNAL, $sformatf("lane %0d without signal detect", lane));
+        expect_register(lane_reg(lane ^ 1, LANE_STATUS), STATUS_UP,
+                        $sformatf("lane %0d while lane %0d has no signal detect", lane ^ 1, lane));
+        apb_read_ok(REG_GROUP_STATUS, status);
+        if (status[5:0] !== (group ? 6'h01 : 6'h02))
+          fail($sformatf("GROUP_STATUS %h while lane %0d has no signal detect", status, lane));
+        signal_drop[lane] = 0;
+        wait_turns(8'hFF, 3, 30000, $sformatf("after the signal of lane %0d returned", lane));
+        expect_register(REG_GROUP_STATUS, 32'h3, $sformatf("both groups aligned after the signal of lane %0d returned", lane));
+        expect_register(lane_reg(lane, LANE_STATUS), STATUS_UP, $sformatf("lane %0d after its signal returned", lane));
+        expect_no_skips(group ? 10'h100 : 10'h200, $sformatf("the other group during the signal loss of lane %0d", lane));
+        skipped_records[8 + group] = 0;
+      end
+      for (int lane = 0; lane < 8; lane++)
+        expect_register(lane_reg(lane, LOCK_LOSS), 32'h0, $sformatf("lane %0d LOCK_LOSS", lane));
+      expect_order_clean("128GFC signal loss");
+    end
   endtask
 
   task automatic test_uncorrectable();
@@ -1548,8 +1597,36 @@ module pcs_top_tb;
     wait_turns(8'hFF, 3, 30000, "after the apb reset");
     expect_no_skips(10'h0DF, "apb reset");
     for (int lane = 0; lane < 8; lane++)
-      if (lane != 5)
-        expect_register(lane_reg(lane, LOCK_LOSS), 32'h0, $sformatf("lane %0d LOCK_LOSS", lane));
+      expect_register(lane_reg(lane, LOCK_LOSS), 32'h0, $sformatf("lane %0d LOCK_LOSS", lane));
+
+    // short signal drop on every lane
+    // Four rx cycles are under eight core cycles, half of the loss-of-signal time.
+    for (int lane = 0; lane < 8; lane++)
+      signal_drop[lane] = 1;
+    repeat (4) @(posedge rx_clk[0]);
+    for (int lane = 0; lane < 8; lane++)
+      signal_drop[lane] = 0;
+    repeat (60) @(posedge core_clk);
+    for (int lane = 0; lane < 8; lane++)
+      expect_register(lane_reg(lane, LANE_STATUS), STATUS_UP, $sformatf("lane %0d after a short signal drop", lane));
+
+    // loss of signal on every lane in turn
+    for (int lane = 0; lane < 8; lane++) begin
+      signal_drop[lane] = 1;
+      rx_disrupt[lane] = 1;
+      disrupt_until[lane / 4] = core_cycle + 600;
+      repeat (40) @(posedge core_clk);
+      expect_register(lane_reg(lane, LANE_STATUS), STATUS_NO_SIGNAL, $sformatf("lane %0d without signal detect", lane));
+      if (lane < 7)
+        expect_register(lane_reg(lane + 1, LANE_STATUS), STATUS_UP,
+                        $sformatf("lane %0d while lane %0d has no signal detect", lane + 1, lane));
+      signal_drop[lane] = 0;
+    end
+    wait_turns(8'hFF, 3, 30000, "after the signal drops");
+    for (int lane = 0; lane < 8; lane++) begin
+      expect_register(lane_reg(lane, LANE_STATUS), STATUS_UP, $sformatf("lane %0d after its signal returned", lane));
+      expect_register(lane_reg(lane, LOCK_LOSS), 32'h0, $sformatf("lane %0d LOCK_LOSS after loss of signal", lane));
+    end
   endtask
 
   task automatic test_negotiate();
@@ -1578,36 +1655,51 @@ module pcs_top_tb;
   endtask
 
   task automatic test_relock();
-    logic [31:0] count;
+    logic [31:0] value;
     bring_up();
     configure(0, 0, 3);
     configure(1, 1, 5);
     wait_turns(8'hFF, 3, 30000, "start");
 
-    // The far end runs a few codewords ahead of delivery, so the second group of bad markers
-    // follows the first at once: lane 1 sees five bad markers in a row and loses lock at the third.
+    // two bad markers keep lock
     bad_markers[1] = 2;
     wait_turns(8'h02, 8, 20000, "two bad markers on lane 1");
     expect_register(lane_reg(1, LOCK_LOSS), 0, "lane 1 LOCK_LOSS after two bad markers");
-    bad_markers[1] = 3;
-    wait (bad_markers[1] == 0);
-    wait_turns(8'h02, 10, 30000, "relock of lane 1");
-    expect_register(lane_reg(1, LOCK_LOSS), 1, "lane 1 LOCK_LOSS after five bad markers");
-    expect_locked(1, 1);
 
-    bad_marker_lane[9] = 2;
-    bad_markers[9] = 3;
-    wait (bad_markers[9] == 0);
+    // every 64GFC lane loses lock
+    // Lanes 1, 2, 3 and 0 in that order start three bad markers, one marker apart.
+    for (int lane = 0; lane < 4; lane++) begin
+      bad_markers[lane] = 3;
+      bad_marker_delay[lane] = (lane + 3) % 4;
+    end
+    wait (bad_markers[0] == 0 && bad_markers[1] == 0 && bad_markers[2] == 0 && bad_markers[3] == 0);
+    wait_turns(8'h0F, 10, 30000, "relock of group 0");
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(lane_reg(lane, LOCK_LOSS), 1, $sformatf("lane %0d LOCK_LOSS after its lock loss", lane));
+      expect_locked(lane, 1);
+    end
+    expect_no_skips(10'h200, "group 1 during the relock of group 0");
+
+    // every 128GFC lane loses lock
+    // Three lanes overlap in some marker codewords, which are then uncorrectable.
+    for (int s = 0; s < 4; s++)
+      skipped_records[s] = 0;
+    for (int lane = 4; lane < 8; lane++) begin
+      bad_markers[lane] = 3;
+      bad_marker_delay[lane] = lane - 4;
+    end
+    wait (bad_markers[4] == 0 && bad_markers[5] == 0 && bad_markers[6] == 0 && bad_markers[7] == 0);
     wait_turns(8'hF0, 6, 40000, "relock of group 1");
+    for (int lane = 0; lane < 8; lane++)
+      expect_register(lane_reg(lane, LOCK_LOSS), (lane >= 4) ? 1 : 0, $sformatf("lane %0d LOCK_LOSS", lane));
     for (int lane = 4; lane < 8; lane++)
-      expect_register(lane_reg(lane, LOCK_LOSS), (lane == 6) ? 1 : 0, $sformatf("lane %0d LOCK_LOSS", lane));
-    expect_locked(6, 1);
-    apb_read_ok(REG_GROUP_STATUS, count);
-    if (count[1] !== 1'b1 || count[5] !== 1'b0)
-      fail($sformatf("GROUP_STATUS %h after the relock of group 1", count));
-    apb_read_ok(REG_ALIGN_FAIL, count);
-    note($sformatf("ALIGN_FAIL %h", count));
-    expect_no_skips(10'h0FD, "lanes without marker damage");
+      expect_locked(lane, 1);
+    apb_read_ok(REG_GROUP_STATUS, value);
+    if (value[1] !== 1'b1 || value[5] !== 1'b0)
+      fail($sformatf("GROUP_STATUS %h after the relock of group 1", value));
+    apb_read_ok(REG_ALIGN_FAIL, value);
+    note($sformatf("ALIGN_FAIL %h", value));
+    expect_no_skips(10'h00F, "group 0 during the relock of group 1");
     expect_order_clean("relock");
   endtask
 
@@ -1761,6 +1853,9 @@ module pcs_top_tb;
     for (int n = 0; n < 8; n++) begin
       rx_rst_n[n] = 1'b0;
       uncabled[n] = 0;
+      signal_drop[n] = 0;
+      bad_markers[n] = 0;
+      bad_marker_delay[n] = 0;
       rx_stop[n] = 0;
       rx_phase[n] = 0.05 * rand_range(0, 26);
       lane_offset[n] = rand_range(0, 79);
@@ -1798,8 +1893,6 @@ module pcs_top_tb;
       marker_errors[s] = 0;
       bad_every[s] = 0;
       bad_serial[s] = 0;
-      bad_markers[s] = 0;
-      bad_marker_lane[s] = 1;
       skip_window[s] = 0;
       rx_synced[s] = 0;
       rx_disrupt[s] = 0;
