@@ -32,3 +32,12 @@ pcs_lane-equiv: pcs_lane-place
 	cp -r $(LANE_WORK)/synth/hints $(LANE_EQUIV)/in/hints
 	cp tools/equiv/pcs_lane.yaml $(LANE_EQUIV)/job.yaml
 	$(call equivalence,$(LANE_EQUIV))
+
+# UNIT BENCHES
+# $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS): four-state run of one unit bench from the project root.
+simulate = $(SIMULATOR) -f $(1) --timescale 1ns/1ps --top $(2) --seed $(3) $(4)
+
+# TOOL CHECK
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH_TOOL) laypnr poppy $(EQUIV_TOOL); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
