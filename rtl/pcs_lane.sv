@@ -194,13 +194,35 @@ module pcs_lane
     .q   ({tx_in_reset, rx_in_reset})
   );
 
+  // REGISTER BUS INPUT STAGE
+  // The top drives every lane's bus from one set of flops, up to 560 um away, so the bus is
+  // registered at the pins before the register decode. An access is answered one cycle later.
+  logic        bus_req_q;
+  logic        bus_wr_q;
+  logic [7:0]  bus_addr_q;
+  logic [31:0] bus_wdata_q;
+
+  always_ff @(posedge core_clock) begin
+    if (core_rst) begin
+      bus_req_q <= 1'b0;
+    end else begin
+      bus_req_q <= reg_req;
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    bus_wr_q <= reg_wr;
+    bus_addr_q <= reg_addr;
+    bus_wdata_q <= reg_wdata;
+  end
+
   lane_regs u_regs (
     .clk               (core_clock),
     .rst               (core_rst),
-    .reg_req           (reg_req),
-    .reg_wr            (reg_wr),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
+    .reg_req           (bus_req_q),
+    .reg_wr            (bus_wr_q),
+    .reg_addr          (bus_addr_q),
+    .reg_wdata         (bus_wdata_q),
     .reg_ack           (reg_ack),
     .reg_err           (reg_err),
     .reg_rdata         (reg_rdata),
