@@ -5,6 +5,8 @@ source $constraints/pcs_lane.clocks.sdc
 # Functional clocks only. scan_en stays free here, so placement and repair also see the shift paths
 # between flops of one domain and pad their hold; the shift mode checks them at scan_clk.
 set_case_analysis 0 [get_ports test_mode]
+# The scan clock is held low outside shift.
+set_case_analysis 0 [get_ports scan_clk]
 
 source $constraints/drivers.sdc
 source $constraints/derates.sdc

@@ -6,6 +6,8 @@ source $constraints/pcs_lane.clocks.sdc
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan flops capture functional data.
 set_case_analysis 0 [get_ports scan_en]
+# The scan clock is held low outside shift.
+set_case_analysis 0 [get_ports scan_clk]
 
 source $constraints/drivers.sdc
 source $constraints/derates.sdc

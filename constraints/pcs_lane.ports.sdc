@@ -41,15 +41,20 @@ set_output_delay {*}$core -max 200 [get_ports {client_rx_data* client_rx_valid c
 set_output_delay {*}$core -min 0 [get_ports {client_rx_data* client_rx_valid client_rx_last client_tx_ready client_tx_last}]
 
 # REGISTER BUS AND GROUP CONTROL
-# The top registers these next to each lane, so they see a short wire like the decoder input.
-set_input_delay {*}$core -max 250 [get_ports {reg_req reg_wr reg_addr* reg_wdata* grp_rst cfg_* lane_id*}]
-set_input_delay {*}$core -min 0 [get_ports {reg_req reg_wr reg_addr* reg_wdata* grp_rst cfg_* lane_id*}]
+# The top drives the register bus of all eight lanes from one set of flops, up to 560 um away, and the
+# partition registers it at the pins, so most of the period is the top's. Group control is registered
+# next to each lane, so it sees a short wire like the decoder input.
+set_input_delay {*}$core -max 600 [get_ports {reg_req reg_wr reg_addr* reg_wdata*}]
+set_input_delay {*}$core -min 0 [get_ports {reg_req reg_wr reg_addr* reg_wdata*}]
+set_input_delay {*}$core -max 250 [get_ports {grp_rst cfg_* lane_id*}]
+set_input_delay {*}$core -min 0 [get_ports {grp_rst cfg_* lane_id*}]
 set_output_delay {*}$core -max 250 [get_ports {reg_ack reg_err reg_rdata* grp_rst_req}]
 set_output_delay {*}$core -min 0 [get_ports {reg_ack reg_err reg_rdata* grp_rst_req}]
 
 # SERDES SIDEBAND
-# Settings for the SerDes, which reads them through its own synchronizers.
-set_output_delay {*}$core -max 300 [get_ports {serdes_rate serdes_eq*}]
+# Settings for the SerDes, which reads them through its own synchronizers. The top's 300 ps pin
+# budget plus 50 ps for its port buffer and the wire to the south pin.
+set_output_delay {*}$core -max 350 [get_ports {serdes_rate serdes_eq*}]
 set_output_delay {*}$core -min 0 [get_ports {serdes_rate serdes_eq*}]
 
 # SCAN PORTS

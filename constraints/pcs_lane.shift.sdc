@@ -10,6 +10,8 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# The functional clocks are held low in shift, behind the muxes that select scan_clk.
+set_case_analysis 0 [get_ports {core_clk rx_clk tx_clk}]
 
 source $constraints/drivers.sdc
 source $constraints/derates.sdc

@@ -5,10 +5,9 @@ set_max_delay 888.8 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n rx_rst_n_* tx_rst_n_* serdes_sig_det_* serdes_adapt_done_*}]
 
 # PARTITION RESETS AND SIDEBAND
-# Each partition takes its resets and SerDes status raw and synchronizes them itself.
+# Each partition takes its resets and SerDes status raw and synchronizes them itself. Its view has
+# no check on these pins, so this bound on the wire from the port is their only one at this level.
 set_max_delay 888.8 -ignore_clock_latency -to [get_pins {g_lane*/core_rst_n g_lane*/rx_rst_n g_lane*/tx_rst_n g_lane*/serdes_sig_det g_lane*/serdes_adapt_done}]
-# No hold relation exists for these pins, which change at any time.
-set_false_path -hold -to [get_pins {g_lane*/core_rst_n g_lane*/rx_rst_n g_lane*/tx_rst_n g_lane*/serdes_sig_det g_lane*/serdes_adapt_done}]
 
 # DESKEW FIFOS
 # Gray write pointers and flush handshakes cross from each lane's rx_clk; the SRAM word is written
@@ -32,19 +31,16 @@ set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # TRANSMIT CLOCKS
-# Transmit FIFO pointers and flush handshakes inside each partition cross between core_clk and its
-# quad's tx_clk; the partition's timing view shows them at its txd_ pins.
+# Each partition synchronizes its transmit FIFO pointers itself, so at this level core_clk reaches
+# a quad's tx_clk only where the group mode enters the partition's transmit synchronizer.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk_*]
 # Asynchronous clocks have no hold relation; the synchronizers take the metastability.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk_*]
-# Read pointers back to the core side, through synchronizers.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks tx_clk_*] -to [get_clocks core_clk]
-# Asynchronous clocks have no hold relation; the synchronizers take the metastability.
-set_false_path -hold -from [get_clocks tx_clk_*] -to [get_clocks core_clk]
 
 # STATIC CONFIGURATION
 # Group mode and marker period change only inside a group reset, which holds every reader in the
-# partitions in reset for 64 core cycles; lane_id is tied. Two rx periods, as in the partition.
-set_max_delay 2768 -ignore_clock_latency -to [get_pins {g_lane*/cfg_* g_lane*/lane_id*}]
-# Hold stays at the launching edge; the bits are stable long before the readers leave reset.
-set_false_path -hold -to [get_pins {g_lane*/cfg_* g_lane*/lane_id*}]
+# partitions in reset for 64 core cycles. Two rx periods, as in the partition. lane_id is tied and
+# needs no bound.
+set_max_delay 2768 -ignore_clock_latency -to [get_pins {g_lane*/cfg_*}]
+# The bits are stable long before the readers leave reset, so no hold relation exists.
+set_false_path -hold -to [get_pins {g_lane*/cfg_*}]

@@ -5,6 +5,8 @@ source $constraints/pcs_top.clocks.sdc
 # Functional clocks only. scan_en stays free here, so placement and repair also see the shift paths
 # between flops of one domain and pad their hold; the shift mode checks them at scan_clk.
 set_case_analysis 0 [get_ports test_mode]
+# The scan clock is held low outside shift.
+set_case_analysis 0 [get_ports scan_clk]
 
 source $constraints/drivers.sdc
 source $constraints/derates.sdc
@@ -15,7 +17,3 @@ source $constraints/pcs_top.crossings.sdc
 # SCAN ENABLE
 set_input_delay {*}$core -max 250 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-
-# SCAN CLOCK
-# scan_clk reaches only the partitions' shift-mode clock muxes and has no clock in this mode.
-set_false_path -to [get_pins g_lane*/scan_clk]

@@ -6,13 +6,11 @@ source $constraints/pcs_top.clocks.sdc
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan flops capture functional data.
 set_case_analysis 0 [get_ports scan_en]
+# The scan clock is held low outside shift.
+set_case_analysis 0 [get_ports scan_clk]
 
 source $constraints/drivers.sdc
 source $constraints/derates.sdc
 source $constraints/sram_derates.sdc
 source $constraints/pcs_top.ports.sdc
 source $constraints/pcs_top.crossings.sdc
-
-# SCAN CLOCK
-# scan_clk reaches only the partitions' shift-mode clock muxes and has no clock in this mode.
-set_false_path -to [get_pins g_lane*/scan_clk]

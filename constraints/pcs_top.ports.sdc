@@ -32,8 +32,13 @@ set_output_delay {*}$core -max 300 [get_ports {serdes_rate_* serdes_eq_*}]
 set_output_delay {*}$core -min 0 [get_ports {serdes_rate_* serdes_eq_*}]
 
 # SCAN PORTS
-# Chain heads and tails are ordinary flops, so the scan ports also carry a core-clock budget outside shift.
-set_input_delay {*}$core -max 250 [get_ports scan_in*]
+# Chain heads and tails are ordinary flops, so the scan ports are timed on core_clk outside shift,
+# with no outside budget. Shift mode holds them to their budget at scan_clk.
+set_input_delay {*}$core -max 0 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 250 [get_ports scan_out*]
+set_output_delay {*}$core -max 0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Outside shift the scan flops ignore their scan inputs and nothing samples a chain's tail, so no
+# setup relation exists at these ports. Their hold checks stay.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

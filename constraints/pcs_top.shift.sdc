@@ -10,6 +10,8 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# The functional clocks are held low in shift, behind the muxes that select scan_clk.
+set_case_analysis 0 [get_ports {core_clk apb_clk rx_clk_* tx_clk_*}]
 
 source $constraints/drivers.sdc
 source $constraints/derates.sdc
@@ -31,3 +33,7 @@ set_output_delay {*}$scan -min 0 [all_outputs]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n rx_rst_n_* tx_rst_n_* serdes_sig_det_* serdes_adapt_done_*}]
 # No hold relation exists for these inputs, which arrive at any time.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n rx_rst_n_* tx_rst_n_* serdes_sig_det_* serdes_adapt_done_*}]
+
+# PARTITION RESETS AND SIDEBAND
+# The partitions' views have no check on these pins, so the wire from the port is bounded here.
+set_max_delay 5000 -ignore_clock_latency -to [get_pins {g_lane*/core_rst_n g_lane*/rx_rst_n g_lane*/tx_rst_n g_lane*/serdes_sig_det g_lane*/serdes_adapt_done}]

@@ -11,6 +11,7 @@ LANE_SYNTH = $(LANE_WORK)/synth/synth.v
 LANE_RESULTS = $(LANE_WORK)/results/asap7/pcs_lane/base
 LANE_SLOW_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
 LANE_FAST_LIBS = $(filter-out %_250407.lib.gz,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*.lib*))
+LANE_TYPICAL_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*)
 LANE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pcs_lane/config.mk \
   WORK_HOME=$(LANE_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
   SYNTH_NETLIST_FILES=$(LANE_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
@@ -48,13 +49,15 @@ pcs_lane-check: pcs_lane-place
 
 # ABSTRACT VIEWS
 # LEF and a timing view per corner, from the placed partition and an SDC without driving cells.
+# Each corner has a session of its own.
 LANE_ABSTRACT = $(LANE_WORK)/abstract
-$(LANE_ABSTRACT)/pcs_lane.lef: $(LANE_RESULTS)/3_place.odb constraints/pcs_lane.abstract.sdc
+LANE_ABSTRACT_RUN = ABSTRACT_ODB=$(LANE_RESULTS)/3_place.odb ABSTRACT_SDC=$(CURDIR)/constraints/pcs_lane.abstract.sdc \
+  ABSTRACT_DIR=$(LANE_ABSTRACT) DESIGN=pcs_lane $(PNR) flow/scripts/write_abstract.tcl
+$(LANE_ABSTRACT)/pcs_lane.lef: $(LANE_RESULTS)/3_place.odb constraints/pcs_lane.abstract.sdc $(wildcard constraints/pcs_lane.*.sdc)
 	mkdir -p $(LANE_ABSTRACT)
-	ABSTRACT_CORNER=slow ABSTRACT_LIBS="$(LANE_SLOW_LIBS)" ABSTRACT_ODB=$< ABSTRACT_SDC=$(CURDIR)/constraints/pcs_lane.abstract.sdc \
-	  ABSTRACT_DIR=$(LANE_ABSTRACT) DESIGN=pcs_lane $(PNR) flow/scripts/write_abstract.tcl > $(LANE_ABSTRACT)/slow.log 2>&1
-	ABSTRACT_CORNER=fast ABSTRACT_LIBS="$(LANE_FAST_LIBS)" ABSTRACT_ODB=$< ABSTRACT_SDC=$(CURDIR)/constraints/pcs_lane.abstract.sdc \
-	  ABSTRACT_DIR=$(LANE_ABSTRACT) DESIGN=pcs_lane $(PNR) flow/scripts/write_abstract.tcl > $(LANE_ABSTRACT)/fast.log 2>&1
+	ABSTRACT_CORNER=slow ABSTRACT_LIBS="$(LANE_SLOW_LIBS)" $(LANE_ABSTRACT_RUN) > $(LANE_ABSTRACT)/slow.log 2>&1
+	ABSTRACT_CORNER=typical ABSTRACT_LIBS="$(LANE_TYPICAL_LIBS)" $(LANE_ABSTRACT_RUN) > $(LANE_ABSTRACT)/typical.log 2>&1
+	ABSTRACT_CORNER=fast ABSTRACT_LIBS="$(LANE_FAST_LIBS)" $(LANE_ABSTRACT_RUN) > $(LANE_ABSTRACT)/fast.log 2>&1
 .PHONY: pcs_lane-abstract
 pcs_lane-abstract: $(LANE_ABSTRACT)/pcs_lane.lef
 
@@ -96,4 +99,4 @@ pcs_top-check: pcs_top-place
 	    > $(TOP_WORK)/check_$$mode.log 2>&1 || { grep "CHECK" $(TOP_WORK)/check_$$mode.log | head -40; exit 1; }; \
 	  tail -1 $(TOP_WORK)/check_$$mode.log; \
 	done
-	python3 scripts/check_floorplan.py --def $(TOP_RESULTS)/3_place.def --config flow/pcs_top/config.mk
+	python3 scripts/check_floorplan.py --def $(TOP_RESULTS)/3_place.def --config flow/pcs_top/config.mk --lef $(LANE_ABSTRACT)/pcs_lane.lef

@@ -2,11 +2,12 @@ Runs
 ====
 
 Each run below was placed with the flow in ``flow/`` and judged with the stage check
-(``flow/scripts/check_stage.tcl``) in the flow, func and shift constraints. Timing is at
-placement, with placement parasitics and ideal clocks, at the slow (SS, 0.63 V, 100 C) and
-fast (FF) corners with 5% OCV. Hold before the tree is only indicative. Routing has not been run,
-so there is no overflow or DRC figure yet. Figures that rest on the partition's abstract or on the
-typical-only SRAM views are estimates.
+(``flow/scripts/check_stage.tcl``) in the flow, func and shift constraints and with the floorplan
+check (``scripts/check_floorplan.py``). Timing is at placement, with placement parasitics and ideal
+clocks, at the slow (SS, 0.63 V, 100 C) and fast (FF) corners with 5% OCV, in the func constraints.
+Hold before the tree is only indicative. Routing has not been run, so there is no overflow or DRC
+figure yet. Every top figure rests on the partition's abstract and on the typical-only SRAM views,
+so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +60,42 @@ typical-only SRAM views are estimates.
      - 7,150 (top cells)
      - 56,066
      - ``pcs_top_01_first_placement.rst``
+   * - pcs_lane 03
+     - detailed placement, six chains
+     - +28.8 / 0
+     - 4.2 / -4.6
+     - none
+     - 8,109
+     - 55,591
+     - ``pcs_lane_03_six_chains.rst``
+   * - pcs_top 02
+     - detailed placement, all checks clean
+     - -140.6 / -1,165 (estimate)
+     - 11.5 / 2.4
+     - none
+     - 7,272 (top cells)
+     - 57,742
+     - ``pcs_top_02_constrained.rst``
+
+Early sign-off
+--------------
+
+We run the sign-off command with ``--early`` on each level's placed DEF, and its crossing check
+alone (``--only crossings``) on the same DEF, from the layout configurations ``signoff/*.flow.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``--early`` (lock, placement, exceptions, constrained, sdc)
+     - Crossings
+   * - pcs_lane 03
+     - SIGNOFF PARTIAL, 5 of 5 checks pass
+     - 11 of 11 items pass
+   * - pcs_top 02
+     - SIGNOFF PARTIAL, 5 of 5 checks pass
+     - 10 of 10 items pass
+
+The early run on the top's synthesized netlist, which CI uses, also gives SIGNOFF PARTIAL (4 checks
+pass, placement not applicable). The crossing entries for ``static`` and ``other`` schemes rest on
+their reasons alone.

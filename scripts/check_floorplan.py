@@ -16,7 +16,7 @@ LEVELS = {
         "max_layer": "M5",
         "south": ["pma_rx_data*", "pma_tx_data*", "serdes_*", "rx_clk", "rx_rst_n", "tx_clk", "tx_rst_n"],
         "west": [],
-        "chains": 4,
+        "chains": 6,
         "chain_limit": 1500,
         "macros": {},
     },
@@ -27,7 +27,7 @@ LEVELS = {
         "max_layer": "M7",
         "south": ["pma_*", "rx_clk_*", "rx_rst_n_*", "tx_clk_*", "tx_rst_n_*", "serdes_*"],
         "west": ["apb_*", "core_clk", "core_rst_n", "scan_*", "test_mode"],
-        "chains": 4,
+        "chains": 5,
         "chain_limit": 1500,
         "macros": {"pcs_lane": {"R0"}, "fakeregfile_*": {"R0", "MY"}},
         "halo_um": 2.0,
@@ -103,7 +103,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block, beside the kit's")
     arguments = parser.parse_args()
 
     settings = read_config(arguments.config)
@@ -118,6 +118,10 @@ def main():
         failures.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {target['max_layer']}")
     if settings.get("MIN_ROUTING_LAYER") not in ("M1", "M2"):
         failures.append(f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}")
+    if settings.get("SCAN_CHAINS") != str(target["chains"]):
+        failures.append(f"SCAN_CHAINS is {settings.get('SCAN_CHAINS')}, not {target['chains']}")
+    if int(settings.get("SCAN_CHAIN_MAX", "0")) > target["chain_limit"]:
+        failures.append(f"SCAN_CHAIN_MAX is {settings.get('SCAN_CHAIN_MAX')}, above {target['chain_limit']}")
 
     # OUTLINE
     x0, y0, x1, y1 = design["die"]
@@ -127,7 +131,7 @@ def main():
 
     # UTILIZATION
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
-    lefs = arguments.lef or glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + glob.glob(os.path.join(platform, "fakeregfile_*.lef"))
+    lefs = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + glob.glob(os.path.join(platform, "fakeregfile_*.lef")) + arguments.lef
     sizes = read_lef_sizes(lefs)
     row_height = 0.270
     core = 0.0

@@ -1,4 +1,4 @@
-include = "signoff/pcs_lane.limits.toml"
+include = ["signoff/pcs_lane.limits.toml", "signoff/pcs_lane.flow.toml"]
 design = "designs/pcs_lane.json"
 
 [[macro]]

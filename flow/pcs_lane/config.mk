@@ -39,7 +39,7 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -corner_avoidan
 # PLACEMENT
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export SCAN_CHAINS = 4
+export SCAN_CHAINS = 6
 export SCAN_CHAIN_MAX = 1500
 
 # REPAIR

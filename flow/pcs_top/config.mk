@@ -25,14 +25,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/pcs_lane_slow.lib $(S
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/pcs_lane_fast.lib $(SRAM_VIEWS)
 
 # FLOORPLAN
-# 2.5:1 die. Eight 86.4 um partitions with 10 um channels take 761 um of the width; the 130 um
-# above them holds the SRAM band, the FIFO and aligner logic and the client registers.
+# 2.5:1 die. Eight 86.4 um partitions with 10 um channels take 761 um of the width. Below them
+# 8.1 um of rows hold the south ports' buffers, and the 122 um above them the SRAM band, the FIFO and
+# aligner logic and the client registers.
 export DIE_AREA = 0 0 765.0 306.0
 export CORE_AREA = 1.08 1.08 763.884 304.83
 export TOP_LANE_WIDTH = 86.4
 export TOP_CHANNEL = 10
 export TOP_SRAM_INSET = 12
 export TOP_SRAM_GAP = 5
+export TOP_PORT_ROWS = 8.1
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 5
@@ -54,8 +56,8 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -corner_avoidan
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export SCAN_CHAINS = 4
-export SCAN_FIRST_PORT = 32
+export SCAN_CHAINS = 5
+export SCAN_FIRST_PORT = 48
 export SCAN_CHAIN_MAX = 1500
 
 # REPAIR
@@ -65,3 +67,6 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl

@@ -95,6 +95,10 @@ foreach flop $flops {
 }
 
 # ORDER
+# Each domain is walked in a serpentine. The largest domain (core_clk) is cut into pieces that
+# stand between the others, so that every change of domain along a chain joins core_clk to another
+# clock. Those are the pairs that the crossing constraints bound in functional mode, where the
+# scan links are still timed.
 set keyed {}
 foreach unit $units {
   set head [lindex $unit 0]
@@ -103,22 +107,60 @@ foreach unit $units {
   set along [expr {$row % 2 ? -$x : $x}]
   lappend keyed [list $domain($head) $row $along $unit]
 }
-set ordered [lsort -index 0 [lsort -index 1 -integer [lsort -index 2 -integer $keyed]]]
+set sorted [lsort -index 0 [lsort -index 1 -integer [lsort -index 2 -integer $keyed]]]
+foreach entry $sorted {
+  lappend by_domain([lindex $entry 0]) $entry
+}
+set largest ""
+foreach name [array names by_domain] {
+  if {$largest eq "" || [llength $by_domain($name)] > [llength $by_domain($largest)]} { set largest $name }
+}
+set others [lsort [lmap name [array names by_domain] {expr {$name eq $largest ? [continue] : $name}}]]
+set pieces [expr {[llength $others] + 1}]
+set size [expr {([llength $by_domain($largest)] + $pieces - 1) / $pieces}]
+set ordered {}
+for {set k 0} {$k < $pieces} {incr k} {
+  lappend ordered {*}[lrange $by_domain($largest) [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+  if {$k < [llength $others]} { lappend ordered {*}$by_domain([lindex $others $k]) }
+}
 
 # CHAINS
+# A chain opens and closes on flops of the largest domain, so that its head and tail, which meet
+# the scan ports, are timed on core_clk. It closes between two such flops once it has its share,
+# or earlier where the next place to close lies beyond the limit.
 set total [llength $flops]
 set target [expr {($total + $chain_count - 1) / $chain_count}]
 if {$target > $chain_limit} {
   utl::error FLW 1 "Scan: $total flops need more than $chain_count chains of $chain_limit"
 }
+set count [llength $ordered]
+set breaks {}
+for {set i 0} {$i < $count - 1} {incr i} {
+  if {[lindex $ordered $i 0] eq $largest && [lindex $ordered [expr {$i + 1}] 0] eq $largest} {
+    lappend breaks $i
+  }
+}
+lappend breaks [expr {$count - 1}]
+set sizes [lmap entry $ordered {llength [lindex $entry 3]}]
+
 set chains [lrepeat $chain_count {}]
 set index 0
 set filled 0
-foreach entry $ordered {
-  set unit [lindex $entry 3]
-  if {$filled >= $target * ($index + 1) && $index < $chain_count - 1} { incr index }
-  lset chains $index [concat [lindex $chains $index] $unit]
-  incr filled [llength $unit]
+set next_break 0
+for {set i 0} {$i < $count} {incr i} {
+  lset chains $index [concat [lindex $chains $index] [lindex $ordered $i 3]]
+  incr filled [lindex $sizes $i]
+  if {$i != [lindex $breaks $next_break] || $index == $chain_count - 1} {
+    if {$i == [lindex $breaks $next_break]} { incr next_break }
+    continue
+  }
+  incr next_break
+  if {$i == $count - 1} break
+  set following [lindex $breaks $next_break]
+  set ahead [tcl::mathop::+ 0 {*}[lrange $sizes [expr {$i + 1}] $following]]
+  if {$filled >= $target * ($index + 1) || [llength [lindex $chains $index]] + $ahead > $chain_limit} {
+    incr index
+  }
 }
 
 # STITCH
@@ -176,6 +218,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
   puts [format "Scan chain %d: %d flops, from %s to %s" $k [llength $chain] [[lindex $chain 0] getName] [$last getName]]
 }
 puts "Scan: [llength $flops] flops in $chain_count chains, [llength $units] units, $lockups lockup latches"
+foreach name [lsort [array names by_domain]] {
+  puts "Scan domain $name: [llength $by_domain($name)] units"
+}
 
 # SUPPLY
 global_connect

@@ -1,6 +1,7 @@
 # PARTITIONS
 # Eight copies in a row along the south edge of the core, R0, equal channels between them. A lane's
-# number is the first index in its instance path.
+# number is the first index in its instance path. The rows below them hold the buffers of the south
+# ports, which would otherwise be placed in the north band, a round trip of some 360 um.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site_width [ord::microns_to_dbu 0.054]
@@ -25,7 +26,7 @@ set lane_height [[[lindex $lanes 0] getMaster] getHeight]
 set pitch [snap [expr {$lane_width + $channel}] 0 $site_width]
 set span [expr {[llength $lanes] * $pitch - ($pitch - $lane_width)}]
 set left [snap [expr {[$core xMin] + ([$core dx] - $span) / 2}] [$core xMin] $site_width]
-set bottom [$core yMin]
+set bottom [snap [expr {[$core yMin] + [ord::microns_to_dbu $::env(TOP_PORT_ROWS)]}] [$core yMin] $row_height]
 foreach inst $lanes {
   $inst setOrient R0
   $inst setLocation [expr {$left + [lane_of $inst] * $pitch}] $bottom
@@ -63,4 +64,26 @@ foreach inst [$block getInsts] {
   }
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
+}
+
+# GROUP UNITS
+# Each group's aligner and distributor feed all four of its lanes, so they are kept to the gap
+# between the SRAM columns of the group's lanes 1 and 2. The region admits other cells too. The
+# registers that drive a lane's decoder input and transmit FIFO pins stay free to sit by that lane.
+set band_top [$core yMax]
+for {set group 0} {$group < [llength $lanes] / 4} {incr group} {
+  set west [expr {$left + (4 * $group + 1) * $pitch + $lane_width - $inset}]
+  set east [expr {$left + (4 * $group + 2) * $pitch + $inset}]
+  set region [odb::dbRegion_create $block "group${group}_units"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $west $delay_bottom $east $band_top
+  set members [odb::dbGroup_create $region "group${group}_units"]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^g_group\[(\d+)\]\.u_(aligner|distributor)\.} $name -> index] && $index == $group &&
+        ![regexp {\.(dec_in_|txd_wr_|enc_out_ready)} $name]} {
+      $members addInst $inst
+    }
+  }
+  puts "Group $group units: [llength [$members getInsts]] cells in [ord::dbu_to_microns $west]-[ord::dbu_to_microns $east] um"
 }
