@@ -18,7 +18,8 @@ equivalence = cd $(1) && $(EQUIV_TOOL) --config job.yaml
 
 # PARTITION EQUIVALENCE
 # The placed netlist (scan stitched, scan_en held at 0, scan outputs taken off both sides) against
-# the RTL. The checker refuses links and inputs in its own folder, so it runs in a real folder with
+# the RTL. The reference takes the clock-gate wrapper as the kit's ICG, as synthesis does, so that
+# both sides hold the same gate; with the wrapper's latch model the check ended with no answer. The checker refuses links and inputs in its own folder, so it runs in a real folder with
 # every input one level below.
 LANE_EQUIV = $(realpath $(dir $(LANE_WORK)))/pcs_lane/equiv
 .PHONY: pcs_lane-equiv
@@ -26,7 +27,8 @@ pcs_lane-equiv: pcs_lane-place
 	rm -rf $(LANE_EQUIV) && mkdir -p $(LANE_EQUIV)/in/lib
 	for lib in $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*); do \
 	  case $$lib in *.gz) gunzip -c $$lib > $(LANE_EQUIV)/in/lib/$$(basename $$lib .gz) ;; *) cp $$lib $(LANE_EQUIV)/in/lib/ ;; esac; done
-	$(SYNTH_TOOL) ref --top pcs_lane --remove-port scan_out -o $(LANE_EQUIV)/in/ref.v $(LANE_RTL) > $(LANE_EQUIV)/ref.log 2>&1
+	$(SYNTH_TOOL) ref --top pcs_lane --lib $(LANE_EQUIV)/in/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --remove-port scan_out \
+	  -o $(LANE_EQUIV)/in/ref.v $(filter-out %/clock_gate.sv,$(LANE_RTL)) tools/synth/clock_gate.v > $(LANE_EQUIV)/ref.log 2>&1
 	STAGE_ODB=$(LANE_RESULTS)/3_place.odb NETLIST=$(LANE_EQUIV)/in/net_scan.v $(PNR) tools/equiv/write_netlist.tcl > $(LANE_EQUIV)/netlist.log 2>&1
 	python3 tools/equiv/drop_ports.py $(LANE_EQUIV)/in/net_scan.v $(LANE_EQUIV)/in/net.v scan_out
 	cp -r $(LANE_WORK)/synth/hints $(LANE_EQUIV)/in/hints
