@@ -46,6 +46,6 @@ The RTL was not changed to remove a survivor. After the new checks the same draw
      - 17 of 20
      - 14
 
-The control draw's survivors (96 and 92 in ``xing_flush``, 97 in ``deskew_fifo``, 106 in
-``rs_chien_forney``) were not worked on; 92 was caught by the new relock checks. The testbench's ten
+In the control draw the new relock checks also caught 92 (``xing_flush``). Its other survivors, 96
+(``xing_flush``), 97 (``deskew_fifo``) and 106 (``rs_chien_forney``), were not worked on. The testbench's ten
 runs took 31.1 s together in the sign-off run, against the 40 s allowed.
