@@ -194,7 +194,8 @@
   "model": "tb/model/pcs_model_pkg.sv",
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "pcs_lane"
   ],
   "platform": "asap7",
   "flow": null,

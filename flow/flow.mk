@@ -36,6 +36,11 @@ pcs_lane-floorplan: $(LANE_RESULTS)/1_2_yosys.v
 pcs_lane-place: $(LANE_RESULTS)/1_2_yosys.v
 	$(LANE_FLOW) place
 
+# The flow decides itself which stages to redo, so it is always called; files that depend on the
+# placed database then follow its date.
+$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.def: | pcs_lane-place
+	test -f $@
+
 # Fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or cell,
 # or an unconnected supply pin, in each mode's constraints; then holds the placed DEF to the plan.
 LANE_CHECK = RESULTS_DIR=$(LANE_RESULTS) STAGE=3_place SLOW_LIBS="$(LANE_SLOW_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS)"
@@ -90,6 +95,9 @@ pcs_top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) floorplan
 pcs_top-place: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) place
+
+$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def: | pcs_top-place
+	test -f $@
 
 TOP_CHECK = RESULTS_DIR=$(TOP_RESULTS) STAGE=3_place EXTRA_LEFS="$(LANE_ABSTRACT)/pcs_lane.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_*64.lef)" \
   SLOW_LIBS="$(LANE_SLOW_LIBS) $(LANE_ABSTRACT)/pcs_lane_slow.lib $(TOP_SRAM_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS) $(LANE_ABSTRACT)/pcs_lane_fast.lib $(TOP_SRAM_LIBS)"
