@@ -76,6 +76,22 @@ so it is an estimate.
      - 7,272 (top cells)
      - 57,742
      - ``pcs_top_02_constrained.rst``
+   * - pcs_lane 04
+     - detailed placement, register bus registered at the pins
+     - +30.0 / 0
+     - 14.8 / 5.3
+     - none
+     - 8,190
+     - 56,643
+     - ``pcs_top_03_register_bus.rst``
+   * - pcs_top 03
+     - detailed placement, all checks clean
+     - -48.6 / -384.2 (estimate)
+     - 11.9 / 2.1
+     - none
+     - 7,084 (top cells)
+     - 55,799
+     - ``pcs_top_03_register_bus.rst``
 
 Early sign-off
 --------------

@@ -6,7 +6,7 @@ RS(528,514)). The design has two levels: the lane partition `pcs_lane`, hardened
 times, and the top `pcs_top`, which holds the 32 deskew and delay-buffer SRAMs, the 128GFC aligners and
 distributors, the client port registers and the APB slave.
 
-![pcs_top placed](doc/layout_top.png)
+![pcs_top placed, run pcs_top 03](doc/layout_top.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
@@ -14,10 +14,29 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. Both levels are placed on their floorplans; clock trees, routing, GDS and a
-whole sign-off run have not been made yet.
+The design is not signed off. Both levels are placed on their floorplans. The partition meets its
+placement timing target and the top misses it by 4.6 ps. Clock trees, routing, GDS and a whole sign-off run
+have not been made yet, so no figure below comes from a routed layout. The sign-off command's lock, design,
+bench and mutant checks pass, and its early run gives SIGNOFF PARTIAL at both levels with every check run
+passing.
 
-TARGETS_TABLE
+| target | limit | measured | run |
+|---|---|---|---|
+| core_clk slack at placement, slow corner, `pcs_lane` | no worse than -44 ps (5% of the period) | +30.0 ps | pcs_lane 04 |
+| core_clk slack at placement, slow corner, `pcs_top` (estimate on the partition's abstract) | no worse than -44 ps | -48.6 ps, 4.6 ps short (transmit distributor's ready decision) | pcs_top 03 |
+| decoder latency, last symbol in to first corrected symbol out | at most 101 cycles (16 slices) | 98 cycles | `make decoder-bench` |
+| core cycles per corrected codeword at the client port, worst lane | at most 106 | 105.89 | testbench workload run |
+| mutants caught (main, control draws) | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | runs/bench_mutants.rst |
+| `pcs_lane` outline and utilization | 1:2, 58% | 86.4 x 172.8 um, 57.3% after placement | pcs_lane 04 |
+| `pcs_top` outline and channels | 2.5:1, channels at most 12 um | 765 x 306 um, 10 um channels | pcs_top 03 |
+| scan chains | at most 1,500 flops each | 1,155 to 1,493 (partition, six chains), 1,364 to 1,368 (top, five chains) | pcs_lane 04, pcs_top 03 |
+| SLVT cells | at most 35% | 4.0% (partition), 9.6% (top) | pcs_lane 04, pcs_top 03 |
+| cells | about 27,000 (partition), 16,000 (top) | 51,333 and 28,722 synthesized | runs/pcs_lane_solver_slices.rst |
+| clock insertion, skew, scheduled offsets, hold-buffer area, static IR drop, DRC, LVS | as in the specification | not measured yet: no clock tree or routing | |
+
+The partition and the top are each about twice their cell estimates; nothing was padded or cut, and the
+floorplans follow the first netlists. Run names refer to [runs/README.rst](runs/README.rst). The pictures
+in `doc/` are written by `make images` from the placed DEFs of runs pcs_lane 04 and pcs_top 03.
 
 ## Using the repository
 
