@@ -398,8 +398,8 @@ edge, all others on the north edge. "Word" means a 64-bit word with flags (see F
      - out
      - 1, 1, 32
      - core_clk
-     - one-cycle answer 1 to 4 cycles after ``reg_req``, with err for an unmapped address or a write to a
-       read-only register
+     - one-cycle answer 1 to 4 cycles after ``reg_req`` (the partition registers the bus at its pins and
+       answers after two), with err for an unmapped address or a write to a read-only register
    * - ``scan_clk``, ``scan_en``, ``test_mode``
      - in
      - 1

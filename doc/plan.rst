@@ -176,8 +176,10 @@ FIFO at two bases 22 words apart (132 symbols a lane a codeword).
 
 - The distributor writes a lane slice at 0.25 words a cycle and the lane reads 22 words in 53 cycles
   (0.415 a cycle). To read the slice's last word in time, reading must begin about 34 cycles after the
-  slice's first write, by which time about 8 words are written. The read side therefore starts only once
-  8 words are contiguous after a reset or flush.
+  slice's first write, by which time about 8 words are written. With that threshold the first codeword
+  after a reset ran dry in the transmit FIFO's unit bench (the first slice arrives alone, before the next
+  codeword overlaps it), so the read side starts only once 16 words are contiguous at 128GFC, and 8 at
+  64GFC, after a reset or flush.
 - When the next slice starts, 53 cycles after the current one, the reader is about 8 words into the current
   slice and the new slice begins 22 words above the current slice's base. The span is then about 14 words,
   and it shrinks afterwards.
