@@ -29,7 +29,7 @@ module tx_distributor
   // 64GFC, per lane
   logic [3:0][5:0]   lane_pos_q;
   logic [3:0][5:0]   lane_pos_next;
-  logic [3:0][5:0]   lane_room;
+  logic [3:0][1:0][5:0] lane_room;
 
   // 128GFC, two streams: stream s takes the group's codewords of parity s, from encoders
   // s and s + 2 in turn
@@ -47,12 +47,21 @@ module tx_distributor
   logic [1:0][2:0]   index_next;
   logic [1:0][5:0]   base_next;
   logic [1:0][6:0]   word_next;
-  logic [1:0]        may_run;
-  logic [1:0]        room_ok;
   logic [1:0][3:0][59:0] row_lane;
   logic              older;
   logic [5:0]        written;
   logic [3:0]        ready_next;
+
+  // Stream state for both outcomes of the current cycle, indexed [stream][accepted]
+  logic [1:0][1:0]       pick_case;
+  logic [1:0][1:0][2:0]  index_case;
+  logic [1:0][1:0][5:0]  base_case;
+  logic [1:0][1:0][6:0]  word_case;
+  logic [1:0][1:0]       room_case;
+  logic [1:0][1:0][1:0]  run_case;      // [stream][accepted][other stream accepted]
+  logic [3:0][1:0]       turn_case;     // [encoder][its stream accepted]
+
+  logic [3:0][1:0]       lane_ready_case;  // 64GFC, [lane][accepted]
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -67,8 +76,11 @@ module tx_distributor
   // 64GFC POSITIONS
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_pos_next[lane] = lane_pos_q[lane] + {5'd0, accept[lane]};
-      lane_room[lane] = lane_pos_next[lane] - txd_rd_ptr[lane];
+      for (int taken = 0; taken < 2; taken++) begin
+        lane_room[lane][taken] = lane_pos_q[lane] + 6'(taken) - txd_rd_ptr[lane];
+        lane_ready_case[lane][taken] = !lane_room[lane][taken][5] && !txd_hold[lane];
+      end
+      lane_pos_next[lane] = accept[lane] ? lane_pos_q[lane] + 6'd1 : lane_pos_q[lane];
     end
   end
 
@@ -89,20 +101,27 @@ module tx_distributor
       stream_accept[s] = mode_128 && accept[{pick_q[s], 1'(s)}];
       row_write[s] = stream_accept[s] && word_q[s][1:0] == 2'd3;
 
-      pick_next[s] = pick_q[s];
-      index_next[s] = index_q[s];
-      base_next[s] = base_q[s];
-      word_next[s] = word_q[s];
-      if (stream_accept[s]) begin
-        if (word_q[s] == LAST_WORD) begin
-          pick_next[s] = !pick_q[s];
-          index_next[s] = index_q[s] + 3'd2;
-          base_next[s] = base_q[s] + 2 * SLICE;
-          word_next[s] = '0;
-        end else begin
-          word_next[s] = word_q[s] + 7'd1;
+      for (int taken = 0; taken < 2; taken++) begin
+        pick_case[s][taken] = pick_q[s];
+        index_case[s][taken] = index_q[s];
+        base_case[s][taken] = base_q[s];
+        word_case[s][taken] = word_q[s];
+        if (taken == 1) begin
+          if (word_q[s] == LAST_WORD) begin
+            pick_case[s][taken] = !pick_q[s];
+            index_case[s][taken] = index_q[s] + 3'd2;
+            base_case[s][taken] = base_q[s] + 2 * SLICE;
+            word_case[s][taken] = '0;
+          end else begin
+            word_case[s][taken] = word_q[s] + 7'd1;
+          end
         end
       end
+
+      pick_next[s] = pick_case[s][stream_accept[s]];
+      index_next[s] = index_case[s][stream_accept[s]];
+      base_next[s] = base_case[s][stream_accept[s]];
+      word_next[s] = word_case[s][stream_accept[s]];
     end
   end
 
@@ -111,16 +130,22 @@ module tx_distributor
   // position below stays contiguous.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      may_run[s] = index_next[s] - index_next[1 - s] != 3'd3;
+      for (int taken = 0; taken < 2; taken++) begin
+        for (int other = 0; other < 2; other++) begin
+          run_case[s][taken][other] = index_case[s][taken] - index_case[1 - s][other] != 3'd3;
+        end
+      end
     end
   end
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      room_ok[s] = 1'b1;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (6'(base_next[s] + {1'b0, word_next[s][6:2]} - txd_rd_ptr[lane]) >= 6'd32) begin
-          room_ok[s] = 1'b0;
+      for (int taken = 0; taken < 2; taken++) begin
+        room_case[s][taken] = 1'b1;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (6'(base_case[s][taken] + {1'b0, word_case[s][taken][6:2]} - txd_rd_ptr[lane]) >= 6'd32) begin
+            room_case[s][taken] = 1'b0;
+          end
         end
       end
     end
@@ -167,14 +192,25 @@ module tx_distributor
   // ENCODER READY
   // Both streams may complete a row in the same cycle, so stream s takes the last word of a
   // row only in phase s and the two never share a FIFO write port.
+  // The decision is built from registered state for both outcomes of this cycle's transfers,
+  // which then only select. This keeps the lanes' late enc_out_valid a few gates from the flops.
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      for (int taken = 0; taken < 2; taken++) begin
+        turn_case[e][taken] = pick_case[e % 2][taken] == 1'(e / 2)
+                              && (word_case[e % 2][taken][1:0] != 2'd3
+                                  || (phase_q != 1'(e % 2) && room_case[e % 2][taken]));
+      end
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       if (mode_128) begin
-        ready_next[e] = pick_next[e % 2] == 1'(e / 2) && may_run[e % 2]
-                        && (word_next[e % 2][1:0] != 2'd3
-                            || (phase_q != 1'(e % 2) && room_ok[e % 2]));
+        ready_next[e] = turn_case[e][stream_accept[e % 2]]
+                        && run_case[e % 2][stream_accept[e % 2]][stream_accept[1 - e % 2]];
       end else begin
-        ready_next[e] = !lane_room[e][5] && !txd_hold[e];
+        ready_next[e] = lane_ready_case[e][accept[e]];
       end
     end
   end
@@ -188,6 +224,8 @@ module tx_distributor
   end
 
   // FIFO WRITES
+  // Only the stream of the current phase can complete a row, so the phase rather than the late
+  // transfer picks the row to write.
   always_ff @(posedge clk) begin
     if (rst) begin
       txd_wr_en <= '0;
@@ -203,7 +241,7 @@ module tx_distributor
       if (!mode_128) begin
         txd_wr_addr[lane] <= lane_pos_q[lane][4:0];
         txd_wr_data[lane] <= enc_out_data[lane][59:0];
-      end else if (row_write[1]) begin
+      end else if (phase_q) begin
         txd_wr_addr[lane] <= 5'(base_q[1] + {1'b0, word_q[1][6:2]});
         txd_wr_data[lane] <= row_lane[1][lane];
       end else begin
