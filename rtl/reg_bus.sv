@@ -41,6 +41,9 @@ module reg_bus (
   logic        any_ack;
   logic        any_err;
   logic [31:0] any_rdata;
+  logic [7:0]  lane_ack_q;
+  logic [7:0]  lane_err_q;
+  logic [7:0][31:0] lane_rdata_q;
 
   // REQUEST TOGGLE
   sync_bit #(.STAGES(3)) u_req_sync (
@@ -61,15 +64,32 @@ module reg_bus (
     lane_select[xfer_addr[10:8]] = lane_hit;
   end
 
+  // LANE ANSWER STAGE
+  // The farthest lane answers from some 550 um away, so each lane's answer is registered before
+  // the answers are merged. The acknowledgements are cleared through a hold, so that no answer of a
+  // flushed access reaches a later one.
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      lane_ack_q <= '0;
+    end else begin
+      lane_ack_q <= lane_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_err_q <= lane_err;
+    lane_rdata_q <= lane_rdata;
+  end
+
   // RESPONSE COLLECTION
   always_comb begin
     any_ack = top_ack;
     any_err = top_ack && top_err;
     any_rdata = top_ack ? top_rdata : '0;
     for (int lane = 0; lane < 8; lane++) begin
-      any_ack = any_ack || lane_ack[lane];
-      any_err = any_err || (lane_ack[lane] && lane_err[lane]);
-      any_rdata = any_rdata | (lane_ack[lane] ? lane_rdata[lane] : '0);
+      any_ack = any_ack || lane_ack_q[lane];
+      any_err = any_err || (lane_ack_q[lane] && lane_err_q[lane]);
+      any_rdata = any_rdata | (lane_ack_q[lane] ? lane_rdata_q[lane] : '0);
     end
   end
 
