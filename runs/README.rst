@@ -92,6 +92,14 @@ so it is an estimate.
      - 7,084 (top cells)
      - 55,799
      - ``pcs_top_03_register_bus.rst``
+   * - pcs_top 04
+     - detailed placement, all checks clean
+     - -51.8 / -301.1 (estimate)
+     - 10.6 / 2.0
+     - none
+     - 7,147 (top cells)
+     - 56,243
+     - ``pcs_top_04_answer_stage.rst``
 
 Early sign-off
 --------------

@@ -15,7 +15,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is not signed off. Both levels are placed on their floorplans. The partition meets its
-placement timing target and the top misses it by 4.6 ps. Clock trees, routing, GDS and a whole sign-off run
+placement timing target and the top misses it by 7.8 ps. Clock trees, routing, GDS and a whole sign-off run
 have not been made yet, so no figure below comes from a routed layout. The sign-off command's lock, design,
 bench and mutant checks pass, and its early run gives SIGNOFF PARTIAL at both levels with every check run
 passing.
@@ -23,14 +23,14 @@ passing.
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk slack at placement, slow corner, `pcs_lane` | no worse than -44 ps (5% of the period) | +30.0 ps | pcs_lane 04 |
-| core_clk slack at placement, slow corner, `pcs_top` (estimate on the partition's abstract) | no worse than -44 ps | -48.6 ps, 4.6 ps short (transmit distributor's ready decision) | pcs_top 03 |
+| core_clk slack at placement, slow corner, `pcs_top` (estimate on the partition's abstract) | no worse than -44 ps | -51.8 ps, 7.8 ps short (the group units' aligner fill count and distributor ready) | pcs_top 04 |
 | decoder latency, last symbol in to first corrected symbol out | at most 101 cycles (16 slices) | 98 cycles | `make decoder-bench` |
 | core cycles per corrected codeword at the client port, worst lane | at most 106 | 105.89 | testbench workload run |
 | mutants caught (main, control draws) | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | runs/bench_mutants.rst |
 | `pcs_lane` outline and utilization | 1:2, 58% | 86.4 x 172.8 um, 57.3% after placement | pcs_lane 04 |
-| `pcs_top` outline and channels | 2.5:1, channels at most 12 um | 765 x 306 um, 10 um channels | pcs_top 03 |
+| `pcs_top` outline and channels | 2.5:1, channels at most 12 um | 765 x 306 um, 10 um channels | pcs_top 04 |
 | scan chains | at most 1,500 flops each | 1,155 to 1,493 (partition, six chains), 1,364 to 1,368 (top, five chains) | pcs_lane 04, pcs_top 03 |
-| SLVT cells | at most 35% | 4.0% (partition), 9.6% (top) | pcs_lane 04, pcs_top 03 |
+| SLVT cells | at most 35% | 4.0% (partition), 8.9% (top) | pcs_lane 04, pcs_top 04 |
 | cells | about 27,000 (partition), 16,000 (top) | 51,333 and 28,722 synthesized | runs/pcs_lane_solver_slices.rst |
 | clock insertion, skew, scheduled offsets, hold-buffer area, static IR drop, DRC, LVS | as in the specification | not measured yet: no clock tree or routing | |
 
