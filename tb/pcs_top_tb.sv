@@ -1188,7 +1188,7 @@ module pcs_top_tb;
     expect_register(REG_ID, ID_VALUE, {"access after ", what});
   endtask
 
-  // SEQUENCE HELPERS
+  // SEQUENCE TASKS
   task automatic bring_up();
     #30;
     @(posedge apb_clk);
