@@ -10,9 +10,9 @@ set_max_delay 888.8 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clo
 # Asynchronous clocks have no hold relation; the synchronizers take the metastability.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # Flush request and acknowledge back to the receive side, through synchronizers.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {rx_clk tx_clk}]
 # Asynchronous clocks have no hold relation; the synchronizers take the metastability.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {rx_clk tx_clk}]
 
 # CORE CLOCK AND TRANSMIT CLOCK
 # Transmit FIFO words and Gray pointers; a word is written three tx cycles before its pointer can arrive, so one core period bounds the skew.
@@ -30,5 +30,6 @@ set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
 set_multicycle_path -setup 2 -from [get_ports {cfg_mode_128 cfg_marker_period* lane_id*}]
 # Hold stays at the launching edge, as for any two-cycle path.
 set_multicycle_path -hold 1 -from [get_ports {cfg_mode_128 cfg_marker_period* lane_id*}]
-# The receive front end reads the same static bits; two rx periods, in place of the crossing bound above.
-set_max_delay 2768 -ignore_clock_latency -from [get_ports {cfg_mode_128 cfg_marker_period* lane_id*}] -to [get_clocks rx_clk]
+# The receive front end and the transmit FIFO's mode synchronizer read the same static bits; two lane-clock
+# periods, in place of the crossing bounds above.
+set_max_delay 2768 -ignore_clock_latency -from [get_ports {cfg_mode_128 cfg_marker_period* lane_id*}] -to [get_clocks {rx_clk tx_clk}]

@@ -16,3 +16,6 @@ source $constraints/pcs_lane.crossings.sdc
 # SCAN ENABLE
 set_input_delay {*}$core -max 250 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+# In the flow scan_en only needs a buffer tree; its paths into the lane clocks' flops are bounded
+# by one lane-clock period, since shift times them at scan_clk.
+set_max_delay 1384 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {rx_clk tx_clk}]

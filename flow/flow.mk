@@ -40,6 +40,19 @@ pcs_lane-place: $(LANE_RESULTS)/1_2_yosys.v
 # placed database then follow its date.
 $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.def: | pcs_lane-place
 	test -f $@
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds: | pcs_lane-finish
+	test -f $@
+
+# Clock tree, global route, detailed route and the final database with its GDS.
+.PHONY: pcs_lane-cts pcs_lane-grt pcs_lane-route pcs_lane-finish
+pcs_lane-cts: $(LANE_RESULTS)/1_2_yosys.v
+	$(LANE_FLOW) cts
+pcs_lane-grt: $(LANE_RESULTS)/1_2_yosys.v
+	$(LANE_FLOW) grt
+pcs_lane-route: $(LANE_RESULTS)/1_2_yosys.v
+	$(LANE_FLOW) route
+pcs_lane-finish: $(LANE_RESULTS)/1_2_yosys.v
+	$(LANE_FLOW) finish
 
 # Fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or cell,
 # or an unconnected supply pin, in each mode's constraints; then holds the placed DEF to the plan.
@@ -53,12 +66,13 @@ pcs_lane-check: pcs_lane-place
 	python3 scripts/check_floorplan.py --def $(LANE_RESULTS)/3_place.def --config flow/pcs_lane/config.mk
 
 # ABSTRACT VIEWS
-# LEF and a timing view per corner, from the placed partition and an SDC without driving cells.
-# Each corner has a session of its own.
+# LEF and a timing view per corner, from the routed partition with its clock tree and an SDC
+# without driving cells. Each corner has a session of its own.
 LANE_ABSTRACT = $(LANE_WORK)/abstract
-LANE_ABSTRACT_RUN = ABSTRACT_ODB=$(LANE_RESULTS)/3_place.odb ABSTRACT_SDC=$(CURDIR)/constraints/pcs_lane.abstract.sdc \
+LANE_ABSTRACT_ODB ?= $(LANE_RESULTS)/6_final.odb
+LANE_ABSTRACT_RUN = ABSTRACT_ODB=$(LANE_ABSTRACT_ODB) ABSTRACT_SDC=$(CURDIR)/constraints/pcs_lane.abstract.sdc \
   ABSTRACT_DIR=$(LANE_ABSTRACT) DESIGN=pcs_lane $(PNR) flow/scripts/write_abstract.tcl
-$(LANE_ABSTRACT)/pcs_lane.lef: $(LANE_RESULTS)/3_place.odb constraints/pcs_lane.abstract.sdc $(wildcard constraints/pcs_lane.*.sdc)
+$(LANE_ABSTRACT)/pcs_lane.lef: $(LANE_ABSTRACT_ODB) flow/scripts/write_abstract.tcl $(wildcard constraints/pcs_lane.*.sdc)
 	mkdir -p $(LANE_ABSTRACT)
 	ABSTRACT_CORNER=slow ABSTRACT_LIBS="$(LANE_SLOW_LIBS)" $(LANE_ABSTRACT_RUN) > $(LANE_ABSTRACT)/slow.log 2>&1
 	ABSTRACT_CORNER=typical ABSTRACT_LIBS="$(LANE_TYPICAL_LIBS)" $(LANE_ABSTRACT_RUN) > $(LANE_ABSTRACT)/typical.log 2>&1
@@ -97,6 +111,18 @@ pcs_top-place: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) place
 
 $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def: | pcs_top-place
+	test -f $@
+
+.PHONY: pcs_top-cts pcs_top-grt pcs_top-route pcs_top-finish
+pcs_top-cts: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) cts
+pcs_top-grt: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) grt
+pcs_top-route: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) route
+pcs_top-finish: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) finish
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds: | pcs_top-finish
 	test -f $@
 
 TOP_CHECK = RESULTS_DIR=$(TOP_RESULTS) STAGE=3_place EXTRA_LEFS="$(LANE_ABSTRACT)/pcs_lane.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_*64.lef)" \

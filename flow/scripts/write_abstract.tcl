@@ -10,9 +10,20 @@ foreach lib $::env(ABSTRACT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ABSTRACT_ODB)
+
+# PARASITICS AND CLOCKS
+# A routed partition is extracted and timed on its built tree, so the views carry its clock
+# insertion; a placed one is estimated with ideal clocks.
+set routed [string match {[56]_*} [file tail $::env(ABSTRACT_ODB)]]
+set ::clock_tree_built $routed
 read_sdc $::env(ABSTRACT_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN)_$corner $::env(ABSTRACT_DIR)/$::env(DESIGN)_$corner.lib

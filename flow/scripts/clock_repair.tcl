@@ -1,0 +1,17 @@
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets follow the mean arrival of the built tree, so the constraints are read again
+# before any repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
