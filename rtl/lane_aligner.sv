@@ -37,6 +37,8 @@ module lane_aligner
   logic [3:0][7:0]   origin_q;           // next slice to scan, read position at 64GFC, row 0 when aligned
   logic [3:0][7:0]   origin_next;
   logic [3:0][7:0]   fill_q;             // written words from the origin on
+  logic [3:0][7:0]   fill_next;
+  logic [3:0]        direct_available;
   logic [3:0][7:0]   fill;               // written words from the selected position on
   logic [3:0][7:0]   lane_addr;
   logic [3:0]        available;
@@ -157,9 +159,12 @@ module lane_aligner
   end
 
   // 64GFC READS
+  // A group is never aligned at 64GFC, so the read position is the origin and the fill count
+  // is taken as it is, without the position subtracted.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      direct_start[lane] = !mode_128 && !fifo_flush[lane] && !pad_q[lane] && available[lane];
+      direct_available[lane] = fill_q[lane] != 8'd0 && (!fill_q[lane][7] || fill_q[lane][6:0] == 7'd0);
+      direct_start[lane] = !mode_128 && !fifo_flush[lane] && !pad_q[lane] && direct_available[lane];
     end
   end
 
@@ -179,6 +184,25 @@ module lane_aligner
     end
   end
 
+  // FILL COUNT
+  // The count is worked out for every origin step from registers alone, and the step that is
+  // taken only selects one, so the read decision reaches fill_q without passing an adder.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (fifo_flush[lane]) begin
+        fill_next[lane] = fifo_wr_ptr[lane];
+      end else if (lose) begin
+        fill_next[lane] = fifo_wr_ptr[lane] - origin_q[lane] - next_pos_q;
+      end else if (direct_start[lane]) begin
+        fill_next[lane] = fifo_wr_ptr[lane] - origin_q[lane] - 8'd1;
+      end else if (drop[lane] || (scan_data_q[lane] && !scan_marker[lane])) begin
+        fill_next[lane] = fifo_wr_ptr[lane] - origin_q[lane] - SLICE;
+      end else begin
+        fill_next[lane] = fifo_wr_ptr[lane] - origin_q[lane];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       origin_q <= '0;
@@ -189,7 +213,7 @@ module lane_aligner
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         origin_q[lane] <= origin_next[lane];
-        fill_q[lane] <= fifo_wr_ptr[lane] - origin_next[lane];
+        fill_q[lane] <= fill_next[lane];
         if (fifo_flush[lane] || lose || drop[lane]) begin
           seen_q[lane] <= 1'b0;
         end else if (scan_data_q[lane] && scan_marker[lane]) begin

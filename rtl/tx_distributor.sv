@@ -35,7 +35,7 @@ module tx_distributor
   // s and s + 2 in turn
   logic [1:0]        pick_q;             // upper bit of the stream's encoder
   logic [1:0][2:0]   index_q;            // group codeword, modulo 8
-  logic [1:0][5:0]   base_q;             // FIFO position of the codeword's lane slice
+  logic [1:0][1:0][5:0] slot_q;         // FIFO position of the row in gathering, [stream][accepted]
   logic [1:0][6:0]   word_q;
   logic [1:0][2:0][59:0] gather_q;
   logic              started_q;
@@ -45,7 +45,7 @@ module tx_distributor
   logic [1:0]        row_write;
   logic [1:0]        pick_next;
   logic [1:0][2:0]   index_next;
-  logic [1:0][5:0]   base_next;
+  logic [1:0][5:0]   slot_step;
   logic [1:0][6:0]   word_next;
   logic [1:0][3:0][59:0] row_lane;
   logic              older;
@@ -55,7 +55,6 @@ module tx_distributor
   // Stream state for both outcomes of the current cycle, indexed [stream][accepted]
   logic [1:0][1:0]       pick_case;
   logic [1:0][1:0][2:0]  index_case;
-  logic [1:0][1:0][5:0]  base_case;
   logic [1:0][1:0][6:0]  word_case;
   logic [1:0][1:0]       room_case;
   logic [1:0][1:0][1:0]  run_case;      // [stream][accepted][other stream accepted]
@@ -104,13 +103,11 @@ module tx_distributor
       for (int taken = 0; taken < 2; taken++) begin
         pick_case[s][taken] = pick_q[s];
         index_case[s][taken] = index_q[s];
-        base_case[s][taken] = base_q[s];
         word_case[s][taken] = word_q[s];
         if (taken == 1) begin
           if (word_q[s] == LAST_WORD) begin
             pick_case[s][taken] = !pick_q[s];
             index_case[s][taken] = index_q[s] + 3'd2;
-            base_case[s][taken] = base_q[s] + 2 * SLICE;
             word_case[s][taken] = '0;
           end else begin
             word_case[s][taken] = word_q[s] + 7'd1;
@@ -120,8 +117,24 @@ module tx_distributor
 
       pick_next[s] = pick_case[s][stream_accept[s]];
       index_next[s] = index_case[s][stream_accept[s]];
-      base_next[s] = base_case[s][stream_accept[s]];
       word_next[s] = word_case[s][stream_accept[s]];
+    end
+  end
+
+  // ROW POSITIONS
+  // A row sits at the codeword's base plus word / 4. The sum is kept in registers for both
+  // outcomes of the coming cycle, so the room check below starts at a flop rather than behind
+  // the word counter and an adder. The taken position steps by one after a row's last word and
+  // by the distance to the next base after a codeword's last word.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      if (word_case[s][1] == LAST_WORD) begin
+        slot_step[s] = 2 * SLICE - 6'(LAST_WORD[6:2]);
+      end else if (word_case[s][1][1:0] == 2'd3) begin
+        slot_step[s] = 6'd1;
+      end else begin
+        slot_step[s] = 6'd0;
+      end
     end
   end
 
@@ -143,7 +156,7 @@ module tx_distributor
       for (int taken = 0; taken < 2; taken++) begin
         room_case[s][taken] = 1'b1;
         for (int lane = 0; lane < 4; lane++) begin
-          if (6'(base_case[s][taken] + {1'b0, word_case[s][taken][6:2]} - txd_rd_ptr[lane]) >= 6'd32) begin
+          if (6'(slot_q[s][taken] - txd_rd_ptr[lane]) >= 6'd32) begin
             room_case[s][taken] = 1'b0;
           end
         end
@@ -155,13 +168,18 @@ module tx_distributor
     if (rst) begin
       pick_q <= '0;
       index_q <= 6'b001_000;
-      base_q <= {SLICE, 6'd0};
+      slot_q <= {SLICE, SLICE, 6'd0, 6'd0};
       word_q <= '0;
     end else begin
       pick_q <= pick_next;
       index_q <= index_next;
-      base_q <= base_next;
       word_q <= word_next;
+      for (int s = 0; s < 2; s++) begin
+        if (stream_accept[s]) begin
+          slot_q[s][0] <= slot_q[s][1];
+          slot_q[s][1] <= slot_q[s][1] + slot_step[s];
+        end
+      end
     end
   end
 
@@ -242,10 +260,10 @@ module tx_distributor
         txd_wr_addr[lane] <= lane_pos_q[lane][4:0];
         txd_wr_data[lane] <= enc_out_data[lane][59:0];
       end else if (phase_q) begin
-        txd_wr_addr[lane] <= 5'(base_q[1] + {1'b0, word_q[1][6:2]});
+        txd_wr_addr[lane] <= slot_q[1][0][4:0];
         txd_wr_data[lane] <= row_lane[1][lane];
       end else begin
-        txd_wr_addr[lane] <= 5'(base_q[0] + {1'b0, word_q[0][6:2]});
+        txd_wr_addr[lane] <= slot_q[0][0][4:0];
         txd_wr_data[lane] <= row_lane[0][lane];
       end
     end
@@ -256,7 +274,7 @@ module tx_distributor
   // until the first lane slice is complete, because one encoder alone fills a lane slower
   // than the lane sends it.
   assign older = index_q[1] - index_q[0] == 3'd1 || index_q[1] - index_q[0] == 3'd3 ? 1'b0 : 1'b1;
-  assign written = base_q[older] + {1'b0, word_q[older][6:2]};
+  assign written = slot_q[older][0];
 
   always_ff @(posedge clk) begin
     if (rst) begin

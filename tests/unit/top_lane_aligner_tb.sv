@@ -106,6 +106,13 @@ module top_lane_aligner_tb;
     .align_fail    (align_fail)
   );
 
+  // The 64GFC reads take the fill count at the origin, which holds only while the group is
+  // never aligned at 64GFC.
+  always @(posedge core_clk) begin
+    assert (core_rst || mode_128 != 0 || !aligned)
+      else $error("group aligned at 64GFC");
+  end
+
   function automatic logic [9:0] symbol(int lane, int codeword, int index);
     return 10'((codeword * 529 + index + (mode_128 != 0 ? 0 : lane * 97)) % 1024);
   endfunction
