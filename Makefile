@@ -8,8 +8,43 @@ include flow/flow.mk
 
 .PHONY: all ci unit unit-run decoder-bench bench-lane bench-top mutants-top early-lane early-top model clean
 
-# Every result that a clean checkout can rebuild, as far as the flow goes today.
-all: pcs_lane-check pcs_lane-abstract pcs_top-check
+# Both levels to GDS and the hand-off views.
+all: handoff
+
+# HAND-OFF VIEWS
+# What chip integration takes: for each level its GDS, netlist and SPEF, the constraints folder
+# (LEVEL.func.sdc and LEVEL.shift.sdc by mode, with the files they read), and the partition's LEF and
+# timing views per corner, all copied into one folder.
+HANDOFF = $(FLOW_WORK)/handoff
+.PHONY: handoff
+handoff: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds $(LANE_ABSTRACT)/pcs_lane.lef
+	mkdir -p $(HANDOFF)/pcs_lane $(HANDOFF)/pcs_top
+	for level in pcs_lane pcs_top; do \
+	  results=$(FLOW_WORK)/$$level/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	done
+	rm -rf $(HANDOFF)/constraints && cp -r constraints $(HANDOFF)/constraints
+	cp $(LANE_ABSTRACT)/pcs_lane.lef $(LANE_ABSTRACT)/pcs_lane_slow.lib $(LANE_ABSTRACT)/pcs_lane_typical.lib \
+	  $(LANE_ABSTRACT)/pcs_lane_fast.lib $(HANDOFF)/pcs_lane/
+	ls -R $(HANDOFF)
+
+# SIGN-OFF
+# Every level from this checkout to GDS, the sign-off command on each level in turn, then the
+# project's own checks of what the command does not measure. Each step runs even when an earlier
+# one failed, and the target fails if any did.
+.PHONY: signoff
+signoff: handoff
+	status=0; \
+	signoff run signoff/pcs_lane.toml || status=1; \
+	signoff run signoff/pcs_top.toml || status=1; \
+	$(MAKE) reports-lane || status=1; \
+	$(MAKE) reports-top || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) scan-shift-lane scan-shift-top || status=1; \
+	$(MAKE) xprop decoder-bench || status=1; \
+	exit $$status
 
 # UNIT BENCHES
 # One run: make unit-run UNIT=tests/unit/NAME.f TOP=NAME_tb ARGS="+plusargs"
@@ -37,10 +72,89 @@ bench-top:
 MUTANT_THREADS ?= 8
 mutants-top:
 	signoff run signoff/pcs_top.toml --only mutants -j $(MUTANT_THREADS) --out $(FLOW_WORK)/signoff_mutants_top
+# Lines and branches reached by every run of the top's bench, counted once for the top's RTL and
+# once for the partition's, which the same bench tests in place.
+COVERAGE_THREADS ?= 4
+.PHONY: coverage
+coverage:
+	signoff run signoff/pcs_top.toml --only lock,design,coverage -j $(COVERAGE_THREADS) --out $(FLOW_WORK)/signoff_coverage_top
+	signoff run signoff/pcs_lane.toml --only lock,design,coverage -j $(COVERAGE_THREADS) --out $(FLOW_WORK)/signoff_coverage_lane
 early-lane: pcs_lane-place
 	signoff run signoff/pcs_lane.toml --early $(LANE_RESULTS)/3_place.def --out $(FLOW_WORK)/signoff_early_lane
 early-top: pcs_top-synth
 	signoff run signoff/pcs_top.toml --early $(TOP_SYNTH) --out $(FLOW_WORK)/signoff_early_top
+
+# SCAN SHIFT SIMULATION
+# A marked pattern goes through every chain of a netlist written from the level's database. Each
+# measured length and inversion must match the chain as traced in the netlist. The top runs with
+# the partition's netlist in every copy and the register-file models.
+SCAN_WORK ?= $(FLOW_WORK)/scan_shift
+LANE_SCAN_ODB ?= $(LANE_RESULTS)/6_final.odb
+TOP_SCAN_ODB ?= $(TOP_RESULTS)/6_final.odb
+SCAN_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SCAN_BAD_CASES = $(wildcard tests/cases/scan_shift_bad_*.json)
+scan_netlist = test -f $(1) || { echo "missing $(1)"; exit 1; }; \
+  STAGE_ODB=$(1) NETLIST=$(abspath $(2)) $(PNR) tools/equiv/write_netlist.tcl > $(2).log 2>&1
+scan_shift = python3 scripts/scan_shift.py prepare --work $(1) --cells $(SCAN_CELL_MODELS) $(2) && \
+  { $(call simulate,$(1)/files.f,scan_shift_tb,1,) > $(1)/sim.log 2>&1; \
+    python3 scripts/scan_shift.py check --work $(1) --log $(1)/sim.log --sim-exit $$?; }
+
+.PHONY: scan-shift-lane scan-shift-top scan-shift-bad-input
+scan-shift-lane:
+	mkdir -p $(SCAN_WORK)
+	$(call scan_netlist,$(LANE_SCAN_ODB),$(SCAN_WORK)/pcs_lane.v)
+	$(call scan_shift,$(SCAN_WORK)/lane,--level pcs_lane --lane $(SCAN_WORK)/pcs_lane.v)
+
+scan-shift-top:
+	mkdir -p $(SCAN_WORK)
+	$(call scan_netlist,$(LANE_SCAN_ODB),$(SCAN_WORK)/pcs_lane.v)
+	$(call scan_netlist,$(TOP_SCAN_ODB),$(SCAN_WORK)/pcs_top.v)
+	$(call scan_shift,$(SCAN_WORK)/top,--level pcs_top --lane $(SCAN_WORK)/pcs_lane.v --top $(SCAN_WORK)/pcs_top.v \
+	  --models $(wildcard models/fakeregfile_*.sv))
+
+# Each case cuts one pin of one flop in a copy of the partition's netlist. The target passes only
+# when the check fails on exactly the chain that the case names.
+scan-shift-bad-input:
+	test -n "$(SCAN_BAD_CASES)"
+	mkdir -p $(SCAN_WORK)
+	$(call scan_netlist,$(LANE_SCAN_ODB),$(SCAN_WORK)/pcs_lane.v)
+	for case in $(SCAN_BAD_CASES); do \
+	  name=$$(basename $$case .json); \
+	  chain=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["chain"])' $$case); \
+	  ( $(call scan_shift,$(SCAN_WORK)/$$name,--level pcs_lane --lane $(SCAN_WORK)/pcs_lane.v --bad-input $$case) ) \
+	    > $(SCAN_WORK)/$$name.log 2>&1 && { echo "$$name: passed the check"; exit 1; }; \
+	  grep -qx "SCAN SHIFT FAIL pcs_lane: chains $$chain failed" $(SCAN_WORK)/$$name.log || \
+	    { echo "$$name: did not fail on chain $$chain alone"; tail -12 $(SCAN_WORK)/$$name.log; exit 1; }; \
+	  echo "$$name: rejected on chain $$chain"; \
+	done
+
+# FOUR-STATE RESET CHECK
+# The top's RTL from reset with every input known: no control output may be unknown in any
+# core_clk cycle after the reset synchronizers have released, and no read may return unknown data.
+XPROP_WORK ?= $(FLOW_WORK)/xprop
+XPROP_FILES = $(TOP_RTL) $(wildcard models/fakeregfile_*.sv) tb/xprop_tb.sv
+XPROP_BAD_CASE = tests/cases/xprop_undriven_reset.args
+
+.PHONY: xprop xprop-bad-input
+xprop:
+	mkdir -p $(XPROP_WORK)
+	printf '%s\n' $(XPROP_FILES) > $(XPROP_WORK)/files.f
+	$(call simulate,$(XPROP_WORK)/files.f,xprop_tb,1,) > $(XPROP_WORK)/xprop.log 2>&1 || { tail -20 $(XPROP_WORK)/xprop.log; exit 1; }
+	grep -x "XPROP PASS" $(XPROP_WORK)/xprop.log
+	grep "cycles checked" $(XPROP_WORK)/xprop.log
+
+# The case leaves one reset port floating. The target passes only when the run reports unknown
+# control outputs and fails.
+xprop-bad-input:
+	mkdir -p $(XPROP_WORK)
+	printf '%s\n' $(XPROP_FILES) > $(XPROP_WORK)/files.f
+	test -f $(XPROP_BAD_CASE)
+	$(call simulate,$(XPROP_WORK)/files.f,xprop_tb,1,$$(cat $(XPROP_BAD_CASE))) > $(XPROP_WORK)/bad_input.log 2>&1; \
+	  test $$? -ne 0 || { echo "$(XPROP_BAD_CASE): passed the check"; exit 1; }
+	grep -q "^XPROP .* unknown:" $(XPROP_WORK)/bad_input.log
+	grep -q "XPROP FAIL" $(XPROP_WORK)/bad_input.log
+	grep "cycles checked" $(XPROP_WORK)/bad_input.log
+	echo "$(XPROP_BAD_CASE): rejected"
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -72,3 +186,155 @@ image = IMAGE_LEFS="$(1)" IMAGE_DEF=$(2) IMAGE_PNG=$(3) IMAGE_WIDTH=$(4) QT_QPA_
 images: pcs_lane-place pcs_top-place
 	$(call image,$(IMAGE_CELL_LEFS),$(LANE_RESULTS)/3_place.def,doc/layout_lane.png,300)
 	$(call image,$(IMAGE_CELL_LEFS) $(wildcard $(ASAP7_LEF)/fakeregfile_*64.lef) $(LANE_ABSTRACT)/pcs_lane.lef,$(TOP_RESULTS)/3_place.def,doc/layout_top.png,800)
+
+# PHYSICAL REPORTS
+# The specification's targets that the sign-off command does not measure, read from each level's
+# saved stage (REPORT_STAGE, after the clock tree). Clock and offset reports run once a corner, in
+# a session each; their logs and the grouped output stand in build/reports/LEVEL.
+REPORT_STAGE ?= 6_final
+REPORT_THREADS ?= 4
+REPORT_DIR = $(FLOW_WORK)/reports
+LANE_REPORT_RESULTS ?= $(LANE_RESULTS)
+TOP_REPORT_RESULTS ?= $(TOP_RESULTS)
+LANE_REPORTS = $(REPORT_DIR)/pcs_lane
+TOP_REPORTS = $(REPORT_DIR)/pcs_top
+REPORT_RUN = $(PNR) -threads $(REPORT_THREADS)
+SRAM_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_*64.lef)
+LANE_REPORT_ENV = RESULTS_DIR=$(LANE_REPORT_RESULTS) STAGE=$(REPORT_STAGE) CLOCK_OFFSETS=$(CURDIR)/constraints/clock_offsets.csv \
+  SLOW_LIBS="$(LANE_SLOW_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS)"
+TOP_REPORT_ENV = RESULTS_DIR=$(TOP_REPORT_RESULTS) STAGE=$(REPORT_STAGE) CLOCK_OFFSETS=$(CURDIR)/constraints/clock_offsets.csv \
+  EXTRA_LEFS="$(LANE_ABSTRACT)/pcs_lane.lef $(SRAM_LEFS)" \
+  SLOW_LIBS="$(LANE_SLOW_LIBS) $(LANE_ABSTRACT)/pcs_lane_slow.lib $(TOP_SRAM_LIBS)" \
+  FAST_LIBS="$(LANE_FAST_LIBS) $(LANE_ABSTRACT)/pcs_lane_fast.lib $(TOP_SRAM_LIBS)"
+
+# $(call corner_report,ENV,SCRIPT,LOG): both corners run, and the target fails after them if either failed.
+corner_report = status=0; for corner in slow fast; do \
+  CORNER=$$corner $(1) $(REPORT_RUN) $(CURDIR)/$(2) > $(3)_$$corner.log 2>&1 || status=1; \
+  grep -E "^(FIGURE|REPORT|note)" $(3)_$$corner.log; grep -q "^REPORT" $(3)_$$corner.log || tail -5 $(3)_$$corner.log; \
+  done; exit $$status
+# $(call single_report,ENV,SCRIPT,LOG)
+single_report = $(1) $(REPORT_RUN) $(CURDIR)/$(2) > $(3).log 2>&1; status=$$?; grep -E "^(FIGURE|REPORT|hold|SLVT)" $(3).log; \
+  grep -q "^REPORT" $(3).log || tail -5 $(3).log; exit $$status
+
+.PHONY: clock-report-lane clock-report-top offsets-report-lane offsets-report-top hold-report-lane hold-report-top
+.PHONY: vt-report-lane vt-report-top layout-report-lane layout-report-top flat-timing reports-lane reports-top
+# The top's clock report adds each partition's own insertion from the partition's report of the same
+# corner, so the partition's report runs first.
+clock-report-lane:
+	mkdir -p $(LANE_REPORTS)
+	$(call corner_report,$(LANE_REPORT_ENV) SDC_FILE=$(CURDIR)/constraints/pcs_lane.func.sdc CLOCK_SUMMARY_OUT=$(abspath $(LANE_REPORTS))/clocks_$$corner.txt,scripts/report_clocks.tcl,$(LANE_REPORTS)/clocks)
+clock-report-top:
+	mkdir -p $(TOP_REPORTS)
+	$(call corner_report,$(TOP_REPORT_ENV) SDC_FILE=$(CURDIR)/constraints/pcs_top.func.sdc PARTITION_CLOCKS=$(abspath $(LANE_REPORTS))/clocks_$$corner.txt,scripts/report_clocks.tcl,$(TOP_REPORTS)/clocks)
+
+offsets-report-lane:
+	mkdir -p $(LANE_REPORTS)
+	$(call corner_report,$(LANE_REPORT_ENV) SDC_FILE=$(CURDIR)/constraints/pcs_lane.func.sdc,scripts/report_offsets.tcl,$(LANE_REPORTS)/offsets)
+offsets-report-top:
+	mkdir -p $(TOP_REPORTS)
+	$(call corner_report,$(TOP_REPORT_ENV) SDC_FILE=$(CURDIR)/constraints/pcs_top.func.sdc PARTITION_CLOCKS=$(abspath $(LANE_REPORTS))/clocks_$$corner.txt,scripts/report_offsets.tcl,$(TOP_REPORTS)/offsets)
+
+hold-report-lane:
+	mkdir -p $(LANE_REPORTS)
+	$(call single_report,$(LANE_REPORT_ENV) HOLD_AREA_LIMIT=0.08,scripts/report_hold.tcl,$(LANE_REPORTS)/hold)
+hold-report-top:
+	mkdir -p $(TOP_REPORTS)
+	$(call single_report,$(TOP_REPORT_ENV) HOLD_AREA_LIMIT=0.10,scripts/report_hold.tcl,$(TOP_REPORTS)/hold)
+
+vt-report-lane:
+	mkdir -p $(LANE_REPORTS)
+	$(call single_report,$(LANE_REPORT_ENV),scripts/report_vt.tcl,$(LANE_REPORTS)/vt)
+vt-report-top:
+	mkdir -p $(TOP_REPORTS)
+	$(call single_report,$(TOP_REPORT_ENV),scripts/report_vt.tcl,$(TOP_REPORTS)/vt)
+
+layout-report-lane:
+	mkdir -p $(LANE_REPORTS)
+	python3 scripts/check_layout.py --def $(LANE_REPORT_RESULTS)/$(REPORT_STAGE).def --config flow/pcs_lane/config.mk > $(LANE_REPORTS)/layout.log 2>&1; \
+	  status=$$?; cat $(LANE_REPORTS)/layout.log; exit $$status
+layout-report-top:
+	mkdir -p $(TOP_REPORTS)
+	python3 scripts/check_layout.py --def $(TOP_REPORT_RESULTS)/$(REPORT_STAGE).def --config flow/pcs_top/config.mk \
+	  --lef $(LANE_ABSTRACT)/pcs_lane.lef > $(TOP_REPORTS)/layout.log 2>&1; status=$$?; cat $(TOP_REPORTS)/layout.log; exit $$status
+
+# FLAT TIMING
+# The top's final netlist with every partition copy linked from the partition's own final netlist
+# and parasitics, as the two whole sign-off runs leave them. One mode and corner a session.
+LANE_SIGNOFF ?= $(FLOW_WORK)/signoff/pcs_lane
+TOP_SIGNOFF ?= $(FLOW_WORK)/signoff/pcs_top
+FLAT_REPORTS = $(REPORT_DIR)/flat_timing
+FLAT_SDC_DIR ?= $(CURDIR)/constraints
+FLAT_PARTITIONS ?= 8
+FLAT_ENV = TOP_SIGNOFF=$(abspath $(TOP_SIGNOFF)) LANE_SIGNOFF=$(abspath $(LANE_SIGNOFF)) DESIGN=pcs_top \
+  PARTITION_MASTER=pcs_lane PARTITION_COUNT=$(FLAT_PARTITIONS) PARTITION_SPEF_READER=$(CURDIR)/tools/read_partition_spef.tcl \
+  EXTRA_LEFS="$(SRAM_LEFS)" SLOW_LIBS="$(LANE_SLOW_LIBS) $(TOP_SRAM_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS) $(TOP_SRAM_LIBS)"
+flat-timing:
+	mkdir -p $(FLAT_REPORTS)
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner SDC_FILE=$(FLAT_SDC_DIR)/pcs_top.$$mode.sdc $(FLAT_ENV) $(REPORT_RUN) $(CURDIR)/scripts/flat_timing.tcl \
+	    > $(FLAT_REPORTS)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(FIGURE|REPORT)" $(FLAT_REPORTS)/$${mode}_$$corner.log; \
+	  grep -q "^REPORT" $(FLAT_REPORTS)/$${mode}_$$corner.log || tail -5 $(FLAT_REPORTS)/$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# GROUPED REPORTS
+# Every check runs even after one fails; the target fails at the end if any did.
+LANE_CHECKS = clock-report-lane offsets-report-lane hold-report-lane vt-report-lane layout-report-lane
+TOP_CHECKS = clock-report-top offsets-report-top hold-report-top vt-report-top layout-report-top flat-timing
+reports-lane:
+	mkdir -p $(LANE_REPORTS)
+	for check in $(LANE_CHECKS); do $(MAKE) --no-print-directory $$check || echo "CHECK FAILED: $$check"; done 2>&1 \
+	  | tee $(LANE_REPORTS)/summary.log
+	! grep -q "^CHECK FAILED" $(LANE_REPORTS)/summary.log
+reports-top:
+	mkdir -p $(TOP_REPORTS)
+	for check in $(TOP_CHECKS); do $(MAKE) --no-print-directory $$check || echo "CHECK FAILED: $$check"; done 2>&1 \
+	  | tee $(TOP_REPORTS)/summary.log
+	! grep -q "^CHECK FAILED" $(TOP_REPORTS)/summary.log
+
+# BAD INPUTS OF THE PHYSICAL REPORTS
+# Each target passes only when its report fails on the case in tests/cases, with the failure that
+# the case is made for. The clock, offset and flat-timing cases run on the real databases and netlists.
+BAD_REPORTS = $(REPORT_DIR)/bad_input
+# $(call rejected,CASE,LOG,PATTERN): the command before must have failed, with PATTERN in its log.
+rejected = test $$? -ne 0 || { echo "$(1): passed the check"; exit 1; }; \
+  grep -qE "$(3)" $(2) || { echo "$(1): failed without the expected finding"; tail -5 $(2); exit 1; }; \
+  echo "$(1): rejected"; grep -E "$(3)" $(2)
+.PHONY: report-bad-inputs clock-report-bad-input offsets-report-bad-input hold-report-bad-input vt-report-bad-input
+.PHONY: layout-report-bad-input flat-timing-bad-input
+report-bad-inputs: clock-report-bad-input offsets-report-bad-input hold-report-bad-input vt-report-bad-input layout-report-bad-input
+
+clock-report-bad-input:
+	mkdir -p $(BAD_REPORTS)
+	CORNER=slow $(LANE_REPORT_ENV) SDC_FILE=$(CURDIR)/tests/cases/clock_late_source_lane.sdc $(REPORT_RUN) $(CURDIR)/scripts/report_clocks.tcl \
+	  > $(BAD_REPORTS)/clock.log 2>&1; $(call rejected,clock_late_source_lane.sdc,$(BAD_REPORTS)/clock.log,^FIGURE core_clk_insertion_max_ps_slow .* FAIL)
+
+offsets-report-bad-input:
+	mkdir -p $(BAD_REPORTS)
+	CORNER=slow $(LANE_REPORT_ENV) SDC_FILE=$(CURDIR)/constraints/pcs_lane.func.sdc CLOCK_OFFSETS=$(CURDIR)/tests/cases/clock_offsets_bad.csv \
+	  $(REPORT_RUN) $(CURDIR)/scripts/report_offsets.tcl > $(BAD_REPORTS)/offsets.log 2>&1; \
+	  $(call rejected,clock_offsets_bad.csv,$(BAD_REPORTS)/offsets.log,beyond 120 ps|has no reason|matches no pin|is not a number)
+	for finding in "beyond 120 ps" "has no reason" "matches no pin" "is not a number"; do \
+	  grep -q "$$finding" $(BAD_REPORTS)/offsets.log || { echo "clock_offsets_bad.csv: no finding '$$finding'"; exit 1; }; done
+
+hold-report-bad-input:
+	mkdir -p $(BAD_REPORTS)
+	DEF_FILE=$(CURDIR)/tests/cases/cells_bad_lane.def HOLD_AREA_LIMIT=0.08 $(REPORT_RUN) $(CURDIR)/scripts/report_hold.tcl \
+	  > $(BAD_REPORTS)/hold.log 2>&1; $(call rejected,cells_bad_lane.def,$(BAD_REPORTS)/hold.log,^FIGURE hold_buffer_area_share .* FAIL)
+
+vt-report-bad-input:
+	mkdir -p $(BAD_REPORTS)
+	DEF_FILE=$(CURDIR)/tests/cases/cells_bad_lane.def $(REPORT_RUN) $(CURDIR)/scripts/report_vt.tcl \
+	  > $(BAD_REPORTS)/vt.log 2>&1; $(call rejected,cells_bad_lane.def,$(BAD_REPORTS)/vt.log,^FIGURE slvt_cell_share .* FAIL)
+
+layout-report-bad-input:
+	mkdir -p $(BAD_REPORTS)
+	python3 scripts/check_layout.py --def tests/cases/layout_bad_lane.def --config flow/pcs_lane/config.mk > $(BAD_REPORTS)/layout.log 2>&1; \
+	  $(call rejected,layout_bad_lane.def,$(BAD_REPORTS)/layout.log,FAIL: 1 signal nets use layers above M5)
+	grep -q "FAIL: supply wires on M3" $(BAD_REPORTS)/layout.log
+
+# Needs both whole sign-off runs, like flat-timing itself.
+flat-timing-bad-input:
+	mkdir -p $(BAD_REPORTS)
+	MODE=func CORNER=slow SDC_FILE=$(CURDIR)/tests/cases/flat_timing_uncertain_top.sdc $(FLAT_ENV) $(REPORT_RUN) $(CURDIR)/scripts/flat_timing.tcl \
+	  > $(BAD_REPORTS)/flat_timing.log 2>&1; $(call rejected,flat_timing_uncertain_top.sdc,$(BAD_REPORTS)/flat_timing.log,^FIGURE flat_setup_wns_ps_func_slow .* FAIL)

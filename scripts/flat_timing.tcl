@@ -1,0 +1,101 @@
+set failures {}
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "REPORT FAIL: $message"
+}
+
+proc require_file {path} {
+  if {![file readable $path]} {
+    puts "REPORT FAIL: missing input $path"
+    exit 1
+  }
+}
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set top_out $::env(TOP_SIGNOFF)/OUT
+set lane_out $::env(LANE_SIGNOFF)/OUT
+set partition_master $::env(PARTITION_MASTER)
+foreach path [list $top_out/layout/final.v $lane_out/layout/final.v $top_out/parasitics/$corner.spef $lane_out/parasitics/$corner.spef $::env(SDC_FILE)] {
+  require_file $path
+}
+
+# LIBRARIES
+# One corner a session. The register files have a typical view only, which the constraints derate.
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(EXTRA_LEFS) {
+  require_file $lef
+  read_lef $lef
+}
+set libraries $::env([string toupper $corner]_LIBS)
+if {[llength $libraries] == 0} {
+  puts "REPORT FAIL: no libraries for the $corner corner"
+  exit 1
+}
+foreach lib $libraries {
+  require_file $lib
+  read_liberty $lib
+}
+
+# NETLISTS
+# The partition's netlist comes first, so that the top links its module rather than a black box.
+read_verilog $lane_out/layout/final.v
+read_verilog $top_out/layout/final.v
+link_design -hier $::env(DESIGN)
+# Linking keeps the hierarchy and gives every copy after the first a module of its own
+# (pcs_lane_NAME), so copies are found among the top's children by either name.
+set partitions {}
+set children [[sta::top_instance] child_iterator]
+while {[$children has_next]} {
+  set child [$children next]
+  set module [get_property $child ref_name]
+  if {$module eq $partition_master || [string match "${partition_master}_*" $module]} { lappend partitions $child }
+}
+$children finish
+if {[llength $partitions] != $::env(PARTITION_COUNT)} {
+  fail "[llength $partitions] copies of $partition_master in the top, not $::env(PARTITION_COUNT)"
+}
+
+# CONSTRAINTS AND PARASITICS
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $top_out/parasitics/$corner.spef
+source $::env(PARTITION_SPEF_READER)
+foreach partition $partitions {
+  read_partition_spef [get_full_name $partition] $lane_out/parasitics/$corner.spef
+}
+puts "[llength $partitions] copies of $partition_master with [file tail $lane_out/parasitics/$corner.spef], $mode mode, $corner corner"
+
+# Drivers without parasitics are counted but not judged: outputs that drive no wire (the adders' CON)
+# are among them.
+report_parasitic_annotation
+
+# SLACK
+foreach {check side} {setup max hold min} {
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  if {$worst > 1e20} {
+    fail "no $check check is timed in $mode at $corner"
+    continue
+  }
+  set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
+  puts [format "FIGURE flat_%s_wns_ps_%s_%s %.1f limit 0 %s" $check $mode $corner $worst $verdict]
+  puts [format "FIGURE flat_%s_tns_ps_%s_%s %.1f limit 0 %s" $check $mode $corner $total $verdict]
+  if {$verdict eq "FAIL"} {
+    fail [format "%s slack %.1f ps in %s at %s" $check $worst $mode $corner]
+    report_checks -path_delay $side -group_path_count 3 -format end
+  }
+}
+
+if {[llength $failures]} {
+  puts "REPORT FAIL: flat timing, $mode mode, $corner corner, [llength $failures] failures"
+  exit 1
+}
+puts "REPORT PASS: flat timing, $mode mode, $corner corner"

@@ -1,0 +1,69 @@
+set report_needs_timing 1
+source [file dirname [info script]]/report_stage.tcl
+source [file dirname [info script]]/clock_sinks.tcl
+set level [$block getName]
+set offset_limit [setting OFFSET_LIMIT 120]
+set tolerance [setting OFFSET_TOLERANCE 20]
+set partition_master [setting PARTITION_MASTER pcs_lane]
+
+set rows [read_offsets [setting CLOCK_OFFSETS] $level]
+set planned [planned_offsets $rows]
+set sinks [clock_sinks]
+set partition_figures {}
+if {[setting PARTITION_CLOCKS] ne ""} {
+  set partition_figures [read_partition_clocks [setting PARTITION_CLOCKS]]
+}
+
+# ROWS
+# An offset counts from the mean arrival of the clock's sinks that have none, and every pin that a
+# row matches must meet it.
+foreach row $rows {
+  set name "offset_line[dict get $row line]"
+  set clock [dict get $row clock]
+  set offset [dict get $row offset]
+  puts "line [dict get $row line]: $clock [dict get $row pattern] planned $offset ps"
+  if {[dict get $row reason] eq ""} { fail "line [dict get $row line] has no reason" }
+  set verdict [expr {abs($offset) <= $offset_limit ? "PASS" : "FAIL"}]
+  figure ${name}_planned_ps $offset "+-$offset_limit" $verdict
+  if {$verdict eq "FAIL"} { fail "line [dict get $row line]: $offset ps lies beyond $offset_limit ps" }
+
+  if {![dict exists $sinks $clock]} {
+    fail "line [dict get $row line]: clock $clock has no sinks"
+    continue
+  }
+  set figures [clock_figures [dict get $sinks $clock] $planned $partition_master $partition_figures]
+  if {$figures eq "" || [dict get $figures unscheduled_sinks] == 0} {
+    fail "line [dict get $row line]: $clock has no sinks without an offset to count from"
+    continue
+  }
+  set reference [dict get $figures unscheduled_mean_ps]
+  set pins [get_pins -quiet [dict get $row pattern]]
+  if {[llength $pins] == 0} {
+    fail "line [dict get $row line]: [dict get $row pattern] matches no pin"
+    continue
+  }
+
+  set worst 0.0
+  set worst_pin ""
+  set total 0.0
+  foreach pin $pins {
+    set pin_name [get_full_name $pin]
+    if {![dict exists $sinks $clock $pin_name]} {
+      fail "line [dict get $row line]: $pin_name is no sink of $clock"
+      continue
+    }
+    set measured [expr {[dict get $sinks $clock $pin_name] - $reference}]
+    set total [expr {$total + $measured}]
+    if {abs($measured - $offset) >= abs($worst)} {
+      set worst [expr {$measured - $offset}]
+      set worst_pin $pin_name
+    }
+  }
+  puts [format "  %d pins, mean offset %.1f ps against the mean arrival %.1f ps of %d sinks without one, worst pin %s" \
+    [llength $pins] [expr {$total / [llength $pins]}] $reference [dict get $figures unscheduled_sinks] $worst_pin]
+  set verdict [expr {abs($worst) <= $tolerance ? "PASS" : "FAIL"}]
+  figure ${name}_error_ps_$corner [format %.1f $worst] "+-$tolerance" $verdict
+  if {$verdict eq "FAIL"} { fail [format "line %d: %s is %.1f ps off its planned offset" [dict get $row line] $worst_pin $worst] }
+}
+if {[llength $rows] == 0} { fail "the offset table has no row for $level" }
+finish "scheduled clock offsets, $stage, $corner corner"
