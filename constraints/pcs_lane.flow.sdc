@@ -2,11 +2,14 @@ set constraints [file dirname [file normalize [info script]]]
 source $constraints/pcs_lane.clocks.sdc
 
 # MODE
-# Functional clocks only. scan_en stays free here, so placement and repair also see the shift paths
-# between flops of one domain and pad their hold; the shift mode checks them at scan_clk.
-set_case_analysis 0 [get_ports test_mode]
-# The scan clock is held low outside shift.
-set_case_analysis 0 [get_ports scan_clk]
+# test_mode and scan_en stay free here, so every flop also sees scan_clk through its domain mux.
+# Repair then pads hold on the shift paths, those between flops of different functional domains
+# too, which the functional clocks alone leave untimed. The shift mode checks them at scan_clk.
+create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+set_clock_uncertainty -setup 150 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# The domain muxes pass either the functional clocks or scan_clk, never both at once.
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group {core_clk rx_clk tx_clk}
 
 source $constraints/drivers.sdc
 source $constraints/derates.sdc

@@ -2,11 +2,14 @@ set constraints [file dirname [file normalize [info script]]]
 source $constraints/pcs_top.clocks.sdc
 
 # MODE
-# Functional clocks only. scan_en stays free here, so placement and repair also see the shift paths
-# between flops of one domain and pad their hold; the shift mode checks them at scan_clk.
-set_case_analysis 0 [get_ports test_mode]
-# The scan clock is held low outside shift.
-set_case_analysis 0 [get_ports scan_clk]
+# test_mode and scan_en stay free here, so every flop also sees scan_clk through its domain mux.
+# Repair then pads hold on the shift paths, those between flops of different functional domains
+# too, which the functional clocks alone leave untimed. The shift mode checks them at scan_clk.
+create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+set_clock_uncertainty -setup 150 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# The domain muxes pass either the functional clocks or scan_clk, never both at once.
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk rx_clk_* tx_clk_* apb_clk}]
 
 source $constraints/drivers.sdc
 source $constraints/derates.sdc
@@ -15,5 +18,9 @@ source $constraints/pcs_top.ports.sdc
 source $constraints/pcs_top.crossings.sdc
 
 # SCAN ENABLE
-set_input_delay {*}$core -max 250 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+# scan_en only switches in shift, so in the flow it is timed against scan_clk as the shift mode
+# times it. Against core_clk its tree across the die would read as a functional path, which it
+# never is: the functional modes hold it at 0.
+set scan [at_mean_arrival scan_clk]
+set_input_delay {*}$scan -max 1500 [get_ports scan_en]
+set_input_delay {*}$scan -min 0 [get_ports scan_en]

@@ -153,3 +153,24 @@ reason = "transmit FIFO words, read only behind the synchronized write pointer"
 scheme = "static"
 from = ["cfg_mode_128", "cfg_marker_period", "lane_id"]
 reason = "group mode and marker period change only while the group reset holds the receive front end in reset; lane_id is tied at the top"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register bus addresses 32-bit words, so the two byte-address bits are never decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[9]", "reg_wdata[1*]", "reg_wdata[2*]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the lane's writable register fields are the equalizer setting (bits 5:0) and the retrain bit (bit 8); the other write-data bits are reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["lane_id[2]"]
+reason = "lane_id[2] names the group; marker patterns and the 128GFC distribution phase depend only on the lane within its group, lane_id[1:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["dly_rd_data[60]"]
+reason = "the short-word flag travels through the delay buffer with every word, but the receive transcoder locates blocks from the first and last flags and its own word count"

@@ -20,6 +20,7 @@ sdc = ["constraints/pcs_top.shift.sdc"]
 [[macro]]
 name = "pcs_lane"
 lef = "$lane_views/pcs_lane.lef"
+gds = "build/pcs_lane/results/asap7/pcs_lane/base/6_final.gds"
 lib = { slow = "$lane_views/pcs_lane_slow.lib", typical = "$lane_views/pcs_lane_typical.lib", fast = "$lane_views/pcs_lane_fast.lib" }
 
 # PORT BUDGETS

@@ -51,12 +51,12 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-# LVT buffers on M4 and M5, skew bounded so that the builder does not spend it on data paths.
+# Large LVT buffers on M4 and M5 (a tree of BUFx4 to BUFx12 reached 311 ps), skew bounded so that the builder does not spend it on data paths.
 # The offset table's rows for this level reach the builder as pin latencies, built as skew.
 # Repair waits for the constraints to be read again on the built tree.
 export CLOCK_OFFSETS = $(PROJECT)/constraints/clock_offsets.csv
 export FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 40 -latency_as_skew
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 40 -latency_as_skew
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl

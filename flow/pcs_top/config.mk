@@ -68,5 +68,19 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
+# CLOCK TREE
+# The builder's tree from the clock mux at the north-west pin, in large LVT buffers. A trunk to the
+# die centre with a scripted H-tree to a tap over each lane column reached the partition pins 70 ps
+# later and spread the columns' flops over 80 ps (run pcs_top 06). The offset table's rows for the
+# top (the SRAM clock pins) are met after the tree, by moving each pin to the tree net of the right
+# arrival.
+export CLOCK_OFFSETS = $(PROJECT)/constraints/clock_offsets.csv
+export FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 40 -latency_as_skew
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
+export CLOCK_OFFSET_TCL = $(FLOW_SCRIPTS)/top_sram_offsets.tcl
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl

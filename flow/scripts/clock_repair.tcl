@@ -4,6 +4,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_OFFSET_TCL)]} {
+  source $::env(CLOCK_OFFSET_TCL)
+}
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_worst_slack -max -digits 1

@@ -27,4 +27,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $x0 $x1] -pin_names $south
   set_io_pin_constraint -region [format "top:%.2f-%.2f" $x0 $x1] -pin_names [port_names "client_*_$lane"]
 }
-set_io_pin_constraint -region left:* -pin_names [port_names {apb_* core_clk core_rst_n scan_* test_mode}]
+set_io_pin_constraint -region left:* -pin_names [port_names {apb_* core_rst_n scan_* test_mode}]
+# The core clock enters at the north-west corner, where its trunk starts.
+set height [ord::dbu_to_microns [$die dy]]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$height - 12}] [expr {$height - 4}]] -pin_names core_clk
