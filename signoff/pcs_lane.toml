@@ -1,4 +1,4 @@
-include = ["signoff/pcs_lane.limits.toml", "signoff/pcs_lane.flow.toml"]
+include = ["signoff/pcs_lane.limits.toml", "signoff/pcs_lane.flow.toml", "signoff/coverage.toml"]
 design = "designs/pcs_lane.json"
 
 [[macro]]

@@ -1,4 +1,4 @@
-include = ["signoff/pcs_top.limits.toml", "signoff/pcs_top.flow.toml"]
+include = ["signoff/pcs_top.limits.toml", "signoff/pcs_top.flow.toml", "signoff/pcs_top.power.toml", "signoff/coverage.toml"]
 design = "designs/pcs_top.json"
 
 [[macro]]

@@ -226,6 +226,7 @@ module pcs_top_tb;
     bit marker;
     bit bad;
     bit skippable;
+    bit unlocked;               // sent in a marker period that the lane must not lock in
     int errors;
     block_q_t blocks;
   endclass
@@ -310,10 +311,17 @@ module pcs_top_tb;
   bit far_mode_128 [2];
   real rx_phase [8];
 
+  bit core_stop;
+
   initial begin
     core_clk = 0;
+    core_stop = 0;
     #1;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      if (core_stop && !core_clk)
+        wait (!core_stop);
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
   end
 
   initial begin
@@ -372,6 +380,9 @@ module pcs_top_tb;
   int bad_serial [10];
   int bad_markers [8];          // per lane, damaged markers still to send
   int bad_marker_delay [8];     // per lane, good markers to send first
+  int hunt_markers [8];         // per lane, markers after the bad ones, inexact and exact in turn
+  bit hunt_period [10];
+  int long_locators [10];
   int skip_window [10];
   record_queue expect_q [16];
 
@@ -392,6 +403,33 @@ module pcs_top_tb;
       position = rand_range(low, high);
     while (used[position]);
     return position;
+  endfunction
+
+  // Errors c * x^s * g'(x), where g' has every root of the generator but the last, leave all
+  // syndromes but the last at zero. The solver then ends with a register length of 2t, above t.
+  function automatic int add_long_locator(int t, int n, bit marker, ref symbol_q_t codeword);
+    symbol_q_t partial;
+    symbol_q_t next;
+    symbol_t scale;
+    int shift;
+    int weight;
+    partial.push_back(1);
+    for (int i = 0; i < 2 * t - 1; i++) begin
+      next.delete();
+      for (int k = 0; k <= partial.size(); k++)
+        next.push_back(((k > 0) ? partial[k - 1] : symbol_t'(0)) ^
+                       ((k < partial.size()) ? gf_mul(partial[k], gf_alpha(i)) : symbol_t'(0)));
+      partial = next;
+    end
+    scale = symbol_t'(rand_range(1, 1023));
+    shift = rand_range(0, n - 2 * t - (marker ? 24 : 0));
+    weight = 0;
+    foreach (partial[k]) begin
+      codeword[n - 1 - shift - k] = codeword[n - 1 - shift - k] ^ gf_mul(scale, partial[k]);
+      if (partial[k] != 0)
+        weight++;
+    end
+    return weight;
   endfunction
 
   function automatic void add_errors(int stream, bit mode, cw_record record, ref symbol_q_t codeword);
@@ -416,8 +454,24 @@ module pcs_top_tb;
     if (record.marker) begin
       bit damaged;
       damaged = 0;
+      hunt_period[stream] = 0;
       for (int lane = 0; lane < 8; lane++) begin
-        if ((mode ? lane / 4 != stream - 8 : lane != stream) || bad_markers[lane] == 0)
+        if (mode ? lane / 4 != stream - 8 : lane != stream)
+          continue;
+        if (bad_markers[lane] == 0 && hunt_markers[lane] > 0) begin
+          if (hunt_markers[lane] % 2 == 0) begin
+            flip_symbol(codeword, used, marker_position(mode, lane, 5));
+            count++;
+            note($sformatf("stream %0d: marker of codeword %0d sent with a wrong lane symbol while lane %0d hunts",
+                           stream, record.index, lane));
+          end
+          hunt_markers[lane]--;
+          hunt_period[stream] = 1;
+          damaged = 1;
+          skip_window[stream] = 4 * far_period[stream >= 8 ? stream - 8 : stream / 4] + 2;
+          continue;
+        end
+        if (bad_markers[lane] == 0)
           continue;
         if (bad_marker_delay[lane] > 0) begin
           bad_marker_delay[lane]--;
@@ -449,7 +503,19 @@ module pcs_top_tb;
       end
     end
 
+    record.unlocked = hunt_period[stream];
+
     // uncorrectable codewords
+    if (bad_every[stream] > 0 && record.index % bad_every[stream] == 1 && long_locators[stream] > 0) begin
+      long_locators[stream]--;
+      record.bad = 1;
+      record.errors = add_long_locator(t, n, record.marker, codeword);
+      original = codeword;
+      rs_decode(original, t, fail_flag, corrected);
+      if (!fail_flag)
+        fail($sformatf("stream %0d: the model corrects a long locator pattern", stream));
+      return;
+    end
     if (bad_every[stream] > 0 && record.index % bad_every[stream] == 1) begin
       target = t + 1 + bad_serial[stream] % 5;
       bad_serial[stream]++;
@@ -638,6 +704,9 @@ module pcs_top_tb;
   endfunction
 
   function automatic void account_turn(int stream, int port, int kind, cw_record record, turn_record turn);
+    if (record.unlocked)
+      fail($sformatf("port %0d delivered codeword %0d of stream %0d, sent while the lane had no two exact markers",
+                     port, record.index, stream));
     case (kind)
       1: begin
         good_turns[port]++;
@@ -1435,9 +1504,11 @@ module pcs_top_tb;
     for (int s = 0; s < 4; s++) begin
       set_errors(s, T_64, 60, 0);
       bad_every[s] = 3;
+      long_locators[s] = 1;
     end
     set_errors(9, T_128, 60, 0);
     bad_every[9] = 3;
+    long_locators[9] = 1;
     wait_turns(8'hFF, 6, 30000, "uncorrectable traffic");
     for (int s = 0; s < 10; s++) begin
       set_errors(s, 0, 0, 0);
@@ -1450,6 +1521,9 @@ module pcs_top_tb;
       if (bad_turns[lane] < 1)
         fail($sformatf("lane %0d delivered no uncorrectable codeword", lane));
     end
+    for (int s = 0; s < 10; s++)
+      if (long_locators[s] != 0)
+        fail($sformatf("stream %0d sent no long locator pattern", s));
     expect_no_skips(10'h30F, "uncorrectable");
     expect_order_clean("uncorrectable");
   endtask
@@ -1496,6 +1570,30 @@ module pcs_top_tb;
     first_access("a one-cycle core reset");
     expect_register(REG_SCRATCH, 32'h0, "SCRATCH after one-cycle core reset");
     wait_turns(8'hFF, 3, 30000, "after one-cycle core reset");
+
+    // core reset pulses at growing gaps
+    // Each pulse starts at a later point of the flushes that the one before began, so some start
+    // while an old acknowledgement is still high and the new flush has to wait for it to fall.
+    apb_write_ok(REG_SCRATCH, 32'h5EED_0001);
+    for (int p = 0; p < 8; p++)
+      tx_codewords[p] = 0;
+    for (int gap = 20; gap <= 84; gap += 2) begin
+      @(posedge core_clk);
+      #0.3;
+      core_rst_n = 1'b0;
+      disrupt_group(0, 1);
+      disrupt_group(1, 1);
+      repeat (2) @(posedge core_clk);
+      #0.3;
+      core_rst_n = 1'b1;
+      repeat (gap) @(posedge core_clk);
+    end
+    @(posedge apb_clk);
+    first_access("core reset pulses");
+    expect_register(REG_SCRATCH, 32'h0, "SCRATCH after core reset pulses");
+    expect_register(REG_GROUP_CTRL[0], 32'h0000_0500, "GROUP0_CTRL after core reset pulses");
+    wait_turns(8'hFF, 3, 30000, "after core reset pulses");
+    expect_transmit(8'hFF, 1, "after core reset pulses");
 
     // core reset while lane 2 has no rx_clk
     rx_stop[2] = 1;
@@ -1627,6 +1725,40 @@ module pcs_top_tb;
       expect_register(lane_reg(lane, LANE_STATUS), STATUS_UP, $sformatf("lane %0d after its signal returned", lane));
       expect_register(lane_reg(lane, LOCK_LOSS), 32'h0, $sformatf("lane %0d LOCK_LOSS after loss of signal", lane));
     end
+
+    // core_clk stopped in mid-traffic
+    // The deskew FIFOs overflow while the core stands still, and each flushes once core_clk is
+    // back. A codeword cut by that flush may be lost, or delivered as uncorrectable. The front
+    // ends keep lock throughout, and every lane delivers again.
+    for (int lane = 0; lane < 8; lane++) begin
+      apb_read_ok(lane_reg(lane, CW_UNCORRECTABLE), rdata);
+      bad_turns[lane] = 0;
+    end
+    for (int stream = 0; stream < 8; stream++) begin
+      foreach (expect_q[slot(stream)].items[i])
+        expect_q[slot(stream)].items[i].skippable = 1;
+      skip_window[stream] = 8;
+    end
+    for (int group = 0; group < 2; group++) begin
+      tx_resync_group(group);
+      tx_break[group] = 1;
+    end
+    @(posedge core_clk);
+    core_stop = 1;
+    note("core_clk stopped");
+    #400;
+    core_stop = 0;
+    for (int group = 0; group < 2; group++)
+      disrupt_until[group] = core_cycle + 600;
+    for (int p = 0; p < 8; p++)
+      tx_codewords[p] = 0;
+    wait_turns(8'hFF, 8, 30000, "after core_clk returned");
+    expect_transmit(8'hFF, 2, "after core_clk returned");
+    for (int lane = 0; lane < 8; lane++) begin
+      expect_counters(lane, 4'b0010);
+      expect_register(lane_reg(lane, LANE_STATUS), STATUS_UP, $sformatf("lane %0d after core_clk returned", lane));
+      expect_register(lane_reg(lane, LOCK_LOSS), 32'h0, $sformatf("lane %0d LOCK_LOSS after core_clk returned", lane));
+    end
   endtask
 
   task automatic test_negotiate();
@@ -1679,6 +1811,16 @@ module pcs_top_tb;
       expect_locked(lane, 1);
     end
     expect_no_skips(10'h200, "group 1 during the relock of group 0");
+
+    // a hunting lane needs two exact markers in a row
+    // After three bad markers lane 1 gets markers with a wrong lane symbol in turn with exact
+    // ones, so no codeword of those marker periods may reach port 1.
+    bad_markers[1] = 3;
+    hunt_markers[1] = 4;
+    wait (bad_markers[1] == 0 && hunt_markers[1] == 0);
+    wait_turns(8'h02, 4, 20000, "relock of lane 1 after hunting");
+    expect_register(lane_reg(1, LOCK_LOSS), 1, "lane 1 LOCK_LOSS after hunting");
+    expect_locked(1, 1);
 
     // every 128GFC lane loses lock
     // Three lanes overlap in some marker codewords, which are then uncorrectable.
@@ -1734,9 +1876,41 @@ module pcs_top_tb;
     expect_transmit(8'hFF, 4, "transmit with gaps");
   endtask
 
+  // Every domain runs on scan_clk in shift mode, so while scan_clk stands still the registered
+  // outputs hold although the functional clocks run. scan_clk is never toggled, because the
+  // design gives it no functional period. All resets are low, and reach the logic when test_mode
+  // falls.
+  task automatic shift_hold();
+    logic [79:0] tx_held [8];
+    logic rx_valid_held [8];
+    logic tx_ready_held [8];
+    logic [33:0] apb_held;
+    #2;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (2) @(posedge tx_clk[0]);
+    for (int n = 0; n < 8; n++) begin
+      tx_held[n] = pma_tx_data[n];
+      rx_valid_held[n] = client_rx_valid[n];
+      tx_ready_held[n] = client_tx_ready[n];
+    end
+    apb_held = {apb_pready, apb_pslverr, apb_prdata};
+    repeat (40) begin
+      @(posedge core_clk);
+      for (int n = 0; n < 8; n++)
+        if (pma_tx_data[n] !== tx_held[n] || client_rx_valid[n] !== rx_valid_held[n] || client_tx_ready[n] !== tx_ready_held[n])
+          fail($sformatf("lane %0d outputs move in shift mode while scan_clk stands still", n));
+      if ({apb_pready, apb_pslverr, apb_prdata} !== apb_held)
+        fail("APB outputs move in shift mode while scan_clk stands still");
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_registers();
     logic [31:0] rdata;
     int idle_cycles;
+    shift_hold();
     bring_up();
 
     expect_register(REG_ID, ID_VALUE, "ID");
@@ -1856,6 +2030,7 @@ module pcs_top_tb;
       signal_drop[n] = 0;
       bad_markers[n] = 0;
       bad_marker_delay[n] = 0;
+      hunt_markers[n] = 0;
       rx_stop[n] = 0;
       rx_phase[n] = 0.05 * rand_range(0, 26);
       lane_offset[n] = rand_range(0, 79);
@@ -1893,6 +2068,8 @@ module pcs_top_tb;
       marker_errors[s] = 0;
       bad_every[s] = 0;
       bad_serial[s] = 0;
+      hunt_period[s] = 0;
+      long_locators[s] = 0;
       skip_window[s] = 0;
       rx_synced[s] = 0;
       rx_disrupt[s] = 0;
