@@ -185,7 +185,7 @@ image = IMAGE_LEFS="$(1)" IMAGE_DEF=$(2) IMAGE_PNG=$(3) IMAGE_WIDTH=$(4) QT_QPA_
 .PHONY: images
 images: pcs_lane-place pcs_top-place
 	$(call image,$(IMAGE_CELL_LEFS),$(LANE_RESULTS)/3_place.def,doc/layout_lane.png,300)
-	$(call image,$(IMAGE_CELL_LEFS) $(wildcard $(ASAP7_LEF)/fakeregfile_*64.lef) $(LANE_ABSTRACT)/pcs_lane.lef,$(TOP_RESULTS)/3_place.def,doc/layout_top.png,800)
+	$(call image,$(IMAGE_CELL_LEFS) $(TOP_SRAM_LEFS) $(LANE_ABSTRACT)/pcs_lane.lef,$(TOP_RESULTS)/3_place.def,doc/layout_top.png,800)
 
 # PHYSICAL REPORTS
 # The specification's targets that the sign-off command does not measure, read from each level's
@@ -199,7 +199,7 @@ TOP_REPORT_RESULTS ?= $(TOP_RESULTS)
 LANE_REPORTS = $(REPORT_DIR)/pcs_lane
 TOP_REPORTS = $(REPORT_DIR)/pcs_top
 REPORT_RUN = $(PNR) -threads $(REPORT_THREADS)
-SRAM_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_*64.lef)
+SRAM_LEFS = $(TOP_SRAM_LEFS)
 LANE_REPORT_ENV = RESULTS_DIR=$(LANE_REPORT_RESULTS) STAGE=$(REPORT_STAGE) CLOCK_OFFSETS=$(CURDIR)/constraints/clock_offsets.csv \
   SLOW_LIBS="$(LANE_SLOW_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS)"
 TOP_REPORT_ENV = RESULTS_DIR=$(TOP_REPORT_RESULTS) STAGE=$(REPORT_STAGE) CLOCK_OFFSETS=$(CURDIR)/constraints/clock_offsets.csv \

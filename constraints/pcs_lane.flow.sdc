@@ -16,6 +16,15 @@ source $constraints/derates.sdc
 source $constraints/pcs_lane.ports.sdc
 source $constraints/pcs_lane.crossings.sdc
 
+# SCAN PORTS
+# The chain ends are also timed against scan_clk, as the shift mode times them, so that repair pads
+# their hold into the first flop and out of the last flop of each chain.
+set scan [at_mean_arrival scan_clk]
+set_input_delay {*}$scan -add_delay -max 1500 [get_ports scan_in*]
+set_input_delay {*}$scan -add_delay -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan -add_delay -max 1500 [get_ports scan_out*]
+set_output_delay {*}$scan -add_delay -min 0 [get_ports scan_out*]
+
 # SCAN ENABLE
 set_input_delay {*}$core -max 250 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]

@@ -17,10 +17,18 @@ source $constraints/sram_derates.sdc
 source $constraints/pcs_top.ports.sdc
 source $constraints/pcs_top.crossings.sdc
 
+# SCAN PORTS
+# The chain ends are also timed against scan_clk, as the shift mode times them, so that repair pads
+# their hold into the first flop and out of the last flop of each chain.
+set scan [at_mean_arrival scan_clk]
+set_input_delay {*}$scan -add_delay -max 1500 [get_ports scan_in*]
+set_input_delay {*}$scan -add_delay -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan -add_delay -max 1500 [get_ports scan_out*]
+set_output_delay {*}$scan -add_delay -min 0 [get_ports scan_out*]
+
 # SCAN ENABLE
 # scan_en only switches in shift, so in the flow it is timed against scan_clk as the shift mode
 # times it. Against core_clk its tree across the die would read as a functional path, which it
 # never is: the functional modes hold it at 0.
-set scan [at_mean_arrival scan_clk]
 set_input_delay {*}$scan -max 1500 [get_ports scan_en]
 set_input_delay {*}$scan -min 0 [get_ports scan_en]

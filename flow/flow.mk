@@ -87,8 +87,14 @@ TOP_WORK = $(abspath $(FLOW_WORK))/pcs_top
 TOP_SYNTH = $(TOP_WORK)/synth/synth.v
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pcs_top/base
 TOP_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+# Run-time copies of the register files' LEFs with their M4 supply shapes kept clear of the pins.
+TOP_VIEWS = $(TOP_WORK)/views
+TOP_SRAM_LEFS = $(TOP_VIEWS)/fakeregfile_64x64.lef $(TOP_VIEWS)/fakeregfile_128x64.lef
+$(TOP_VIEWS)/%.lef: $(FLOW_HOME)/platforms/asap7/lef/%.lef scripts/sram_lef.py
+	mkdir -p $(dir $@)
+	python3 scripts/sram_lef.py $< $@
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pcs_top/config.mk \
-  WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) LANE_VIEWS=$(LANE_ABSTRACT) \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) LANE_VIEWS=$(LANE_ABSTRACT) SRAM_LEF_DIR=$(TOP_VIEWS) LANE_GDS=$(LANE_RESULTS)/6_final.gds \
   SYNTH_NETLIST_FILES=$(TOP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -97,7 +103,7 @@ $(TOP_SYNTH): $(TOP_RTL) $(LANE_ABSTRACT)/pcs_lane.lef $(wildcard constraints/pc
 	SYNTH_BLOCK_LIBS=$(LANE_ABSTRACT)/pcs_lane_slow.lib SYNTH_BLACKBOXES=pcs_lane \
 	  $(call synthesize,pcs_top,$(dir $@),constraints/pcs_top.flow.sdc,$(TOP_RTL)) > $(dir $@)synth.log 2>&1
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH) $(TOP_SRAM_LEFS)
 	mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/[1-6]_*
 	cp $< $@
@@ -125,7 +131,7 @@ pcs_top-finish: $(TOP_RESULTS)/1_2_yosys.v
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds: | pcs_top-finish
 	test -f $@
 
-TOP_CHECK = RESULTS_DIR=$(TOP_RESULTS) STAGE=3_place EXTRA_LEFS="$(LANE_ABSTRACT)/pcs_lane.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_*64.lef)" \
+TOP_CHECK = RESULTS_DIR=$(TOP_RESULTS) STAGE=3_place EXTRA_LEFS="$(LANE_ABSTRACT)/pcs_lane.lef $(TOP_SRAM_LEFS)" \
   SLOW_LIBS="$(LANE_SLOW_LIBS) $(LANE_ABSTRACT)/pcs_lane_slow.lib $(TOP_SRAM_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS) $(LANE_ABSTRACT)/pcs_lane_fast.lib $(TOP_SRAM_LIBS)"
 pcs_top-check: pcs_top-place
 	for mode in flow func shift; do \

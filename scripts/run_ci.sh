@@ -33,9 +33,16 @@ step decoder-latency make -s decoder-bench
 step signoff-bench-top make -s bench-top
 step signoff-bench-lane make -s bench-lane
 step signoff-mutants-top make -s mutants-top
+step signoff-coverage make -s coverage
+step xprop make -s xprop
+step xprop-bad-input make -s xprop-bad-input
 step floorplan-check-bad-input floorplan_check_rejects_bad_input
 step lane-flow-to-placement make -s pcs_lane-check
 step lane-equivalence make -s pcs_lane-equiv
+step lane-flow-to-gds make -s pcs_lane-finish
+step lane-scan-shift make -s scan-shift-lane
+step scan-shift-bad-input make -s scan-shift-bad-input
+step report-bad-inputs make -s report-bad-inputs
 step signoff-early-lane make -s early-lane
 step signoff-early-top make -s early-top
 

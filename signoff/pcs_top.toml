@@ -4,7 +4,9 @@ design = "designs/pcs_top.json"
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+lef = "build/pcs_top/views/fakeregfile_64x64.lef"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lef = "build/pcs_top/views/fakeregfile_128x64.lef"

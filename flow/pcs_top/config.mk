@@ -6,6 +6,8 @@ PROJECT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 FLOW_SCRIPTS = $(PROJECT)/flow/scripts
 LANE_VIEWS ?= $(PROJECT)/build/pcs_lane/abstract
 SRAM_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SRAM_LEF_DIR ?= $(PROJECT)/build/pcs_top/views
+LANE_GDS ?= $(PROJECT)/build/pcs_lane/results/asap7/pcs_lane/base/6_final.gds
 
 # SYNTHESIS
 # The netlist comes from the project's own synthesis step, with pcs_lane read as a cell.
@@ -14,8 +16,9 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 
 # MACROS
-export ADDITIONAL_LEFS = $(LANE_VIEWS)/pcs_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/pcs_lane.lef $(SRAM_LEF_DIR)/fakeregfile_64x64.lef $(SRAM_LEF_DIR)/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/pcs_lane_slow.lib $(SRAM_VIEWS)
+export ADDITIONAL_GDS = $(LANE_GDS)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # CORNERS
@@ -54,7 +57,11 @@ export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -corner_avoidance 2.0
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+# The band above the partitions is mostly empty, but the logic between each lane's facing SRAM
+# pair and the group units beside lanes 1 and 5 packed to 80% at a density of 0.55, and global
+# routing overflowed there (run pcs_top 07). A lower density and two sites of padding spread them.
+export PLACE_DENSITY = 0.40
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 5
 export SCAN_FIRST_PORT = 48

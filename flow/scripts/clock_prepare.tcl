@@ -89,7 +89,7 @@ while {[gets $table line] >= 0} {
   if {[llength $pins] == 0} {
     error "clock offset $pattern matches no pin"
   }
-  set registers [lmap pin $pins { expr {[get_property [$pin instance] is_macro] ? [continue] : $pin} }]
+  set registers [lmap pin $pins { expr {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock] ? [continue] : $pin} }]
   if {[llength $registers] == 0} continue
   puts "clock offset $offset ps on [llength $registers] pins of $clock: $pattern"
   set_clock_latency $offset $registers

@@ -27,10 +27,14 @@ set pitch [snap [expr {$lane_width + $channel}] 0 $site_width]
 set span [expr {[llength $lanes] * $pitch - ($pitch - $lane_width)}]
 set left [snap [expr {[$core xMin] + ([$core dx] - $span) / 2}] [$core xMin] $site_width]
 set bottom [snap [expr {[$core yMin] + [ord::microns_to_dbu $::env(TOP_PORT_ROWS)]}] [$core yMin] $row_height]
-foreach inst $lanes {
-  $inst setOrient R0
-  $inst setLocation [expr {$left + [lane_of $inst] * $pitch}] $bottom
+# place_macro puts each macro's pins on the routing tracks, which a row-snapped origin misses.
+proc place_on_tracks {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -orientation $orient
   $inst setPlacementStatus FIRM
+}
+
+foreach inst $lanes {
+  place_on_tracks $inst [expr {$left + [lane_of $inst] * $pitch}] $bottom R0
 }
 
 # CHANNELS
@@ -56,14 +60,12 @@ foreach inst [$block getInsts] {
   set x0 [expr {$left + $lane * $pitch}]
   set y [expr {$master eq "fakeregfile_128x64" ? $delay_bottom : $deskew_bottom}]
   if {[string match *u_even* [$inst getName]]} {
-    $inst setOrient MY
     set x [snap [expr {$x0 + $inset}] [$core xMin] $site_width]
+    place_on_tracks $inst $x $y MY
   } else {
-    $inst setOrient R0
     set x [snap [expr {$x0 + $lane_width - $inset - [[$inst getMaster] getWidth]}] [$core xMin] $site_width]
+    place_on_tracks $inst $x $y R0
   }
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
 }
 
 # GROUP UNITS

@@ -13,8 +13,15 @@ proc driver_of {net} {
   return ""
 }
 
+# The tree nets carry scan_clk too, so the core clock's own rising arrival is read, midway between
+# early and late, at the first (slow) corner.
+set ::offset_scene [[lindex [sta::scenes] 0] name]
 proc arrival_at {iterm} {
-  get_property [get_pins [$iterm getName]] arrival_max_rise
+  with_output_to_variable text [list report_arrival -scene $::offset_scene -digits 3 [get_pins [$iterm getName]]]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no core_clk arrival at [$iterm getName]"
+  }
+  expr {($early + $late) / 2}
 }
 
 # CANDIDATE NETS
@@ -26,9 +33,11 @@ while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
   set driver [driver_of $net]
-  if {$driver ne ""} {
+  if {$driver ne "" && ![catch {arrival_at $driver} arrival]} {
     set box [[$driver getInst] getBBox]
-    lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [arrival_at $driver]]
+    lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
+  } elseif {$driver ne ""} {
+    puts "no arrival at [$driver getName]: $arrival"
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -40,7 +49,7 @@ while {[llength $pending]} {
 }
 
 set arrivals [::clock_arrival::sinks core_clk]
-set mean [::clock_arrival::mean [dict get $arrivals [lindex [dict keys $arrivals] 0]]]
+set mean [::clock_arrival::mean [dict get $arrivals $::offset_scene]]
 puts "core_clk register mean arrival [format %.1f $mean] ps, [llength $candidates] tree nets"
 
 set table [open $::env(CLOCK_OFFSETS)]
@@ -49,7 +58,6 @@ while {[gets $table line] >= 0} {
   lassign [split $line ,] row_level clock pattern offset
   if {$row_level ne $::env(DESIGN_NAME) || $clock ne "core_clk"} continue
   set pins [get_pins -quiet $pattern]
-  unset_clock_latency $pins
   set target [expr {$mean + $offset}]
   foreach pin $pins {
     set iterm [$block findITerm [get_full_name $pin]]
