@@ -2,12 +2,12 @@
 """Feed points for the top's static IR drop, one per modelled supply bump on the M9 straps."""
 import argparse
 
-# M9 straps of the top grid (flow/scripts/top_pdn.tcl): 1.6 um wide, 1.0 um apart, pitch 21.6 um,
-# VDD first at an offset of 4.0 um, VSS beside it.
+# M9 straps of the top grid (flow/scripts/top_pdn.tcl): 1.6 um wide, 1.0 um apart, pitch 21.6 um.
+# The grid lays VSS first, centred 4.0 um inside the core edge (1.08 um), and VDD 2.6 um east of it.
 STRAP_PITCH = 21.6
 STRAP_WIDTH = 1.6
-VDD_OFFSET = 4.0
-VSS_OFFSET = VDD_OFFSET + STRAP_WIDTH + 1.0
+VSS_CENTRE = 1.08 + 4.0
+VDD_CENTRE = VSS_CENTRE + STRAP_WIDTH + 1.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--width", type=float, default=765.0)
@@ -22,13 +22,12 @@ args = parser.parse_args()
 points = {"VDD": [], "VSS": []}
 column = 0
 strap = 0
-while VSS_OFFSET + strap * STRAP_PITCH + STRAP_WIDTH < args.width:
+while VDD_CENTRE + strap * STRAP_PITCH + STRAP_WIDTH < args.width:
     row = 0
     y = args.row_pitch / 2
     while y < args.height:
         net = "VDD" if (row + column) % 2 == 0 else "VSS"
-        offset = VDD_OFFSET if net == "VDD" else VSS_OFFSET
-        x = offset + strap * STRAP_PITCH + STRAP_WIDTH / 2
+        x = (VDD_CENTRE if net == "VDD" else VSS_CENTRE) + strap * STRAP_PITCH
         points[net].append((round(x, 3), round(y, 3)))
         row += 1
         y += args.row_pitch

@@ -15,10 +15,12 @@ proc require_file {path} {
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set top_out $::env(TOP_SIGNOFF)/OUT
-set lane_out $::env(LANE_SIGNOFF)/OUT
+# The sign-off command names its extractions by the kit's corners.
+set extraction [dict get {slow SS fast FF} $corner]
+set top_out $::env(TOP_SIGNOFF)
+set lane_out $::env(LANE_SIGNOFF)
 set partition_master $::env(PARTITION_MASTER)
-foreach path [list $top_out/layout/final.v $lane_out/layout/final.v $top_out/parasitics/$corner.spef $lane_out/parasitics/$corner.spef $::env(SDC_FILE)] {
+foreach path [list $top_out/layout/final.v $lane_out/layout/final.v $top_out/parasitics/$extraction.spef $lane_out/parasitics/$extraction.spef $::env(SDC_FILE)] {
   require_file $path
 }
 
@@ -66,12 +68,12 @@ if {[llength $partitions] != $::env(PARTITION_COUNT)} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $top_out/parasitics/$corner.spef
+read_spef $top_out/parasitics/$extraction.spef
 source $::env(PARTITION_SPEF_READER)
 foreach partition $partitions {
-  read_partition_spef [get_full_name $partition] $lane_out/parasitics/$corner.spef
+  read_partition_spef [get_full_name $partition] $lane_out/parasitics/$extraction.spef
 }
-puts "[llength $partitions] copies of $partition_master with [file tail $lane_out/parasitics/$corner.spef], $mode mode, $corner corner"
+puts "[llength $partitions] copies of $partition_master with [file tail $lane_out/parasitics/$extraction.spef], $mode mode, $corner corner"
 
 # Drivers without parasitics are counted but not judged: outputs that drive no wire (the adders' CON)
 # are among them.

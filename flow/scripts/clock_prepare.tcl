@@ -40,6 +40,8 @@ foreach bterm [$block getBTerms] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
+  # Repair would otherwise remove a buffer whose port it can drive directly.
+  $buffer setDoNotTouch 1
   puts "port buffer on [$bterm getName]"
 }
 
