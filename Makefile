@@ -176,16 +176,16 @@ model:
 	done
 
 # LAYOUT PICTURES
-# doc/layout_*.png are written by this target from the placed DEFs of the current build.
+# doc/layout_*.png are written by this target from the routed DEFs of the current build.
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_CELL_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
   $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 image = IMAGE_LEFS="$(1)" IMAGE_DEF=$(2) IMAGE_PNG=$(3) IMAGE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init scripts/layout_image.tcl > $(FLOW_WORK)/image.log 2>&1
 .PHONY: images
-images: pcs_lane-place pcs_top-place
-	$(call image,$(IMAGE_CELL_LEFS),$(LANE_RESULTS)/3_place.def,doc/layout_lane.png,300)
-	$(call image,$(IMAGE_CELL_LEFS) $(TOP_SRAM_LEFS) $(LANE_ABSTRACT)/pcs_lane.lef,$(TOP_RESULTS)/3_place.def,doc/layout_top.png,800)
+images: $(LANE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	$(call image,$(IMAGE_CELL_LEFS),$(LANE_RESULTS)/6_final.def,doc/layout_lane.png,300)
+	$(call image,$(IMAGE_CELL_LEFS) $(TOP_SRAM_LEFS) $(LANE_ABSTRACT)/pcs_lane.lef,$(TOP_RESULTS)/6_final.def,doc/layout_top.png,800)
 
 # PHYSICAL REPORTS
 # The specification's targets that the sign-off command does not measure, read from each level's

@@ -25,11 +25,11 @@ set_input_delay {*}$scan -add_delay -max 1500 [get_ports scan_in*]
 set_input_delay {*}$scan -add_delay -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan -add_delay -max 1500 [get_ports scan_out*]
 set_output_delay {*}$scan -add_delay -min 0 [get_ports scan_out*]
-# Every other functional port is timed against scan_clk too, as the shift mode times it, so that its
-# hold into the partitions' pins is padded.
-set shift_inputs [get_ports {pma_rx_data_* client_rx_ready_* client_tx_data_* client_tx_valid_* client_tx_frame_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay {*}$scan -add_delay -max 1500 $shift_inputs
-set_input_delay {*}$scan -add_delay -min 0 $shift_inputs
+# The PMA inputs run straight into the partitions' pins, so they are timed against scan_clk too, as
+# the shift mode times them, and their hold into those pins is padded. Doing the same for the client
+# and APB inputs padded their functional paths past the core clock's setup (run pcs_top 07).
+set_input_delay {*}$scan -add_delay -max 1500 [get_ports pma_rx_data_*]
+set_input_delay {*}$scan -add_delay -min 0 [get_ports pma_rx_data_*]
 
 # SCAN ENABLE
 # scan_en only switches in shift, so in the flow it is timed against scan_clk as the shift mode
