@@ -19,6 +19,7 @@ module pcs_top_tb;
   localparam real HALF_PERIOD_128 = 1.426;
   localparam int WATCHDOG_NS = 60000;
   localparam int SKEW_BITS = 2790;             // 279 symbols, inside the 281-symbol window with phase
+  localparam int SKEW_WORDS_BITS = 2720;       // 34 PMA words, which leaves the bit offset alone
 
   // DUT SIGNALS
   logic core_clk;
@@ -56,8 +57,8 @@ module pcs_top_tb;
   logic scan_clk;
   logic scan_en;
   logic test_mode;
-  logic [35:0] scan_in;
-  wire [35:0] scan_out;
+  logic [52:0] scan_in;
+  wire [52:0] scan_out;
 
   pcs_top dut (
     .core_clk(core_clk),
@@ -227,6 +228,7 @@ module pcs_top_tb;
     bit bad;
     bit skippable;
     bit unlocked;               // sent in a marker period that the lane must not lock in
+    bit lost;                   // carries the marker at which a lane loses lock
     int errors;
     block_q_t blocks;
   endclass
@@ -312,6 +314,8 @@ module pcs_top_tb;
   real rx_phase [8];
 
   bit core_stop;
+  bit tx_stop;
+  bit apb_stop;
 
   initial begin
     core_clk = 0;
@@ -327,7 +331,11 @@ module pcs_top_tb;
   initial begin
     apb_clk = 0;
     #1.37;
-    forever #5 apb_clk = ~apb_clk;
+    forever begin
+      if (apb_stop && !apb_clk)
+        wait (!apb_stop);
+      #5 apb_clk = ~apb_clk;
+    end
   end
 
   initial begin
@@ -341,7 +349,11 @@ module pcs_top_tb;
     initial begin
       tx_clk[q] = 0;
       #(1.21 + 0.29 * q);
-      forever #((serdes_rate[4 * q] === 1'b1) ? HALF_PERIOD_128 : HALF_PERIOD_64) tx_clk[q] = ~tx_clk[q];
+      forever begin
+        if (tx_stop && !tx_clk[q])
+          wait (!tx_stop);
+        #((serdes_rate[4 * q] === 1'b1) ? HALF_PERIOD_128 : HALF_PERIOD_64) tx_clk[q] = ~tx_clk[q];
+      end
     end
   end
 
@@ -381,6 +393,11 @@ module pcs_top_tb;
   int bad_markers [8];          // per lane, damaged markers still to send
   int bad_marker_delay [8];     // per lane, good markers to send first
   int hunt_markers [8];         // per lane, markers after the bad ones, inexact and exact in turn
+  int bad_run [8];              // per lane, damaged markers sent in a row
+  int bad_triple;               // damaged markers take the 20 sets of three symbols in turn
+
+  localparam logic [5:0] BAD_TRIPLES [20] = '{6'h07, 6'h0B, 6'h13, 6'h23, 6'h0D, 6'h15, 6'h25, 6'h19, 6'h29, 6'h31,
+                                              6'h0E, 6'h16, 6'h26, 6'h1A, 6'h2A, 6'h32, 6'h1C, 6'h2C, 6'h34, 6'h38};
   bit hunt_period [10];
   int long_locators [10];
   int skip_window [10];
@@ -471,17 +488,26 @@ module pcs_top_tb;
           skip_window[stream] = 4 * far_period[stream >= 8 ? stream - 8 : stream / 4] + 2;
           continue;
         end
-        if (bad_markers[lane] == 0)
+        if (bad_markers[lane] == 0) begin
+          bad_run[lane] = 0;
           continue;
+        end
         if (bad_marker_delay[lane] > 0) begin
           bad_marker_delay[lane]--;
+          bad_run[lane] = 0;
           continue;
         end
-        for (int k = 0; k < 3; k++) begin
-          flip_symbol(codeword, used, marker_position(mode, lane, 2 * k));
-          count++;
+        for (int k = 0; k < 6; k++) begin
+          if (BAD_TRIPLES[bad_triple % 20][k]) begin
+            flip_symbol(codeword, used, marker_position(mode, lane, k));
+            count++;
+          end
         end
+        bad_triple++;
         bad_markers[lane]--;
+        bad_run[lane]++;
+        if (bad_run[lane] == 3)
+          record.lost = 1;
         damaged = 1;
         note($sformatf("stream %0d: marker of codeword %0d sent with three symbols of lane %0d damaged",
                        stream, record.index, lane));
@@ -707,6 +733,12 @@ module pcs_top_tb;
     if (record.unlocked)
       fail($sformatf("port %0d delivered codeword %0d of stream %0d, sent while the lane had no two exact markers",
                      port, record.index, stream));
+
+    // Lock falls at the third bad marker in a row, so the codeword that it starts is never
+    // received and takes no turn, at 128GFC too.
+    if (record.lost)
+      fail($sformatf("port %0d delivered codeword %0d of stream %0d, which starts at a third bad marker in a row",
+                     port, record.index, stream));
     case (kind)
       1: begin
         good_turns[port]++;
@@ -842,7 +874,7 @@ module pcs_top_tb;
     always @(posedge core_clk) begin
       if (core_low_cycles >= 1 && core_rst_n === 1'b0 && client_rx_valid[n] === 1'b1 && client_rx_ready[n] === 1'b1)
         fail($sformatf("client_rx_valid_%0d during core reset", n));
-      if (core_rst_n === 1'b1 && client_rx_valid[n] === 1'b1 && client_rx_ready[n] === 1'b1) begin
+      if (core_rst_n === 1'b1 && test_mode === 1'b0 && client_rx_valid[n] === 1'b1 && client_rx_ready[n] === 1'b1) begin
         rx_partial[slot(n)].items.push_back(client_rx_data[n]);
         if (client_rx_last[n] === 1'b1) begin
           turn_record turn;
@@ -891,7 +923,7 @@ module pcs_top_tb;
       taken = 0;
       if (core_low_cycles >= 1 && core_rst_n === 1'b0 && client_tx_ready[n] === 1'b1)
         fail($sformatf("client_tx_ready_%0d during core reset", n));
-      if (core_rst_n === 1'b1 && client_tx_ready[n] === 1'b1) begin
+      if (core_rst_n === 1'b1 && test_mode === 1'b0 && client_tx_ready[n] === 1'b1) begin
         if (client_tx_valid[n] === 1'b1) begin
           tx_partial[slot(n)].items.push_back(sanitize(client_tx_data[n]));
           taken = 1;
@@ -1154,7 +1186,7 @@ module pcs_top_tb;
     always @(posedge tx_clk[n / 4]) begin
       if (tx_in_reset_check[n / 4] && tx_reset_cycles[n / 4] > 4 && pma_tx_data[n] !== 80'h0)
         fail($sformatf("pma_tx_data_%0d is not idle while tx_rst_n_%0d is low", n, n / 4));
-      if (!$isunknown(pma_tx_data[n]))
+      if (test_mode === 1'b0 && !$isunknown(pma_tx_data[n]))
         tx_lane_bits(n, pma_tx_data[n]);
     end
   end
@@ -1432,18 +1464,19 @@ module pcs_top_tb;
     end
   endtask
 
-  // Lane 2 of group 0 lags the others and lane 5 of group 1 leads them. With phases set the lanes
-  // also start in different quarters of the 80-bit word.
+  // Lane 2 of group 0 lags the others and lane 5 of group 1 leads them. With phases set, lane n
+  // starts its markers at bit 10n of the 80-bit word, and an even M keeps them there, so the eight
+  // lanes search for the prefix at every symbol position of the word.
   task automatic test_skew128(int period, bit phases);
     for (int n = 0; n < 8; n++) begin
-      lane_offset[n] = phases ? 20 * (n % 4) + rand_range(0, 3) : 0;
+      lane_offset[n] = phases ? 10 * n : 0;
       rx_phase[n] = 0.4 + 0.03 * n;
     end
     for (int n = 0; n < 8; n++) begin
       if (n == 2)
-        lane_offset[n] += SKEW_BITS - (phases ? 66 : 0);
+        lane_offset[n] += phases ? SKEW_WORDS_BITS : SKEW_BITS;
       if (n >= 4 && n != 5)
-        lane_offset[n] += SKEW_BITS - (phases ? 66 : 0);
+        lane_offset[n] += phases ? SKEW_WORDS_BITS : SKEW_BITS;
     end
     bring_up();
     configure(0, 1, period);
@@ -1526,6 +1559,7 @@ module pcs_top_tb;
         fail($sformatf("stream %0d sent no long locator pattern", s));
     expect_no_skips(10'h30F, "uncorrectable");
     expect_order_clean("uncorrectable");
+    expect_transmit(8'hFF, 6, "uncorrectable");
   endtask
 
   task automatic test_core_reset();
@@ -1907,6 +1941,56 @@ module pcs_top_tb;
     test_mode = 1'b0;
   endtask
 
+  // Shift mode entered in mid-traffic, again with scan_clk standing still. The rx and apb clocks
+  // stop first, so that the front ends lose no PMA word. Every functional clock is stopped low
+  // before test_mode falls, because a clock mux would pass a short pulse from a high clock. The
+  // design must then carry on where it stood.
+  task automatic shift_pause(int cycles);
+    logic [79:0] tx_held [8];
+    logic [69:0] client_held [8];
+    logic [6:0] serdes_held [8];
+    logic [33:0] apb_held;
+
+    for (int n = 0; n < 8; n++)
+      rx_stop[n] = 1;
+    apb_stop = 1;
+    #6;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #0.1;
+    for (int n = 0; n < 8; n++) begin
+      tx_held[n] = pma_tx_data[n];
+      client_held[n] = {client_rx_valid[n], client_rx_last[n], client_tx_ready[n], client_tx_last[n], client_rx_data[n]};
+      serdes_held[n] = {serdes_rate[n], serdes_eq[n]};
+    end
+    apb_held = {apb_pready, apb_pslverr, apb_prdata};
+    repeat (cycles) begin
+      @(posedge core_clk);
+      #0.1;
+      for (int n = 0; n < 8; n++) begin
+        if (pma_tx_data[n] !== tx_held[n])
+          fail($sformatf("pma_tx_data_%0d moves in shift mode while scan_clk stands still", n));
+        if ({client_rx_valid[n], client_rx_last[n], client_tx_ready[n], client_tx_last[n], client_rx_data[n]} !== client_held[n]
+            || {serdes_rate[n], serdes_eq[n]} !== serdes_held[n])
+          fail($sformatf("lane %0d client or SerDes outputs move in shift mode while scan_clk stands still", n));
+      end
+      if ({apb_pready, apb_pslverr, apb_prdata} !== apb_held)
+        fail("APB outputs move in shift mode while scan_clk stands still");
+    end
+
+    core_stop = 1;
+    tx_stop = 1;
+    #3;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    #0.1;
+    core_stop = 0;
+    tx_stop = 0;
+    apb_stop = 0;
+    for (int n = 0; n < 8; n++)
+      rx_stop[n] = 0;
+  endtask
+
   task automatic test_registers();
     logic [31:0] rdata;
     int idle_cycles;
@@ -1972,6 +2056,21 @@ module pcs_top_tb;
     expect_register(lane_reg(1, LANE_CTRL), 32'h11, "LANE_CTRL after retrain");
     wait_turns(8'hFF, 3, 30000, "after retrain");
     expect_no_skips(10'h0F0, "group 1 during a retrain of group 0");
+
+    // shift mode in mid-traffic
+    for (int s = 0; s < 10; s++)
+      skipped_records[s] = 0;
+    for (int p = 0; p < 8; p++)
+      tx_codewords[p] = 0;
+    repeat (4) begin
+      repeat (rand_range(60, 300)) @(posedge core_clk);
+      shift_pause(40);
+    end
+    wait_turns(8'hFF, 3, 30000, "after shift mode in mid-traffic");
+    expect_transmit(8'hFF, 3, "after shift mode in mid-traffic");
+    expect_no_skips(10'h0FF, "shift mode in mid-traffic");
+    for (int lane = 0; lane < 8; lane++)
+      expect_register(lane_reg(lane, LOCK_LOSS), 32'h0, $sformatf("lane %0d LOCK_LOSS after shift mode", lane));
   endtask
 
   // MAIN
@@ -2031,6 +2130,7 @@ module pcs_top_tb;
       bad_markers[n] = 0;
       bad_marker_delay[n] = 0;
       hunt_markers[n] = 0;
+      bad_run[n] = 0;
       rx_stop[n] = 0;
       rx_phase[n] = 0.05 * rand_range(0, 26);
       lane_offset[n] = rand_range(0, 79);
@@ -2061,6 +2161,7 @@ module pcs_top_tb;
       tx_marker_gap[n] = 0;
       tx_resync_lane(n);
     end
+    bad_triple = 0;
     for (int s = 0; s < 10; s++) begin
       far_index[s] = 0;
       error_max[s] = 0;
