@@ -93,6 +93,7 @@ foreach {check side} {setup max hold min} {
   if {$verdict eq "FAIL"} {
     fail [format "%s slack %.1f ps in %s at %s" $check $worst $mode $corner]
     report_checks -path_delay $side -group_path_count 3 -format end
+    report_checks -path_delay $side -format full_clock_expanded -fields {cap slew} -digits 1
   }
 }
 
