@@ -25,6 +25,12 @@ set_input_delay {*}$scan -add_delay -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan -add_delay -max 1500 [get_ports scan_out*]
 set_output_delay {*}$scan -add_delay -min 0 [get_ports scan_out*]
 
+# TEST MODE
+# test_mode is static within a test. Timed against scan_clk like the chain ends, it constrains the
+# test enables of the transmit FIFO's clock gates, which would otherwise be unconstrained endpoints.
+set_input_delay {*}$scan -max 1500 [get_ports test_mode]
+set_input_delay {*}$scan -min 0 [get_ports test_mode]
+
 # SCAN ENABLE
 set_input_delay {*}$core -max 250 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]

@@ -50,7 +50,10 @@ foreach query $::unmatched {
 # TIMING SETUP
 source $platform/setRC.tcl
 estimate_parasitics -placement
-set setup_report [sta::with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}]
+# The flow constraints clock every register with both its functional clock and scan_clk, through the
+# domain muxes, on purpose; only the modes of sign-off are held to one clock a register.
+set clock_checks [expr {[string match *.flow.sdc $::env(SDC_FILE)] ? {-no_clock} : {-no_clock -multiple_clock}}]
+set setup_report [sta::with_output_to_variable text {check_setup -verbose -unconstrained_endpoints {*}$clock_checks -loops -generated_clocks}]
 foreach line [split $text "\n"] {
   if {[string trim $line] ne ""} { fail "[file tail $::env(SDC_FILE)]: check_setup: $line" }
 }
