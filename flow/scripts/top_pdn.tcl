@@ -33,14 +33,8 @@ add_pdn_connect -grid lanes -layers {M5 M6}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMS
-# Their supply pins run across the macro on M4; M5 straps over each macro lift them to M6 straps of
-# the macro's own, which are tied up to the M7 straps of the top grid. With M5 alone the core grid's
-# M6 straps stopped at the macro, its current ran along the M5 straps, and the drop at an SRAM reached
-# 16.5% (run pcs_top 08). The M6-M7 cuts stand twice as far apart as the top grid's, because with the
-# same pitch they met the top grid's cuts at the halo (704 cut-spacing markers on V6).
+# Their supply pins run across the macro on M4; M5 straps over each macro lift them to M6.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -halo {2 2 2 2}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
-add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.68 0.16}
