@@ -458,20 +458,32 @@ Top
 Power and IR drop
 -----------------
 
-The partition has M1/M2 rails and M5 straps, which are its supply pins. The top meets them with M6 straps
-and carries power on an M8/M9 mesh. The drops of the two levels add, so the 3% static IR limit is split as
-1.0% inside the partition and 2.0% at the top. The SRAM load is 16 x 2.0 mW + 16 x 1.2 mW = 51.2 mW, all
-in the north band.
+The partition has M1/M2 rails and M5 straps, which are its supply pins. The top has rails and M5
+straps for its own rows, M6 straps that cross the partitions and land on their M5 pins, M7 straps, and
+an M8/M9 mesh whose M9 straps are the supply pins of the die. The drops of the two levels add, so the
+3% static IR limit is split as 1.0% inside the partition and 2.0% at the top. The SRAM load is 16 x 2.0
+mW + 16 x 1.2 mW = 51.2 mW, all in the north band. The top's drop is judged with feed points at
+modelled bumps on the M9 straps, as the integration notes describe, and not at every strap.
 
 
 Clock trees and scheduled offsets
 =================================
 
-``core_clk`` runs on M6/M7 from the north-west corner to the die centre, and then through a balanced H-tree
-to a tap above each lane column. Each tap feeds that column's SRAMs and flops and the partition's core_clk
-pin. The farthest flops are about 750 um of route from the corner. The 595 ps insertion limit is shared
-out as 360 ps to a partition pin, 200 ps inside the partition and 35 ps of margin. Skew across all core_clk
-sinks is at most 100 ps outside the scheduled offsets.
+``core_clk`` enters at the north-west corner. At each level a buffer and the domain's clock mux sit at
+the clock pin, and the tree builder builds the tree from the mux in large LVT buffers (BUFx12f to
+BUFx24). The plan's 595 ps insertion limit was shared out as 360 ps to a partition pin, 200 ps inside
+the partition and 35 ps of margin, with the trunk routed to the die centre and a balanced H-tree to a
+tap above each lane column. We built that trunk and H-tree by script and compared it with the
+builder's own tree on the same placement (run pcs_top 06). The trunk alone reaches the centre at about
+316 ps and the longest H-tree branch adds 170 ps, so the partition pins were reached 60 ps later than
+by the builder's tree and the lane columns were spread over 80 ps. We use the builder's tree.
+
+The split does not hold as planned, but the total does. Inside the partition the tree takes 265 ps
+(pcs_lane 06), and on the routed top the farthest partition register is reached after 480.5 ps at the
+slow corner (pcs_top 08), within the 595 ps limit. The skew does not: the builder delays the top's
+registers to meet the partitions' internal insertion and leaves them spread over about 180 ps, against
+100 ps outside the scheduled offsets. Both figures are in the README's table and the skew is in the
+pending list.
 
 ``rx_clk_N`` feeds partition N's pin and, up the channel, the deskew FIFO write side above it. ``tx_clk_Q``
 feeds four partitions. Both stay within 595 ps of insertion and 100 ps of skew.
@@ -479,8 +491,15 @@ feeds four partitions. Both stay within 595 ps of insertion and 100 ps of skew.
 Port budgets count from the mean clock arrival at the level's registers, as the chip balances its tree to
 it, so each port register sits at its pin and within 30 ps of that mean.
 
+In the layout flow ``scan_clk`` is also a clock through every domain mux, exclusive with the
+functional clocks, so that repair pads hold on the shift paths between functional domains, which are
+one clock domain in shift.
+
 The scheduled offsets stand in a table in the constraints folder with their reasons. The clock-tree stage
-reads it and a report checks it. Each offset is at most 120 ps and is met within 20 ps.
+reads it: register offsets reach the tree builder as pin latencies, which it builds as skew, and SRAM
+clock pins are moved after the tree to the tree net whose arrival is nearest the registers' mean plus
+the offset. A report checks each offset at both corners. Each offset is at most 120 ps and is met within
+20 ps.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +538,24 @@ partition has six chains (about 1,320 flops each) and the top has five (about 1,
 - The ASAP7 scan flop has only a QN output, so every flop inverts the shifted data, and a chain of L flops
   delivers its input inverted L times.
 
-Chain lengths are to be recorded from the stitched layout.
+The routed layouts hold these chains, as ``make scan-shift-lane`` and ``make scan-shift-top`` trace and
+shift them (lengths in flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - lengths
+     - lockup latches
+   * - partition, 0 to 5 (each copy, top chains 6N to 6N+5)
+     - 1,324, 1,324, 1,324, 1,141, 1,500, 1,327
+     - 0, 2, 0, 0, 2, 0
+   * - top, 48 to 52
+     - 1,427, 1,427, 1,427, 1,427, 1,424
+     - 4, 4, 4, 2, 4
+
+Partition chain 4 holds exactly the 1,500 flops allowed, so a netlist that gains flops in its area
+needs a seventh chain.
 
 
 Area and solver slices
@@ -627,9 +663,8 @@ Unit benches in ``tests/unit`` add the cases that are hard to reach from the pin
 - the receive transcoder unit bench runs the model's counterexamples T1 and T2
 - the sequencer unit bench brings two sequencers up against each other and one uncabled lane
 
-A scan shift simulation through every chain, a short four-state simulation in which no control output is
-unknown after reset, and flat timing across the hierarchy belong to the first full pass to GDS and have not
-been run yet.
+The scan shift simulation through every chain, the four-state reset check and flat timing across the
+hierarchy run on the routed layouts; their results are in the README's table.
 
 Results of these runs are recorded in the runs folder.
 
@@ -637,7 +672,26 @@ Results of these runs are recorded in the runs folder.
 Status
 ======
 
-The RTL freeze has not been declared.
+The RTL is frozen at commit 55b8277. From there on an RTL change needs a reason from a report, a review
+finding or a failing test, and gets the same review as the plan. The frozen RTL gives these outlines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - area
+     - how it follows
+   * - ``pcs_lane``
+     - 86.4 x 172.8 um
+     - 14,929.9 um²
+     - 1:2, the scan netlist's 8,300 um² of cells at 58% of the core
+   * - ``pcs_top``
+     - 765.0 x 306.0 um
+     - 234,090 um²
+     - 2.5:1, eight partitions of 86.4 um in a row with 10 um channels
+
+The design is not signed off; the open items are in ``signoff/pending`` and the README.
 
 
 References
