@@ -1,13 +1,14 @@
 Runs
 ====
 
-Each run below was placed with the flow in ``flow/`` and judged with the stage check
+Runs up to pcs_lane 04 and pcs_top 05 stop at placement. They were judged with the stage check
 (``flow/scripts/check_stage.tcl``) in the flow, func and shift constraints and with the floorplan
-check (``scripts/check_floorplan.py``). Timing is at placement, with placement parasitics and ideal
-clocks, at the slow (SS, 0.63 V, 100 C) and fast (FF) corners with 5% OCV, in the func constraints.
-Hold before the tree is only indicative. Routing has not been run, so there is no overflow or DRC
-figure yet. Every top figure rests on the partition's abstract and on the typical-only SRAM views,
-so it is an estimate.
+check (``scripts/check_floorplan.py``), with placement parasitics and ideal clocks, at the slow (SS,
+0.63 V, 100 C) and fast (FF) corners with 5% OCV, in the func constraints; hold before the tree is
+only indicative there. Routed runs are judged by the sign-off command on the extracted layout, and
+their figures are the command's worst over both modes unless the row says otherwise. Every top
+figure rests on the partition's timing views and on the typical-only SRAM views, so it is an
+estimate. The last column of routed runs is the sign-off command's verdict.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +17,7 @@ so it is an estimate.
      - Stage reached
      - Slow WNS / TNS (ps)
      - Hold slow / fast (ps)
-     - Overflow
+     - Overflow, DRC
      - Cell area (um2)
      - Cells
      - Record
@@ -100,6 +101,54 @@ so it is an estimate.
      - 7,147 (top cells)
      - 56,243
      - ``pcs_top_04_answer_stage.rst``
+   * - pcs_top 05
+     - detailed placement on the routed partition's views
+     - +51.1 / 0 (estimate)
+     - not read
+     - none
+     - not read
+     - not read
+     - ``pcs_top_05_group_stages.rst``
+   * - pcs_lane 05
+     - GDS, whole sign-off (FAIL: mutants, structure, slack, electrical, record)
+     - +32.2 / 0
+     - +9.1 / +1.4 (func); -28.7 / -28.4 (shift)
+     - none; 0 router violations, 0 DRC
+     - 8,438
+     - 59,285
+     - ``pcs_lane_05_clock_tree_route.rst``
+   * - pcs_lane 06
+     - GDS, whole sign-off (FAIL: mutants)
+     - +24.6 / 0
+     - +30.3 / +11.0 (func); +24.2 / +0.4 (shift)
+     - none; 0 router violations, 0 DRC
+     - 8,497
+     - 59,775
+     - ``pcs_lane_06_signoff.rst``
+   * - pcs_top 06
+     - clock-tree trials (H-tree against the builder)
+     - not timed
+     - not timed
+     - not routed
+     - not read
+     - not read
+     - ``pcs_top_06_core_clock_tree.rst``
+   * - pcs_top 07
+     - global and detailed routing brought up; two routed layouts judged in part
+     - a: met; b: -110.8 / not kept
+     - a: -25.9 (shift, fast); b: -8.7
+     - a: none, 0 router violations
+     - not kept
+     - not kept
+     - ``pcs_top_07_routing.rst``
+   * - pcs_top 08
+     - GDS, whole sign-off (FAIL)
+     - -74.5 / -240
+     - -2.8 (func, fast), -16.8 (shift, fast)
+     - none; 0 router violations, 0 DRC
+     - 10,654 (top cells)
+     - 95,970
+     - ``pcs_top_08_signoff.rst``
 
 Early sign-off
 --------------

@@ -1,0 +1,30 @@
+name,figure,value
+pcs_lane,bench_codeword_cycles,105.89
+pcs_lane,cell_area_um2,8497.12
+pcs_lane,core_area_um2,14293
+pcs_lane,die_area_um2,14929.9
+pcs_lane,excepted_endpoints,4424
+pcs_lane,exceptions,21
+pcs_lane,hold_slack_ns,0.000445
+pcs_lane,max_delays_ns,8.6568
+pcs_lane,multicycles,3
+pcs_lane,period_ns,0.8888
+pcs_lane,power_mw,26.9269
+pcs_lane,setup_slack_ns,0.024645
+pcs_lane,synth_cells,52253
+pcs_lane,timed_endpoints,32791
+pcs_lane,wire_length_um,382305
+pcs_top,bench_codeword_cycles,105.89
+pcs_top,cell_area_um2,10653.5
+pcs_top,core_area_um2,231702
+pcs_top,die_area_um2,234090
+pcs_top,excepted_endpoints,1558
+pcs_top,exceptions,26
+pcs_top,hold_slack_ns,-0.016814
+pcs_top,max_delays_ns,8.6568
+pcs_top,period_ns,0.8888
+pcs_top,power_mw,279.581
+pcs_top,setup_slack_ns,-0.074453
+pcs_top,synth_cells,29914
+pcs_top,timed_endpoints,42436
+pcs_top,wire_length_um,1.15339e+06
