@@ -50,7 +50,10 @@ they are estimates.
 | cells | about 27,000 (partition), 16,000 (top) | 52,253 and about 28,700 synthesized; nothing padded or cut | pcs_lane 06 | 2ef1637 |
 
 Run names refer to [runs/README.rst](runs/README.rst), where each run that decided something has its
-record. The pictures in `doc/` are written by `make images` from the routed DEFs of runs pcs_lane 06 and
+record. Each figure comes from the commit named beside it. The partition's flow changed after pcs_lane 06
+(``test_mode`` timed in the flow constraints, port buffers kept from repair), so the layouts that `make`
+builds at the latest commit differ slightly from the judged ones and have not been run through the
+sign-off command whole. The pictures in `doc/` are written by `make images` from the routed DEFs of runs pcs_lane 06 and
 pcs_top 08.
 
 ## Using the repository
