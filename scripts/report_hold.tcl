@@ -34,5 +34,12 @@ puts [format "hold cells %d: %.1f um2 named by hold repair, %.1f um2 of other HB
   $hold_count $named_area $delay_area $cell_area]
 set verdict [expr {$share < $limit ? "PASS" : "FAIL"}]
 figure hold_buffer_area_share [format %.4f $share] "$limit (below)" $verdict
+
+# HOLD TABLE
+puts [format "HOLD TABLE %s, %s, areas in um2, limit: below %.1f%% of the standard-cell area" \
+  [$block getName] $stage [expr {100 * $limit}]]
+puts [format "HOLD %6s %11s %11s %10s %10s %7s %7s %s" cells hold_named delay_other hold_area cell_area share limit verdict]
+puts [format "HOLD %6d %11.1f %11.1f %10.1f %10.1f %6.2f%% %6.2f%% %s" $hold_count $named_area $delay_area $hold_area \
+  $cell_area [expr {100 * $share}] [expr {100 * $limit}] $verdict]
 if {$verdict eq "FAIL"} { fail [format "hold cells take %.2f%% of the standard-cell area" [expr {100 * $share}]] }
 finish "hold-buffer area, $stage"

@@ -17,6 +17,7 @@ if {[setting PARTITION_CLOCKS] ne ""} {
 # ROWS
 # An offset counts from the mean arrival of the clock's sinks that have none, and every pin that a
 # row matches must meet it.
+set table {}
 foreach row $rows {
   set name "offset_line[dict get $row line]"
   set clock [dict get $row clock]
@@ -29,23 +30,27 @@ foreach row $rows {
 
   if {![dict exists $sinks $clock]} {
     fail "line [dict get $row line]: clock $clock has no sinks"
+    lappend table [list $row 0 - - - - - "NOT MEASURED"]
     continue
   }
   set figures [clock_figures [dict get $sinks $clock] $planned $partition_master $partition_figures]
   if {$figures eq "" || [dict get $figures unscheduled_sinks] == 0} {
     fail "line [dict get $row line]: $clock has no sinks without an offset to count from"
+    lappend table [list $row 0 - - - - - "NOT MEASURED"]
     continue
   }
   set reference [dict get $figures unscheduled_mean_ps]
   set pins [get_pins -quiet [dict get $row pattern]]
   if {[llength $pins] == 0} {
     fail "line [dict get $row line]: [dict get $row pattern] matches no pin"
+    lappend table [list $row 0 $reference - - - - "NOT MEASURED"]
     continue
   }
 
   set worst 0.0
   set worst_pin ""
   set total 0.0
+  set worst_arrival 0.0
   foreach pin $pins {
     set pin_name [get_full_name $pin]
     if {![dict exists $sinks $clock $pin_name]} {
@@ -57,6 +62,7 @@ foreach row $rows {
     if {abs($measured - $offset) >= abs($worst)} {
       set worst [expr {$measured - $offset}]
       set worst_pin $pin_name
+      set worst_arrival [dict get $sinks $clock $pin_name]
     }
   }
   puts [format "  %d pins, mean offset %.1f ps against the mean arrival %.1f ps of %d sinks without one, worst pin %s" \
@@ -64,6 +70,30 @@ foreach row $rows {
   set verdict [expr {abs($worst) <= $tolerance ? "PASS" : "FAIL"}]
   figure ${name}_error_ps_$corner [format %.1f $worst] "+-$tolerance" $verdict
   if {$verdict eq "FAIL"} { fail [format "line %d: %s is %.1f ps off its planned offset" [dict get $row line] $worst_pin $worst] }
+  lappend table [list $row [llength $pins] $reference [expr {$reference + $total / [llength $pins]}] \
+    [expr {$total / [llength $pins]}] $worst_arrival $worst $verdict]
+}
+
+# OFFSET TABLE
+# One line a row of the offset table. Arrivals are late rising arrivals from the clock's source, the
+# built offset is the mean of the row's pins against the reference, and the error is that of its worst pin.
+puts "OFFSET TABLE $level, $stage, $corner corner, in ps, limits: target within +-$offset_limit, error within +-$tolerance"
+puts [format "OFFSET %-4s %-9s %6s %5s %9s %9s %8s %9s %8s %-12s %s" \
+  line clock target pins reference arrival built worst_arr error verdict "pattern reason"]
+foreach entry $table {
+  lassign $entry row count reference arrival built worst_arrival error verdict
+  set values [lmap value [list $reference $arrival $built $worst_arrival $error] {
+    expr {$value eq "-" ? "-" : [format %.1f $value]}
+  }]
+  if {abs([dict get $row offset]) > $offset_limit} { set verdict "FAIL" }
+  set reason [dict get $row reason]
+  if {$reason eq ""} {
+    set verdict "FAIL"
+    set reason "(none)"
+  }
+  puts [format "OFFSET %-4s %-9s %6s %5s %9s %9s %8s %9s %8s %-12s %s %s" \
+    [dict get $row line] [dict get $row clock] [dict get $row offset] $count {*}$values [string map {" " _} $verdict] \
+    [dict get $row pattern] $reason]
 }
 if {[llength $rows] == 0} { fail "the offset table has no row for $level" }
 finish "scheduled clock offsets, $stage, $corner corner"
