@@ -12,23 +12,87 @@ include flow/flow.mk
 all: handoff
 
 # HAND-OFF VIEWS
-# What chip integration takes: for each level its GDS, netlist and SPEF, the constraints folder
-# (LEVEL.func.sdc and LEVEL.shift.sdc by mode, with the files they read), and the partition's LEF and
-# timing views per corner, all copied into one folder.
+# What chip integration takes, from the routed databases of this checkout: each level's GDS (the top
+# with the partition merged), netlist, SPEF per corner and SDC by mode, the partition's LEF and timing
+# views per corner, and the acceptance reports. Every view is then loaded once as chip integration
+# would load it, and LOAD.txt records what was loaded. The reports are written here and judged by
+# make signoff, so a missed limit fails acceptance-reports but not the hand-off.
 HANDOFF = $(FLOW_WORK)/handoff
-.PHONY: handoff
-handoff: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds $(LANE_ABSTRACT)/pcs_lane.lef
-	mkdir -p $(HANDOFF)/pcs_lane $(HANDOFF)/pcs_top
+HANDOFF_DATABASES = $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.odb \
+  $(TOP_RESULTS)/6_final.odb $(LANE_ABSTRACT)/pcs_lane.lef
+HANDOFF_SDC = $(filter-out %.flow.sdc %.abstract.sdc,$(wildcard constraints/*.sdc)) constraints/clock_offsets.csv
+HANDOFF_COMMIT = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# $(call handoff_load,FOLDER)
+handoff_load = $(KLAYOUT_PYTHON) scripts/check_handoff.py check --handoff $(1) --timer "$(REPORT_RUN)" \
+  --commit "$(HANDOFF_COMMIT)"
+
+# The load check takes the register files and the kit's cells of each corner from the PDK, as chip
+# integration would.
+.PHONY: handoff handoff-check handoff-bad-input acceptance-reports
+handoff handoff-check handoff-bad-input: export HANDOFF_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+handoff handoff-check handoff-bad-input: export HANDOFF_SLOW_LIBS = $(LANE_SLOW_LIBS) $(TOP_SRAM_LIBS)
+handoff handoff-check handoff-bad-input: export HANDOFF_FAST_LIBS = $(LANE_FAST_LIBS) $(TOP_SRAM_LIBS)
+handoff handoff-check handoff-bad-input: export HANDOFF_TYPICAL_LIBS = $(LANE_TYPICAL_LIBS) $(TOP_SRAM_LIBS)
+
+handoff: $(HANDOFF_DATABASES)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/pcs_lane $(HANDOFF)/pcs_top $(HANDOFF)/constraints $(HANDOFF)/logs
 	for level in pcs_lane pcs_top; do \
-	  results=$(FLOW_WORK)/$$level/results/asap7/$$level/base; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  results=$(abspath $(FLOW_WORK))/$$level/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+	  for corner in slow fast; do \
+	    CORNER=$$corner SPEF_ODB=$$results/6_final.odb SPEF_OUT=$(abspath $(HANDOFF))/$$level/$${level}_$$corner.spef \
+	      $(REPORT_RUN) $(CURDIR)/scripts/write_spef.tcl > $(HANDOFF)/logs/spef_$${level}_$$corner.log 2>&1 || \
+	      { tail -5 $(HANDOFF)/logs/spef_$${level}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	rm -rf $(HANDOFF)/constraints && cp -r constraints $(HANDOFF)/constraints
 	cp $(LANE_ABSTRACT)/pcs_lane.lef $(LANE_ABSTRACT)/pcs_lane_slow.lib $(LANE_ABSTRACT)/pcs_lane_typical.lib \
 	  $(LANE_ABSTRACT)/pcs_lane_fast.lib $(HANDOFF)/pcs_lane/
-	ls -R $(HANDOFF)
+	cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
+	$(call acceptance_reports,written)
+	$(call handoff_load,$(HANDOFF))
+
+# The load check alone, on a hand-off folder that is already built.
+handoff-check:
+	$(call handoff_load,$(HANDOFF))
+
+# Each case leaves a file out of a linked copy of the built hand-off folder, or puts another of its
+# files in its place. The target passes only when the check fails with the finding that the case names.
+HANDOFF_BAD_CASES = $(wildcard tests/cases/handoff_*.json)
+HANDOFF_BAD = $(FLOW_WORK)/handoff_bad
+handoff-bad-input:
+	test -n "$(HANDOFF_BAD_CASES)"
+	test -f $(HANDOFF)/LOAD.txt
+	for case in $(HANDOFF_BAD_CASES); do \
+	  name=$$(basename $$case .json); \
+	  finding=$$(python3 scripts/check_handoff.py prepare --handoff $(HANDOFF) --case $$case --target $(HANDOFF_BAD)/$$name) || exit 1; \
+	  $(call handoff_load,$(HANDOFF_BAD)/$$name) > $(HANDOFF_BAD)/$$name.log 2>&1 && { echo "$$name: passed the check"; exit 1; }; \
+	  grep -qF "FAIL $$finding" $(HANDOFF_BAD)/$$name/LOAD.txt || \
+	    { echo "$$name: failed without the finding '$$finding'"; tail -12 $(HANDOFF_BAD)/$$name.log; exit 1; }; \
+	  echo "$$name: rejected"; grep -F "FAIL $$finding" $(HANDOFF_BAD)/$$name/LOAD.txt; \
+	done
+
+# ACCEPTANCE REPORTS
+# The specification's clock-offset, hold-buffer and decoder-latency reports, with the clock insertion
+# and skew that the offsets count from, for both levels and corners. The decoder stands in the
+# partition alone, and its latency comes from a run of the decoder bench. $(call acceptance_reports,JUDGE):
+# with limits the step fails on a missed limit, with written only on a report that could not be made.
+ACCEPTANCE = $(HANDOFF)/reports
+ACCEPTANCE_CHECKS = clock-report-lane offsets-report-lane hold-report-lane clock-report-top offsets-report-top hold-report-top
+acceptance_reports = rm -rf $(ACCEPTANCE) && mkdir -p $(ACCEPTANCE)/logs && \
+  for check in $(ACCEPTANCE_CHECKS); do \
+    $(MAKE) --no-print-directory $$check REPORT_DIR=$(abspath $(ACCEPTANCE))/logs > $(ACCEPTANCE)/logs/$$check.out 2>&1; \
+  done; \
+  $(call simulate,tests/unit/rs_decoder.f,rs_decoder_tb,1,+seed=1) > $(ACCEPTANCE)/logs/decoder_bench.log 2>&1; \
+  python3 scripts/acceptance_report.py --logs $(ACCEPTANCE)/logs --decoder-log $(ACCEPTANCE)/logs/decoder_bench.log \
+    --offsets constraints/clock_offsets.csv --database pcs_lane=$(LANE_REPORT_RESULTS)/$(REPORT_STAGE).odb \
+    --database pcs_top=$(TOP_REPORT_RESULTS)/$(REPORT_STAGE).odb --commit "$(HANDOFF_COMMIT)" --out $(ACCEPTANCE) --judge $(1)
+
+acceptance-reports: $(HANDOFF_DATABASES)
+	$(call acceptance_reports,limits)
 
 # SIGN-OFF
 # Every level from this checkout to GDS, the sign-off command on each level in turn, then the
