@@ -817,40 +817,6 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
 - any access while the apb or core side is in reset or flushing, and any access pending when a flush
   starts
 
-Requests that meet
-------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - case
-     - outcome
-   * - ``GROUPn_CTRL`` write while a lane's retrain request, or an earlier group reset, is active
-     - One group reset, whose count restarts at the later of the two. The written mode and M are applied
-       inside it, whichever came first.
-   * - retrain requests from two lanes of a group, or a retrain and an owed-turn overflow, in one cycle
-     - One group reset.
-   * - counter increment in the cycle of its clear-on-read
-     - The read returns the value before the increment, and the counter then holds the increment (1, or
-       the symbol count for ``SYM_CORRECTED``). No event is lost.
-   * - ``ALIGN_FAIL`` read while either group rejects a set
-     - As for the counters, field by field. The read clears both fields.
-   * - APB access during a flush of the APB crossing
-     - Ends with pslverr, read data 0, no effect.
-   * - APB access pending when a flush starts
-     - Ends with pslverr. A write may or may not have been applied. After a core reset the registers are
-       at their reset values in either case, and after an apb reset alone the write must be repeated to be
-       sure. A read of an RC register may have cleared it.
-   * - ``SCRATCH`` write followed at once by a ``SCRATCH`` read
-     - The read returns the written value, because the write completed in the core before its pready.
-   * - access to a lane's registers while its rx or tx domain or its group is in reset
-     - Served normally. The lane registers are on core_clk.
-   * - ``LANE_CTRL`` write with [8] = 0
-     - Sets the equalizer only, no group reset.
-   * - status event (codeword, lock loss) in the cycle in which a group reset starts
-     - The order is free. The event is either counted or lost with the flushed units.
-
 
 Resets
 ======
@@ -911,3 +877,121 @@ access after a port reopens is served normally.
 
 The group reset sequence, its length and the settle time are given in Kamnik-PCS specification, Group
 reset and link sequencer.
+
+Each reset is run alone in mid-traffic, with an APB access in the first apb_clk cycle after it ends: the
+core reset (long, one cycle, a train of pulses, and with rx_clk_2 stopped) by the core_reset run of the
+top-level testbench, and the rx lane, tx quad and apb resets by its domain_reset run. The group reset is
+raised in mid-traffic by the negotiate run (mode writes) and by the retrain in the registers run.
+
+
+Requests that meet
+==================
+
+Where two requests can meet on one register, port or unit, the outcome is given below, or the order is
+stated to be free. The last column names the testbench run (``+test=NAME`` of the top-level testbench)
+or the unit bench in ``tests/unit`` that drives the case and checks the outcome. A case marked not
+covered follows from the RTL as described but is driven by no bench yet.
+
+Registers and APB
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - case
+     - outcome
+     - covered by
+   * - APB access while ``core_rst_n`` is low
+     - Ends with pslverr, read data 0, no effect.
+     - core_reset (a read of ``ID`` during a long core reset); ``ctl_regs_tb``
+   * - APB access while ``apb_rst_n`` is low
+     - Ends with pslverr, no effect. The registers keep their values.
+     - domain_reset (a read during the apb reset, ``SCRATCH`` kept)
+   * - APB access during the flush of the APB crossing after a core or apb reset
+     - Ends with pslverr, read data 0, no effect. The first access after the flush is served.
+     - core_reset and domain_reset (an access in the first apb_clk cycle after every reset, which must
+       end with pslverr or the right ``ID``); ``ctl_regs_tb`` (pslverr or the reset value, never a
+       replayed write)
+   * - APB access pending when a flush starts (a core or apb reset during the access)
+     - Ends with pslverr. A write may or may not have been applied. After a core reset the registers are
+       at their reset values in either case, and after an apb reset alone the write must be repeated to be
+       sure. A read of an RC register may have cleared it.
+     - core_reset (a write cut by a core reset after an odd number of accesses); ``ctl_regs_tb`` (writes
+       and reads cut by either reset, and the model's counterexamples F1 to F5)
+   * - access to a lane's registers while the lane's rx domain is in reset
+     - Served normally, because the lane registers are on core_clk. ``LANE_STATUS[1]`` reads 1.
+     - domain_reset (``LANE_STATUS`` of lane 5 read while ``rx_rst_n_5`` is held low)
+   * - access to a lane's registers while its tx quad is in reset
+     - Served normally. ``LANE_STATUS[2]`` reads 1.
+     - not covered: domain_reset reads only after the tx reset ends
+   * - register access while the group reset of the register's group is high, including an access that
+       is on the register bus when a ``GROUPn_CTRL`` write or a retrain starts the group reset
+     - Served normally. The group reset clears no register. ``GROUPn_CTRL`` reads the values written last,
+       ``GROUP_STATUS`` shows the group in reset and not aligned, and each lane of the group reads
+       ``LANE_STATUS`` as given under Registers.
+     - not covered: no run makes a register access while a group reset is high
+   * - ``GROUPn_CTRL`` write while a lane's retrain request, or an earlier group reset, is active
+     - One group reset, whose 64-cycle count restarts at the later event. The mode and M of the last
+       accepted write take effect inside it.
+     - not covered
+   * - refused ``GROUPn_CTRL`` write (M = 0, or mode 1 with M < 5) while its group reset is high
+     - Ends with pslverr. The reset runs on unchanged.
+     - not covered; a refused write outside a group reset is covered by registers
+   * - retrain requests from two lanes of a group, or a retrain and an owed-turn overflow, in one cycle
+     - One group reset.
+     - not covered
+   * - counter increment in the cycle of its clear-on-read
+     - The read returns the value before the increment, and the counter then holds the increment (1, or
+       the symbol count for ``SYM_CORRECTED``). No event is lost.
+     - not covered: every run reads the counters after the traffic that they count has drained
+   * - ``ALIGN_FAIL`` read while either group rejects a set
+     - As for the counters, field by field. The read clears both fields.
+     - not covered
+   * - ``SCRATCH`` write followed at once by a ``SCRATCH`` read
+     - The read returns the written value, because the write completed in the core before its pready.
+     - registers; ``ctl_regs_tb``
+   * - ``LANE_CTRL`` write with [8] = 0
+     - Sets the equalizer only, no group reset.
+     - registers (``serdes_eq`` of every lane checked after a write to lane 5)
+   * - status event (codeword, lock loss) in the cycle in which a group reset starts
+     - The order is free. The event is either counted or lost with the flushed units.
+     - not applicable
+
+Traffic
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - case
+     - outcome
+     - covered by
+   * - ``GROUPn_CTRL`` write in mid-traffic, with or without a change of mode
+     - The group reset closes the group's client ports and drops the codewords in flight in the group
+       without a ``client_rx_last``. ``pma_tx_data`` of the group is zero until tx is released, and turns
+       and dealing restart at 0 in the written mode. The other group is not affected.
+     - negotiate (group 0 from 64GFC to 128GFC and back with traffic on both groups, group 1 checked for
+       lost codewords); registers (a retrain in mid-traffic)
+   * - rate change with one lane of the group without signal
+     - The lane's receiver stays held in ``WAIT_SIGNAL``. The group's other lanes and its transmit run.
+     - negotiate (lane 3 uncabled on the way back to 64GFC)
+   * - ``client_rx_ready_N`` low across the end of a turn, so that the port's next codeword arrives during
+       the stall
+     - The next codeword waits behind the blocks still buffered. It is cut at its first block that finds
+       the buffer full, and lost whole and owed when its first block finds the reserved slot full or a
+       turn owed. Owed turns are paid, one error block with ``client_rx_last`` each, before any block of a
+       later codeword.
+     - backpressure (200-cycle stalls on ports 0 to 3 at 64GFC, a 450-cycle stall on port 5 at 128GFC);
+       ``rx_transcoder_tb`` (counterexamples T1 and T2, and a cut turn still owed when the client stalls
+       again)
+   * - at 128GFC, a stall on one port while the group's next turn starts on another
+     - The other ports deliver as usual. The stalled port pays its cut or owed turns in place, so the
+       dealing order across the four ports holds.
+     - backpressure (30-cycle stalls on ports 4 to 7, order checked across the ports); the turn order model
+   * - client without a block for the slot that closes a transmit turn
+     - The slot is filled (an error block with ``client_tx_frame_N`` high, an idle block with it low) and
+       the turn still closes there with ``client_tx_last_N``.
+     - every run (transmit fill and turn length checks); skew128 for the turn order across the ports at
+       128GFC
