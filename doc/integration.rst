@@ -2,71 +2,387 @@
 Kamnik-PCS integration notes
 ==============================
 
-These notes are for the chip team that places ``pcs_top`` eight times in the switch. The ports and
-registers are specified in Kamnik-PCS ports and registers, and the floorplan and clocking in the
-Kamnik-PCS specification. The design is not signed off: the open items stand in ``signoff/pending``
-and the README's table.
+``pcs_top`` is an eight-lane Fibre Channel PCS with RS-FEC, a 765 x 306 um block in ASAP7 that holds eight
+copies of the lane partition ``pcs_lane`` in a row along its south edge and the 32 deskew and
+delay-buffer register files in a band along its north edge. The switch places it eight times. These notes
+give what the chip team needs to place, clock, reset, test and power it. The ports and registers are
+specified in Kamnik-PCS ports and registers, and the floorplan and clocking in Kamnik-PCS specification.
 
-Deliverables
-============
+The design is not signed off. The open items, each with its figure, stand in the pending list of the
+sign-off configuration and in the README's table of targets. Figures below that come from the current
+build are marked as estimates, with the run they come from.
 
-``make handoff`` builds both levels from the checkout and copies the views into
-``build/handoff``:
+
+Hand-off views
+==============
+
+``make handoff`` (also the default goal) builds both levels from the checkout and writes the views of one
+build into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 38 62
 
    * - file
      - contents
    * - ``pcs_top/pcs_top.gds``
-     - the top with the partition's GDS merged in every copy; the register-file macros are empty
-       cells, to be replaced by the chip's memories
-   * - ``pcs_top/pcs_top.v``, ``pcs_top/pcs_top.spef``
-     - the routed netlist and its parasitics, partitions as cells
-   * - ``pcs_lane/pcs_lane.gds``, ``.v``, ``.spef``
-     - the routed partition
-   * - ``pcs_lane/pcs_lane.lef``, ``pcs_lane_slow.lib``, ``pcs_lane_typical.lib``, ``pcs_lane_fast.lib``
-     - the partition's abstract and timing views, each corner written in a session of its own from
-       constraints without driving cells
+     - the top with the partition's layout merged into every copy. The register files are empty cells,
+       to be replaced by the chip's own memories
+   * - ``pcs_top/pcs_top.v``
+     - the routed netlist, with the partition copies and the register files as cells
+   * - ``pcs_top/pcs_top_slow.spef``, ``pcs_top_fast.spef``
+     - parasitics of the top's own nets at each corner
+   * - ``pcs_lane/pcs_lane.gds``, ``pcs_lane.v``, ``pcs_lane_slow.spef``, ``pcs_lane_fast.spef``
+     - the routed partition, for flat analysis
+   * - ``pcs_lane/pcs_lane.lef``
+     - the partition's abstract
+   * - ``pcs_lane/pcs_lane_slow.lib``, ``pcs_lane_typical.lib``, ``pcs_lane_fast.lib``
+     - the partition's timing views, each corner written in a session of its own from the routed
+       partition with its clock tree, and from constraints without driving cells
    * - ``constraints/``
-     - ``pcs_top.func.sdc`` and ``pcs_top.shift.sdc`` by mode, with the files they read, and the
-       scheduled clock-offset table
+     - ``pcs_top.func.sdc`` and ``pcs_top.shift.sdc``, ``pcs_lane.func.sdc`` and ``pcs_lane.shift.sdc``,
+       the files that they read, and the scheduled clock-offset table
+   * - ``reports/``
+     - the acceptance reports: clock insertion and skew, scheduled clock offsets, hold-buffer area and
+       decoder latency
+   * - ``LOAD.txt``
+     - what the load check below read from each file, and what it found
 
-The SRAM views are the kit's typical-only fakeregfile views. Their timing is derated by 10% in the
-constraints, so every figure that crosses an SRAM is an estimate.
+The SPEF files are written by the router's extraction from each level's final database, once per
+corner. The kit's extraction rules hold a single process corner, so the slow and fast files carry the
+same resistance and capacitance, and the corners differ only in their Liberty views.
+
+The SDC files count the port budgets from the mean clock arrival at the level's own registers, which
+they take from the layout as it is read, through ``at_mean_arrival`` of the sign-off installation
+(``/opt/signoff/sdc.tcl``). A chip flow without it must replace each ``at_mean_arrival CLOCK`` with the
+clock and a reference pin or latency of its own.
+
+Load check
+----------
+
+The hand-off ends by loading every view once, as chip integration would, and fails on anything missing
+or unreadable.
+
+- The top's netlist is linked by the timer with the partition's LEF and Liberty of each corner and the
+  kit's cells and register files, its SPEF of that corner is read, and each mode's SDC is read after it.
+  The partition's netlist is loaded the same way with its own SPEF. The check counts the timing
+  endpoints and the drivers left without parasitics, and fails on a driver of a loaded net without them.
+- Both GDS files are opened with KLayout. The top cell of each must carry the level's name, the
+  partition's outline must equal its LEF size, the top must hold eight partition copies with the same
+  layout as ``pcs_lane.gds`` and 16 of each register file, the partition must have no shape above M5, the
+  top must have M8 and M9 shapes and M9 supply pins, and every layer must be one of the kit's. The
+  placement blockages of the channels, which the GDS merge writes on layer 31/0, are listed as such.
+
+``make handoff-check`` runs the check alone, and ``make handoff-bad-input`` shows it failing on the cases
+in ``tests/cases`` (a hand-off folder without the partition's fast Liberty, and a top GDS whose top cell
+is the partition).
+
+
+Floorplan and pins
+==================
+
+The die is 765.0 x 306.0 um. The partitions stand in R0 at a pitch of 96.4 um (86.4 um wide with 10 um
+channels), lane N at x = 1.9 + 96.4·N um. Signals route on M1 to M7, and M8 and M9 carry only the supply
+mesh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - edge
+     - pins
+     - layers
+     - place
+   * - south
+     - ``pma_rx_data_N``, ``pma_tx_data_N``, ``serdes_*_N``, ``rx_clk_N``, ``rx_rst_n_N``
+     - M5, M7
+     - under lane N
+   * - south
+     - ``tx_clk_Q``, ``tx_rst_n_Q``
+     - M5, M7
+     - under lane 4Q
+   * - north
+     - ``client_rx_*_N``, ``client_tx_*_N``
+     - M5, M7
+     - above lane N
+   * - west
+     - ``core_clk``
+     - M6
+     - north-west corner, y = 294.0 um
+   * - west
+     - ``apb_*``, ``core_rst_n``, ``apb_clk``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - M4, M6
+     - APB at y = 185 to 195 um, the rest spread along the edge
+   * - die
+     - ``VDD``, ``VSS``
+     - M9
+     - straps across the die (Power)
+
+Pin positions inside each group are set by the pin placer and can move between builds. The hand-off
+has no LEF abstract or timing view of the top itself, so the chip's floorplan takes the pins from the
+top's GDS, and its timing loads the top's netlist with the partition's views.
+
 
 Clocks
 ======
 
-- ``core_clk`` must enter at the north-west corner pin. Port budgets count from the mean arrival of
-  the top's registers, so the chip's tree is balanced to that mean.
-- The tree inside the top is deep: the partition's registers sit about 265 ps behind the partition
-  pin, and the top's registers are delayed to meet them. The farthest register is reached about 480
-  ps after the ``core_clk`` pin at the slow corner, and the top's registers spread over about 180 ps
-  (see the README's table), which the chip's own balancing has to take into account.
-- ``rx_clk_N`` and ``tx_clk_Q`` enter at the south edge under their lanes. All functional clocks
-  are asynchronous to each other.
-- In shift mode a mux at the root of every domain selects ``scan_clk``. ``test_mode`` and
-  ``scan_en`` are static within a test.
+Every functional clock is asynchronous to the others. In each domain a buffer and a clock mux sit at the
+clock pin, and in shift mode the mux selects ``scan_clk``. The tables give the insertion from each clock
+pin to every flop, register file and partition register at both corners, where a partition register
+counts with the partition's own tree. The chip's tree must be balanced to these pins with the figures
+below as the block's own insertion.
+
+Estimates from the current build at commit 0f5e7d9 (the acceptance reports of the hand-off, run on the
+routed databases with extracted wires, in the run record Acceptance reports and hand-off load check). The top's clock tree is being rebuilt, so the top's rows will
+change, and they rest on the partition's abstract and the typical-only register-file views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 16 16
+
+   * - clock
+     - pin
+     - slow, ps
+     - skew slow, ps
+     - fast, ps
+     - skew fast, ps
+   * - ``core_clk``
+     - west, north-west corner
+     - 314 to 465
+     - 158
+     - 188 to 278
+     - 119
+   * - ``rx_clk_N``
+     - south, under lane N
+     - 208 to 365
+     - 75 to 116
+     - 125 to 220
+     - 45 to 70
+   * - ``tx_clk_Q``
+     - south, under lane 4Q
+     - 281 to 298
+     - 4
+     - 170 to 180
+     - 3
+   * - ``apb_clk``
+     - west
+     - 232 to 275
+     - 43
+     - 140 to 167
+     - 27
+   * - ``scan_clk``
+     - west
+     - not reported
+     -
+     - not reported
+     -
+
+Inside the partition, from its own pins, the insertion is 183 to 242 ps for ``core_clk``, 160 to 179 ps
+for ``rx_clk`` and 139 to 143 ps for ``tx_clk`` at the slow corner, and 109 to 144, 97 to 108 and 84 to
+86 ps at the fast corner. The specification limits insertion to 595 ps and skew outside the scheduled
+offsets to 100 ps. The top's ``core_clk`` skew and the slow ``rx_clk_0`` and ``rx_clk_3`` skew miss that
+limit in this build.
+
+Scheduled offsets
+-----------------
+
+The offsets stand in ``constraints/clock_offsets.csv`` with their reasons. Each is counted from the mean
+arrival of the clock's sinks without an offset and must be met within 20 ps. Estimates from the same
+build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 22 22
+
+   * - level
+     - sinks
+     - target, ps
+     - built slow, ps (error)
+     - built fast, ps (error)
+   * - ``pcs_lane``
+     - solver broadcast registers (``u_decoder.u_kes.discrepancy``)
+     - -60
+     - -50.0 (10.1)
+     - -29.0 (31.1)
+   * - ``pcs_lane``
+     - encoder input registers (``u_marker_insert.msg_data``)
+     - -40
+     - -35.9 (6.5)
+     - -19.7 (21.9)
+   * - ``pcs_top``
+     - delay-buffer register files, read and write clocks
+     - -80
+     - -86.7 (-40.7)
+     - -54.4 (36.4)
+   * - ``pcs_top``
+     - deskew register files, read clocks
+     - -80
+     - -90.0 (-40.7)
+     - -57.2 (43.5)
+
+A built offset shrinks at the fast corner, because it is built from cell and wire delays that all
+shrink. No offset reaches outside the block: the chip sees only the insertion above.
+
+
+Port budgets
+============
+
+Minimum input and output delays are 0 ps. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and
+every output as loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 14 14 28
+
+   * - ports
+     - clock
+     - input max
+     - output max
+     - counted from
+   * - ``pma_rx_data_N``
+     - ``rx_clk_N``
+     - 620 ps
+     -
+     - mean arrival at the top's ``rx_clk_N`` registers
+   * - ``pma_tx_data_N``
+     - ``tx_clk_Q``, Q = N / 4
+     -
+     - 620 ps
+     - the edge at the ``tx_clk_Q`` pin, because no register of the top's own is on that clock
+   * - client ports
+     - ``core_clk``
+     - 400 ps
+     - 445 ps
+     - mean arrival at the top's ``core_clk`` registers
+   * - ``serdes_rate_N``, ``serdes_eq_N``
+     - ``core_clk``
+     -
+     - 300 ps
+     - as the client ports. Both are static while the SerDes uses them
+   * - ``apb_*``
+     - ``apb_clk``
+     - 4.5 ns
+     - 5 ns
+     - mean arrival at the top's ``apb_clk`` registers
+   * - ``scan_in``, ``scan_out``
+     - ``scan_clk`` in shift mode
+     - 1.5 ns
+     - 1.5 ns
+     - mean arrival at the ``scan_clk`` registers. In functional mode only their hold is timed
+   * - resets, ``serdes_sig_det_N``, ``serdes_adapt_done_N``
+     - none
+     - 888.8 ps, 5 ns in shift
+     -
+     - the pin, as a bound on the wire to the synchronizer
+
+Each client port register sits at its pin, and the plan clocks it within 30 ps of the mean arrival. The
+last judged run had port registers up to 88 ps from it (pcs_top 08, pending list), so a budget counted
+from the mean is optimistic for the registers furthest from it.
+
+
+Resets
+======
+
+The four reset pins (``core_rst_n``, ``apb_rst_n``, ``rx_rst_n_N``, ``tx_rst_n_Q``) are asynchronous and
+active low. Each is released through a synchronizer in its own domain, and the logic behind it is reset
+synchronously, so its clock must run for the reset to take effect. Any width and any order of release
+work. A domain whose clock is stopped stays in reset, or keeps its crossings closed, until the clock
+returns.
+
+At power-up we expect all four to be held low while the clocks start, then released in any order. After
+the core reset both groups run their group reset sequence at 64GFC with M = 5: the group reset lasts 64
+``core_clk`` cycles, each lane's transmitter is released 256 cycles after it, and each lane's receiver
+once its own ``serdes_sig_det_N`` and ``serdes_adapt_done_N`` are both 1. Software may start once an APB
+read of ``ID`` returns without pslverr.
+
+A reset of one domain alone flushes every crossing that touches it, and no port takes a transfer while
+the logic behind it is in reset or flushing. In short:
+
+- a core reset closes every client port, answers every APB access with pslverr, zeroes
+  ``pma_tx_data_N``, and clears the registers
+- an rx lane reset costs lane N its lock, completes its codeword in progress with zeros, and at 128GFC
+  stops its group's receive until the group realigns
+- a tx quad reset zeroes ``pma_tx_data`` and closes ``client_tx_ready`` on its four lanes, and restarts
+  transmit at turn 0 with a marker codeword
+- an apb reset answers every APB access with pslverr and keeps the registers
+
+The full table, with what each reset leaves behind, is in Kamnik-PCS ports and registers, Resets.
+
+
+Test mode and scan
+==================
+
+Functional mode has ``test_mode`` = 0, ``scan_en`` = 0 and ``scan_clk`` held low. Shift mode has
+``test_mode`` = 1 and ``scan_en`` = 1, and a clock mux at the root of every domain, at both levels,
+selects ``scan_clk`` (200 MHz). ``test_mode`` also holds the reset synchronizers inactive. Both are
+static within a test. The functional clocks must be stopped low before ``test_mode`` changes, because a
+mux passes a short pulse from a clock that is high. Only shift is a constrained mode, so capture timing
+is not part of the hand-off.
+
+The 53 chains run from ``scan_in[52:0]`` to ``scan_out[52:0]`` on the west edge. Lane N holds chains 6N
+to 6N + 5, and the top's own logic chains 48 to 52. The ASAP7 scan flop has only a QN output, so a chain
+of L flops delivers its input inverted when L is odd.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - chains
+     - lengths (flops)
+     - delivered inverted
+   * - partition chains 0 to 5 (top chains 6N to 6N + 5)
+     - 1,324, 1,324, 1,324, 1,141, 1,500, 1,327
+     - chains 3 and 5
+   * - top chains 48 to 52
+     - 1,427, 1,427, 1,427, 1,427, 1,424
+     - chains 48 to 51
+
+These lengths and inversions were measured by ``make scan-shift-top`` on the layouts of commit cc7fef2,
+which shifts a marked pattern through every chain of the routed netlists.
+
 
 Power
 =====
 
-The supply pins are the M9 straps of the top's grid (VDD and VSS, 1.6 um wide, 21.6 um pitch).
-Static IR drop was judged with feed points at modelled bumps, not at every strap: one point a bump on
-the M9 straps, bumps in columns 64.8 um apart and rows 60 um apart, with VDD and VSS alternating as a
-checkerboard (``scripts/bump_sources.py`` writes ``signoff/pcs_top.power.toml``). The chip's real bump
-map must be at least as dense over the die for the 2.0% top-level budget to hold. The partition's own
-drop (1.0% budget) is judged over its M5 supply pins.
+The block has one supply, VDD and VSS. Its supply pins are the M9 straps of the top's grid, which run
+north to south across the whole die, 1.6 um wide at a pitch of 21.6 um: VSS centred at x = 5.08 +
+21.6·k um and VDD 2.6 um further east, for k = 0 to 35. M8 straps of the same width and pitch run east to
+west under them and are tied to them at every crossing. The mesh below M8 is the block's own and feeds
+the partitions through their M5 supply pins and the register files through their own straps.
 
-SRAM power is taken as 2.0 mW per 128x64 and 1.2 mW per 64x64 register file, as the specification
-states.
+The static IR figure of the top is judged with feed points at modelled bumps, not at every strap. Each
+feed point sits on one M9 strap. The bumps stand in columns on every third strap pair (64.8 um apart)
+and in rows at y = 30, 90, 150, 210 and 270 um (60 um apart), with VDD and VSS alternating along each
+column and between neighbouring columns, 30 points of each. The chip's bump map must be at least this
+dense over the block for the IR figure to hold. ``scripts/bump_sources.py`` writes these points into the
+top's sign-off configuration.
 
-Scan
-====
+The IR limit of 3% is shared as 1.0% inside the partition and 2.0% at the top. The partition meets its
+share (0.36%, run pcs_lane 06), and the top missed its share by far at the register files (16.5%, run
+pcs_top 08), where the band's grid is being redesigned. The register-file load is taken as 2.0 mW per
+128x64 and 1.2 mW per 64x64 file, as the specification states.
 
-The top has 53 chains, ``scan_in[52:0]`` to ``scan_out[52:0]``. Lane N holds chains 6N to 6N+5, the
-top's own logic chains 48 to 52. Each chain holds at most 1,500 flops, and the ASAP7 scan flop has only
-a QN output, so a chain of L flops delivers its input inverted L times. The chain lengths and
-inversions of the delivered layout are printed by ``make scan-shift-top``.
+
+Register files
+==============
+
+The 16 ``fakeregfile_64x64`` (deskew) and 16 ``fakeregfile_128x64`` (delay buffer) come from the kit with
+typical-only views: 218 ps from clock to output and 50 ps of setup and hold on every input. The
+constraints derate them by 10%, so every timing figure across a register file is an estimate. Their
+GDS cells are empty, and the chip must place its own memories of the same size and pins, with timing at
+least as good at each corner. All their pins sit on one vertical edge on M4, and each pair faces inwards
+with its logic between.
+
+
+Estimates
+=========
+
+These figures are estimates and must be rechecked with the chip's own views:
+
+- every timing figure of the top, which rests on the partition's Liberty views and on the typical-only
+  register-file views
+- the clock insertion, skew and offset figures above, which come from a build that is not signed off and
+  from a top clock tree that is being rebuilt
+- the top's static IR drop, which rests on the bump model above and on the register-file power that the
+  specification assumes
