@@ -94,7 +94,8 @@ if {$report_needs_timing} {
     estimate_parasitics -placement
     set parasitics "placement estimate"
   } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # Without -for_timing the timer keeps ideal wires until the extraction is written and read back.
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     set parasitics "extraction of the routed wires"
   }
   puts "stage $stage, corner $corner, [file tail [setting SDC_FILE]], $parasitics"

@@ -20,7 +20,8 @@ read_sdc $::env(ABSTRACT_SDC)
 source $platform/setRC.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # Without -for_timing the timer keeps ideal wires until the extraction is written and read back.
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
