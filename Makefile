@@ -323,7 +323,8 @@ layout-report-top:
 
 # FLAT TIMING
 # The top's final netlist with every partition copy linked from the partition's own final netlist
-# and parasitics, as the two whole sign-off runs leave them. One mode and corner a session.
+# and parasitics, as the two whole sign-off runs leave them. The top's constraints are read whole and
+# the partition's exceptions of the same mode are carried into every copy. One mode and corner a session.
 LANE_SIGNOFF ?= $(FLOW_WORK)/signoff/pcs_lane
 TOP_SIGNOFF ?= $(FLOW_WORK)/signoff/pcs_top
 FLAT_REPORTS = $(REPORT_DIR)/flat_timing
@@ -335,7 +336,8 @@ FLAT_ENV = TOP_SIGNOFF=$(abspath $(TOP_SIGNOFF)) LANE_SIGNOFF=$(abspath $(LANE_S
 flat-timing:
 	mkdir -p $(FLAT_REPORTS)
 	status=0; for mode in func shift; do for corner in slow fast; do \
-	  MODE=$$mode CORNER=$$corner SDC_FILE=$(FLAT_SDC_DIR)/pcs_top.$$mode.sdc $(FLAT_ENV) $(REPORT_RUN) $(CURDIR)/scripts/flat_timing.tcl \
+	  MODE=$$mode CORNER=$$corner SDC_FILE=$(FLAT_SDC_DIR)/pcs_top.$$mode.sdc PARTITION_SDC_FILE=$(FLAT_SDC_DIR)/pcs_lane.$$mode.sdc \
+	    $(FLAT_ENV) $(REPORT_RUN) $(CURDIR)/scripts/flat_timing.tcl \
 	    > $(FLAT_REPORTS)/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(FIGURE|REPORT)" $(FLAT_REPORTS)/$${mode}_$$corner.log; \
 	  grep -q "^REPORT" $(FLAT_REPORTS)/$${mode}_$$corner.log || tail -5 $(FLAT_REPORTS)/$${mode}_$$corner.log; \
@@ -397,8 +399,14 @@ layout-report-bad-input:
 	  $(call rejected,layout_bad_lane.def,$(BAD_REPORTS)/layout.log,FAIL: 1 signal nets use layers above M5)
 	grep -q "FAIL: supply wires on M3" $(BAD_REPORTS)/layout.log
 
-# Needs both whole sign-off runs, like flat-timing itself.
+# Needs both whole sign-off runs, like flat-timing itself. The second case adds to the partition's
+# constraints one exception on a port that the partition lacks, so no copy can take it.
 flat-timing-bad-input:
 	mkdir -p $(BAD_REPORTS)
-	MODE=func CORNER=slow SDC_FILE=$(CURDIR)/tests/cases/flat_timing_uncertain_top.sdc $(FLAT_ENV) $(REPORT_RUN) $(CURDIR)/scripts/flat_timing.tcl \
-	  > $(BAD_REPORTS)/flat_timing.log 2>&1; $(call rejected,flat_timing_uncertain_top.sdc,$(BAD_REPORTS)/flat_timing.log,^FIGURE flat_setup_wns_ps_func_slow .* FAIL)
+	MODE=func CORNER=slow SDC_FILE=$(CURDIR)/tests/cases/flat_timing_uncertain_top.sdc PARTITION_SDC_FILE=$(FLAT_SDC_DIR)/pcs_lane.func.sdc \
+	  $(FLAT_ENV) $(REPORT_RUN) $(CURDIR)/scripts/flat_timing.tcl > $(BAD_REPORTS)/flat_timing.log 2>&1; \
+	  $(call rejected,flat_timing_uncertain_top.sdc,$(BAD_REPORTS)/flat_timing.log,^FIGURE flat_setup_wns_ps_func_slow .* FAIL)
+	MODE=func CORNER=slow SDC_FILE=$(FLAT_SDC_DIR)/pcs_top.func.sdc PARTITION_SDC_FILE=$(CURDIR)/tests/cases/flat_timing_stray_lane.sdc \
+	  $(FLAT_ENV) $(REPORT_RUN) $(CURDIR)/scripts/flat_timing.tcl > $(BAD_REPORTS)/flat_exceptions.log 2>&1; \
+	  $(call rejected,flat_timing_stray_lane.sdc,$(BAD_REPORTS)/flat_exceptions.log,^FIGURE flat_exceptions_func_slow .* FAIL)
+	test $$(grep -c "matches nothing on g_lane" $(BAD_REPORTS)/flat_exceptions.log) -eq $(FLAT_PARTITIONS)

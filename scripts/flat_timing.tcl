@@ -20,7 +20,7 @@ set extraction [dict get {slow SS fast FF} $corner]
 set top_out $::env(TOP_SIGNOFF)
 set lane_out $::env(LANE_SIGNOFF)
 set partition_master $::env(PARTITION_MASTER)
-foreach path [list $top_out/layout/final.v $lane_out/layout/final.v $top_out/parasitics/$extraction.spef $lane_out/parasitics/$extraction.spef $::env(SDC_FILE)] {
+foreach path [list $top_out/layout/final.v $lane_out/layout/final.v $top_out/parasitics/$extraction.spef $lane_out/parasitics/$extraction.spef $::env(SDC_FILE) $::env(PARTITION_SDC_FILE)] {
   require_file $path
 }
 
@@ -64,10 +64,42 @@ if {[llength $partitions] != $::env(PARTITION_COUNT)} {
   fail "[llength $partitions] copies of $partition_master in the top, not $::env(PARTITION_COUNT)"
 }
 
-# CONSTRAINTS AND PARASITICS
+# CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# PARTITION EXCEPTIONS
+# The top's constraints see each copy as a block and hold nothing inside it. Every copy gets the
+# exceptions of the partition's constraints of the same mode, by its instance path. The count must be
+# the top's own plus the partition's for every copy, so an exception that matches nothing on one copy
+# fails the run.
+source [file join [file dirname [file normalize [info script]]] flat_exceptions.tcl]
+if {[catch {
+  set top_records [flat_exceptions::read_constraints $::env(SDC_FILE)]
+  set lane_records [flat_exceptions::read_constraints $::env(PARTITION_SDC_FILE)]
+  lassign [flat_exceptions::check_top $top_records] top_held top_problems
+  lassign [flat_exceptions::carry_to_copies $lane_records $partitions] carried lane_problems
+} message]} {
+  puts "REPORT FAIL: partition exceptions not carried: $message"
+  exit 1
+}
+foreach problem [concat $top_problems $lane_problems] {
+  fail $problem
+}
+set top_count [llength [flat_exceptions::exceptions $top_records]]
+set lane_count [llength [flat_exceptions::exceptions $lane_records]]
+set expected [expr {$top_count + $::env(PARTITION_COUNT) * $lane_count}]
+set held [expr {$top_held + $carried}]
+puts "exceptions: $top_held of the top's $top_count held, $carried carried into [llength $partitions] copies ($lane_count each in [file tail $::env(PARTITION_SDC_FILE)])"
+puts "left to the top's constraints: [flat_exceptions::left_to_top $lane_records]"
+set verdict [expr {$held == $expected ? "PASS" : "FAIL"}]
+puts [format "FIGURE flat_exceptions_%s_%s %d limit %d %s" $mode $corner $held $expected $verdict]
+if {$verdict eq "FAIL"} {
+  fail "$held exceptions in the flat design, not $expected"
+}
+
+# PARASITICS
 read_spef $top_out/parasitics/$extraction.spef
 source $::env(PARTITION_SPEF_READER)
 foreach partition $partitions {
