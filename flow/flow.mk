@@ -4,6 +4,21 @@ FLOW_THREADS ?= 8
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFHQx4_* DFFLQx4_*
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
+# FINISH STAGE
+# ORFS merges the GDS again on every call of its finish stage, even with nothing changed, and a new
+# file breaks the link between a level's GDS and the sign-off run that judged it. So the finish stage
+# runs only when the content of its inputs differs from the stamp that the last finish left in
+# 6_final.stamp; it then starts from the routed database. The stages up to routing are brought up to
+# date first, as ORFS decides.
+# $(call finish_stage,FLOW,RESULTS,INPUTS)
+content_stamp = sha256sum $(1) | cut -d ' ' -f 1 | sha256sum | cut -d ' ' -f 1
+finish_stage = $(1) route && stamp=$$($(call content_stamp,$(3))) && \
+  if [ "$$(cat $(2)/6_final.stamp 2>/dev/null)" = "$$stamp" ] && ls $(addprefix $(2)/6_final.,odb def v spef sdc gds) > /dev/null 2>&1; then \
+    echo "finish: inputs unchanged, $(2)/6_final.* kept"; \
+  else \
+    rm -f $(2)/6_* && $(1) finish && echo $$stamp > $(2)/6_final.stamp; \
+  fi
+
 # PARTITION
 LANE_RTL ?= $(call design_files,designs/pcs_lane.json)
 LANE_WORK = $(abspath $(FLOW_WORK))/pcs_lane
@@ -42,6 +57,7 @@ $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.def: | pcs_lane-place
 	test -f $@
 $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds: | pcs_lane-finish
 	test -f $@
+LANE_FINISH_INPUTS = $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc
 
 # Clock tree, global route, detailed route and the final database with its GDS.
 .PHONY: pcs_lane-cts pcs_lane-grt pcs_lane-route pcs_lane-finish
@@ -52,7 +68,7 @@ pcs_lane-grt: $(LANE_RESULTS)/1_2_yosys.v
 pcs_lane-route: $(LANE_RESULTS)/1_2_yosys.v
 	$(LANE_FLOW) route
 pcs_lane-finish: $(LANE_RESULTS)/1_2_yosys.v
-	$(LANE_FLOW) finish
+	$(call finish_stage,$(LANE_FLOW),$(LANE_RESULTS),$(LANE_FINISH_INPUTS))
 
 # Fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or cell,
 # or an unconnected supply pin, in each mode's constraints; then holds the placed DEF to the plan.
@@ -126,10 +142,13 @@ pcs_top-grt: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) grt
 pcs_top-route: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) route
-pcs_top-finish: $(TOP_RESULTS)/1_2_yosys.v
-	$(TOP_FLOW) finish
+pcs_top-finish: $(TOP_RESULTS)/1_2_yosys.v | $(LANE_RESULTS)/6_final.gds
+	$(call finish_stage,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_FINISH_INPUTS))
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds: | pcs_top-finish
 	test -f $@
+# The partition's GDS is merged into the top's, and the final report reads the top's layer RC hook.
+TOP_FINISH_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(LANE_RESULTS)/6_final.gds \
+  $(LANE_ABSTRACT)/pcs_lane.lef $(TOP_SRAM_LEFS) $(CURDIR)/flow/scripts/top_layer_rc.tcl
 
 TOP_CHECK = RESULTS_DIR=$(TOP_RESULTS) STAGE=3_place EXTRA_LEFS="$(LANE_ABSTRACT)/pcs_lane.lef $(TOP_SRAM_LEFS)" \
   SLOW_LIBS="$(LANE_SLOW_LIBS) $(LANE_ABSTRACT)/pcs_lane_slow.lib $(TOP_SRAM_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS) $(LANE_ABSTRACT)/pcs_lane_fast.lib $(TOP_SRAM_LIBS)"
