@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all ci unit unit-run decoder-bench bench-lane bench-top mutants-top early-lane early-top model clean
+.PHONY: all ci unit unit-run decoder-bench bench-lane bench-top mutants-top mutants-lane early-lane early-top model clean
 
 # Both levels to GDS and the hand-off views.
 all: handoff
@@ -106,7 +106,8 @@ signoff: handoff
 	$(MAKE) reports-lane || status=1; \
 	$(MAKE) reports-top || status=1; \
 	$(MAKE) flat-timing || status=1; \
-	$(MAKE) scan-shift-lane scan-shift-top || status=1; \
+	$(MAKE) scan-shift-lane scan-shift-top scan-shift-bad-input || status=1; \
+	$(MAKE) report-bad-inputs || status=1; \
 	$(MAKE) xprop decoder-bench || status=1; \
 	exit $$status
 
@@ -132,10 +133,13 @@ bench-lane:
 	signoff run signoff/pcs_lane.toml --only lock,design,bench --out $(FLOW_WORK)/signoff_bench_lane
 bench-top:
 	signoff run signoff/pcs_top.toml --only lock,design,bench --out $(FLOW_WORK)/signoff_bench_top
-# Mutants are drawn over the whole RTL from the top, whose bench tests every partition copy in place.
+# Mutants are drawn over the whole RTL from the top, whose bench tests every partition copy in place,
+# and once more over the partition's RTL, which its own bench tests as well.
 MUTANT_THREADS ?= 8
 mutants-top:
 	signoff run signoff/pcs_top.toml --only mutants -j $(MUTANT_THREADS) --out $(FLOW_WORK)/signoff_mutants_top
+mutants-lane:
+	signoff run signoff/pcs_lane.toml --only mutants -j $(MUTANT_THREADS) --out $(FLOW_WORK)/signoff_mutants_lane
 # Lines and branches reached by every run of the top's bench, counted once for the top's RTL and
 # once for the partition's, which the same bench tests in place.
 COVERAGE_THREADS ?= 4
@@ -146,7 +150,7 @@ coverage:
 early-lane: pcs_lane-place
 	signoff run signoff/pcs_lane.toml --early $(LANE_RESULTS)/3_place.def --out $(FLOW_WORK)/signoff_early_lane
 early-top: pcs_top-synth
-	signoff run signoff/pcs_top.toml --early $(TOP_SYNTH) --out $(FLOW_WORK)/signoff_early_top
+	signoff run signoff/pcs_top.toml --early $(TOP_SYNTH) -D lane_views=$(LANE_ABSTRACT) --out $(FLOW_WORK)/signoff_early_top
 
 # SCAN SHIFT SIMULATION
 # A marked pattern goes through every chain of a netlist written from the level's database. Each

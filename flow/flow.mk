@@ -4,6 +4,16 @@ FLOW_THREADS ?= 8
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFHQx4_* DFFLQx4_*
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
+# VIEWS OF THE PLACED PARTITION
+# CI does not route the partition, so with LANE_VIEW_STAGE=place the top is synthesized against views
+# written from the placed partition (ideal clocks, estimated wires). They and that netlist stand in
+# folders of their own, apart from the routed partition's views and the top's real netlist.
+ifeq ($(LANE_VIEW_STAGE),place)
+LANE_ABSTRACT_ODB = $(LANE_RESULTS)/3_place.odb
+LANE_ABSTRACT = $(LANE_WORK)/abstract_place
+TOP_SYNTH = $(TOP_WORK)/synth_place/synth.v
+endif
+
 # FINISH STAGE
 # ORFS merges the GDS again on every call of its finish stage, even with nothing changed, and a new
 # file breaks the link between a level's GDS and the sign-off run that judged it. So the finish stage
@@ -84,7 +94,7 @@ pcs_lane-check: pcs_lane-place
 # ABSTRACT VIEWS
 # LEF and a timing view per corner, from the routed partition with its clock tree and an SDC
 # without driving cells. Each corner has a session of its own.
-LANE_ABSTRACT = $(LANE_WORK)/abstract
+LANE_ABSTRACT ?= $(LANE_WORK)/abstract
 LANE_ABSTRACT_ODB ?= $(LANE_RESULTS)/6_final.odb
 LANE_ABSTRACT_RUN = ABSTRACT_ODB=$(LANE_ABSTRACT_ODB) ABSTRACT_SDC=$(CURDIR)/constraints/pcs_lane.abstract.sdc \
   ABSTRACT_DIR=$(LANE_ABSTRACT) DESIGN=pcs_lane $(PNR) flow/scripts/write_abstract.tcl
@@ -100,7 +110,7 @@ pcs_lane-abstract: $(LANE_ABSTRACT)/pcs_lane.lef
 # The partition enters as a macro: its placed LEF and timing views, and a black box in synthesis.
 TOP_RTL ?= $(call design_files,designs/pcs_top.json)
 TOP_WORK = $(abspath $(FLOW_WORK))/pcs_top
-TOP_SYNTH = $(TOP_WORK)/synth/synth.v
+TOP_SYNTH ?= $(TOP_WORK)/synth/synth.v
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pcs_top/base
 TOP_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 # Run-time copies of the register files' LEFs with their M4 supply shapes kept clear of the pins.

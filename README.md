@@ -60,7 +60,7 @@ pcs_top 08.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit benches, decoder latency, the sign-off command's lock, design and bench checks on both levels, its mutants and coverage, the four-state reset check, the floorplan check against its bad input, the partition flow through placement with its stage and floorplan checks, equivalence of the placed partition with the RTL, the partition to GDS with its scan shift simulation, the own reports against their bad inputs, and early sign-off on both levels |
+| `make ci` | the test command, in queues that run side by side: unit benches, decoder latency, the sign-off command's lock, design and bench checks on both levels, mutants on both levels and coverage, the four-state reset check and its bad input, the bad inputs of the floorplan check and of the hold, SLVT and layout reports, the partition flow through placement with its stage and floorplan checks, equivalence of the placed partition with the RTL, and early sign-off on both levels (the top on views of the placed partition) |
 | `make` | both levels to GDS and the hand-off views in `build/handoff` (GDS, netlist, SPEF, SDC by mode, the partition's LEF and Liberty per corner) |
 | `make signoff` | everything `make` builds, then the sign-off command on the partition and on the top, and the project's own checks |
 | `make reports-lane`, `make reports-top` | clock insertion and skew, scheduled offsets, hold-buffer area, SLVT share, outline and layers of a routed level |
