@@ -663,6 +663,15 @@ Unit benches in ``tests/unit`` add the cases that are hard to reach from the pin
 - the receive transcoder unit bench runs the model's counterexamples T1 and T2
 - the sequencer unit bench brings two sequencers up against each other and one uncabled lane
 
+The partition also has a bench of its own, ``pcs_lane_tb``, which its sign-off runs beside the top's
+bench for coverage and mutants. It stands in for the top around one lane and drives what the top ties
+or drives one way only: ``lane_id``, the group configuration and reset, the SerDes sideband, the
+register bus, and ``test_mode`` with ``scan_clk``. Its runs are ``traffic`` (64GFC with errors and
+client stalls), ``rate128`` (a rate change to 128GFC and back on lane 2 of a group), ``lock`` (the
+marker lock rules, a bit slip, signal detect drops and an rx reset), ``registers``, ``resets`` (a group
+reset with a fast tx_clk, a short core reset, a tx reset alone and an owed-turn overflow) and ``shift``
+(every domain on scan_clk, with the reset pins held off until test_mode falls).
+
 The scan shift simulation through every chain, the four-state reset check and flat timing across the
 hierarchy run on the routed layouts; their results are in the README's table.
 

@@ -84,3 +84,153 @@ its group reset, a valid flag on a marker word that the receiver drops anyway, a
 ``test_mode`` paths, which the top's muxes already switch. A bench of the partition on its own would
 reach them; the item stays in the pending list. The top's draw has no margin; its survivor in
 ``tx_distributor`` (one case of the run-order compare) is not yet caught.
+
+Partition bench
+---------------
+
+The partition now has a bench of its own, ``tb/pcs_lane_tb.sv`` (top ``pcs_lane_tb``), which
+``signoff/pcs_lane.toml`` runs as an extra bench beside the top's. It stands in for the top: a far end
+that sends codewords or lane slices on ``pma_rx_data``, the deskew FIFO and aligner, the delay buffer,
+the transmit FIFO writer and the group reset. Every run checks the deskew words against what the far
+end sent, the order of the delay-buffer writes, the client blocks against the model's decode of the
+decoder input, the encoder words and their flags against the model's codewords of the client turns,
+the PMA transmit words against the FIFO writes, and the registers. It drives the ports that the top
+ties or drives one way only: ``lane_id``, ``cfg_mode_128``, ``cfg_marker_period``, ``grp_rst``, the
+SerDes sideband, ``test_mode`` and ``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+   * - ``traffic``
+     - 64GFC both ways at M = 3, symbol errors up to t, uncorrectable codewords, damaged marker
+       symbols, client stalls of 200 and 450 cycles
+   * - ``rate128``
+     - rate change to 128GFC (M = 5, lane 2 of its group) and back to 64GFC (M = 1), each inside a
+       group reset
+   * - ``lock``
+     - exact and inexact markers in turn, two wrong symbols in each of the 15 pairs, three bad markers
+       over all 20 sets of three, a bit slip, signal detect drops of 8 and 60 cycles, an rx reset in
+       mid-codeword
+   * - ``registers``
+     - reset values, error answers, address bits 1:0, ``LANE_CTRL`` and retrain, the 256-cycle settle
+       time and the bring-up states
+   * - ``resets``
+     - a group reset with tx_clk at 5 GHz, a core reset shorter than a cycle with an access in the
+       first cycle after it, a tx reset alone, an owed-turn overflow
+   * - ``shift``
+     - every domain on scan_clk with the functional clocks stopped, the reset pins low without effect,
+       the functional clocks running without effect while scan_clk stands, and the exit into reset
+
+Shift mode is checked as the RTL has it, since the chains are stitched in layout: the three domains
+keep working on scan_clk alone (register answers, client codewords, deskew words and the transmit
+read pointer all advance), and ``core_rst_n``, ``rx_rst_n`` and ``tx_rst_n`` held low reach no domain
+until test_mode falls, when every domain resets.
+
+The draw is the same as before, since bench changes do not move it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Needed
+   * - partition, main
+     - 23 of 30
+     - 28 of 30
+     - 26
+   * - partition, control
+     - 17 of 20
+     - 20 of 20
+     - 14
+
+::
+
+   PASS  all       93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   PASS  control   100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   note: all: 76.7% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 1
+     - ``rx_frontend``: word 1 valid without lock
+     - every run: deskew words while ``dsk_locked`` is low
+   * - 2
+     - ``tx_repack``: marker flag of the held codeword inverted
+     - every run: encoder word flags at 64GFC
+   * - 16
+     - ``reset_sync`` of rx_clk: test_mode held at 0
+     - ``shift``: ``rx_rst_n`` low resets the front end in shift mode
+   * - 17
+     - ``link_sequencer``: the tx reset request drops in the cycle after RESET
+     - ``resets``: ``txd_hold`` falls inside the settle time with the fast tx_clk
+   * - 20
+     - tx_clk mux: test_mode held at 0
+     - ``shift``: the transmit read pointer stands still on scan_clk
+   * - 110 (control)
+     - ``tx_transcoder``: reset value of the offered group inverted
+     - every run: the first encoder codeword after reset
+
+Each of these was also seen to fail the bench on a patched copy of the RTL before the draw, and 4 and
+6 to pass it. Two survivors are left:
+
+- 4, the core side of the lock-loss crossing in ``lane_regs`` never owes a flush request. It matters
+  only when a core reset meets an acknowledgement still high from an earlier flush, with a lock loss
+  toggled since the rx side last flushed. A core reset also resets the link sequencer, which holds
+  the rx domain in reset for at least the settle time, and the rx side clears the toggle in its first
+  reset cycle, before the core side leaves reset. We found no sequence at the partition's pins that
+  separates it.
+- 6, the transmit gearbox offers a word at 56 to 59 bits. The gearbox waits below 60 bits only when no
+  257-bit block is ready, and the lane's own slot offers keep a block ready ahead of it, whatever the
+  client sends and however ``enc_out_ready`` holds it. The client cannot stop the transmitter, so the
+  count of 58 bits after the 14th block is never a wait.
+
+Each run takes under a second and a half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator, in the sign-off (s)
+     - Simulator, four-state, with elaboration (s)
+   * - ``traffic``
+     - 0.41
+     - 1.04
+   * - ``rate128``
+     - 1.01
+     - 0.51
+   * - ``lock``
+     - 1.02
+     - 1.68
+   * - ``registers``
+     - 0.30
+     - 0.49
+   * - ``resets``
+     - 0.41
+     - 1.13
+   * - ``shift``
+     - 0.16
+     - 0.96
+
+Open points:
+
+- The release bar counts the design's own bench alone, which is still the top's bench in place
+  (23 of 30). The partition's bench counts for the draw, not for a release.
+- The pending row ``pcs_lane:mutants`` no longer covers a failure, and the check fails until it is
+  removed.
+- Ports and registers, Uncorrectable codewords, says that the blocks before the last four are
+  delivered as received. In one uncorrectable codeword of the ``traffic`` run some of them came out
+  changed, because the corrector applies the error values it has found before the root count shows
+  the codeword uncorrectable. The bench checks the size and the four error blocks of such codewords
+  and counts the others; the specification or the RTL has to change for the rule to be checked.
+
+With the new bench the partition's coverage stays at 99.8% of lines and 99.2% of branches (1,034 of
+1,036 and 502 of 506), which the top's bench alone already reached: the points left are the 32-bit
+saturation of ``SYM_CORRECTED`` and three branches that no short run reaches. The bench check, which
+runs the top's bench alone, passes as before (``--only lock,design,bench``).
