@@ -9,7 +9,7 @@ import sys
 LEVELS = ["pcs_lane", "pcs_top"]
 CORNERS = ["slow", "fast"]
 FINISH = re.compile(r"^REPORT (PASS|FAIL): (.*?)(, \d+ failures)?$")
-FIGURE = re.compile(r"^FIGURE (\S+) (\S+) limit (.+) (PASS|FAIL)$")
+FIGURE = re.compile(r"^FIGURE (\S+) (\S+) limit (.+) (PASS|FAIL|REPORTED)$")
 CLOCK_LINE = re.compile(r"^(\S+): (\d+) sinks \((\d+) of them partition pins\), insertion (\S+) to (\S+) ps, "
                         r"skew outside offsets (\S+) ps$")
 
@@ -78,7 +78,7 @@ def clock_report(logs):
                 match, insertion, skew = rows[clock][corner]
                 if insertion and skew:
                     verdicts = {insertion.group(4), skew.group(4)}
-                    verdict = "FAIL" if "FAIL" in verdicts else "PASS"
+                    verdict = "FAIL" if "FAIL" in verdicts else "REPORTED" if verdicts == {"REPORTED"} else "PASS"
                     misses += verdict == "FAIL"
                     limits = (insertion.group(3), skew.group(3))
                 else:
@@ -136,7 +136,7 @@ def offset_report(logs, table_path):
                     continue
                 reference, arrival, built, error, row_verdict = found[5], found[6], found[7], found[9], found[10]
                 cells.append(f"{reference:>14} {arrival:>7} {built:>6} {error:>6}")
-                if row_verdict != "PASS":
+                if row_verdict not in ("PASS", "REPORTED"):
                     verdict = "FAIL"
             misses += verdict == "FAIL"
             out.append(f"{number:<4} {fields[1]:<9} {fields[3]:>6}  " + "  ".join(cells) + f"  {verdict}")

@@ -37,10 +37,15 @@ foreach clock [lsort [dict keys $sinks]] {
     if {[string match $pattern $clock]} { set judged 1 }
   }
   if {!$judged} continue
+  # Insertion and skew are judged at the slow corner, where the specification sets them; the fast
+  # corner's figures are reported beside them.
+  set judged_corner [expr {$corner eq [setting JUDGED_CORNER slow]}]
   set verdict [expr {$insertion <= $insertion_limit ? "PASS" : "FAIL"}]
+  if {!$judged_corner} { set verdict "REPORTED" }
   figure ${clock}_insertion_max_ps_$corner [format %.1f $insertion] $insertion_limit $verdict
   if {$verdict eq "FAIL"} { fail "$clock insertion [format %.1f $insertion] ps" }
   set verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
+  if {!$judged_corner} { set verdict "REPORTED" }
   figure ${clock}_skew_ps_$corner [format %.1f $skew] $skew_limit $verdict
   if {$verdict eq "FAIL"} { fail "$clock skew [format %.1f $skew] ps" }
 }

@@ -67,7 +67,10 @@ foreach row $rows {
   }
   puts [format "  %d pins, mean offset %.1f ps against the mean arrival %.1f ps of %d sinks without one, worst pin %s" \
     [llength $pins] [expr {$total / [llength $pins]}] $reference [dict get $figures unscheduled_sinks] $worst_pin]
+  # Offsets are judged at the slow corner, where the specification sets them; the fast corner's
+  # figures are reported beside them and judged by hold at FF.
   set verdict [expr {abs($worst) <= $tolerance ? "PASS" : "FAIL"}]
+  if {$corner ne [setting JUDGED_CORNER slow]} { set verdict "REPORTED" }
   figure ${name}_error_ps_$corner [format %.1f $worst] "+-$tolerance" $verdict
   if {$verdict eq "FAIL"} { fail [format "line %d: %s is %.1f ps off its planned offset" [dict get $row line] $worst_pin $worst] }
   lappend table [list $row [llength $pins] $reference [expr {$reference + $total / [llength $pins]}] \
