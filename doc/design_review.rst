@@ -5,7 +5,7 @@ Kamnik-PCS design review
 The plan was reviewed against the requirements before any design work, by working concrete cases through
 it and recomputing its budgets. Each fault found is a row below with its failing case. Rows R1 to R10 come
 from the review of the first plan. After the fixes the revised plan was reviewed again, which gave rows S1
-to S6. The plan in Kamnik-PCS specification, and the ports and rules in Kamnik-PCS ports and registers,
+to S6, and the revised clock plan gave rows C1 to C8. The plan in Kamnik-PCS specification, and the ports and rules in Kamnik-PCS ports and registers,
 carry every fix. The runs named in the last column are those of Kamnik-PCS specification, Verification.
 
 .. list-table::
@@ -139,6 +139,70 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
      - The window is widened to 330 symbols, half the minimum lane marker period. Wrong pairings stay at
        least 368 symbols apart as measured.
      - 128GFC skew run (odd M) and 128GFC phase run (even M), across word phases
+
+   * - C1
+     - Lane 7's clock pin lies about 810 um from the north-west corner. At 0.4 ps/um the partition branch
+       takes about 330 ps, not 280, so lane 7's registers are reached after about 612 ps (647 ps with the
+       margin), over 595 ps.
+     - high
+     - The branch's nets above the leaves are routed and priced on M6 and M7 only, which took lane 7's pin
+       from 464 to 397 ps in the estimate, clock buffers are SLVT, and clock ports get no port buffer.
+       What remains is measured on the routed layout and, where it misses, stays on the pending list with
+       its cause.
+     - clock report of the routed top (run pcs_top 09)
+   * - C2
+     - The balance is done on placement estimates and never corrected after routing. If the partition
+       registers end 40 ps early, the top's mean moves by 36 ps, the port registers sit 21 to 51 ps from
+       it and the SRAM offsets miss by about 36 ps.
+     - high
+     - The routed layout is measured by the clock and offset reports and sign-off's port skew. A
+       correction after routing was not built; the figures show whether it is needed.
+     - clock and offset reports, sign-off clocks group (run pcs_top 09)
+   * - C3
+     - Hanging a pin on the nearest tree net cannot reach 20 ps: stages are 20 to 45 ps apart, and an 80 um
+       branch to the pin adds some 18 ps plus the load on the net.
+     - medium
+     - SRAM clock pins are fed from the nearest partition's clock pin through a chain of buffers, each read
+       again at the pin until the offset is met. Offset registers go behind buffers of their own, eight
+       each, moved up to three times toward the target as measured at the pins.
+     - offset report (runs pcs_lane 07, pcs_top 09)
+   * - C4
+     - Offsets built from buffers shrink at the fast corner (-80 ps becomes about -47 ps), so "met within
+       20 ps at both corners" fails at FF.
+     - medium
+     - Offsets are judged at the slow corner, where the requirement sets them. The fast corner's built
+       offset is reported beside it, and hold at FF is checked with it.
+     - offset report, sign-off hold at FF
+   * - C5
+     - Timing scan_clk through every domain mux next to the functional clocks, with test_mode and scan_en
+       free, times the functional paths from the partitions (scan clock at their own pins) to the top's
+       registers (scan clock behind the top's branch) in shift, and pads some 100 bits a lane by about
+       200 ps at FF.
+     - high
+     - In the flow constraints, paths that end at a flop's functional data pin, at a partition data pin
+       other than its scan inputs, or at an SRAM are false under scan_clk, with the reason in place. Shift
+       itself is judged at sign-off with test_mode and scan_en held by case analysis.
+     - hold-buffer report, sign-off hold in shift (run pcs_top 09)
+   * - C6
+     - SLVT is 17 to 19% faster than LVT for BUFx12f at the slow corner, not a quarter.
+     - low
+     - The plan gives the measured partition insertion instead.
+     - clock report of the partition (run pcs_lane 07)
+   * - C7
+     - Several floorplan and budget figures were stale: the channel sum, the band height, the pin slots and
+       the hold budgets in um².
+     - low
+     - Updated in the plan from the RTL freeze's outlines.
+     - plan, Floorplan and Clock trees
+   * - C8
+     - If the offset registers were port registers, an offset of up to 120 ps would break the port rule.
+     - low
+     - None needed: the discrepancy and encoder input registers are internal to the partition and sit behind
+       other registers.
+     - none
+
+The clock plan's revision (C rows) was reviewed the same way as the plan, against the requirements and
+the plan alone.
 
 The review also recomputed these and found that they close: the 128GFC receive and transmit schedules with
 two codewords in flight, the deskew FIFO (about 65 of 128 words), the transmit FIFO (about 16 of 32), the

@@ -428,8 +428,8 @@ core at 58%.
 
 - The PMA, SerDes, rx_clk and tx_clk pins and their resets are on the south edge, with the front end and
   the transmit gearbox beside them.
-- All other pins, about 750 signals, are on the north edge on M3 and M5. Using every second track, 61 um
-  gives 61 / 0.036 / 2 + 61 / 0.048 / 2 = about 1,480 slots.
+- All other pins, about 750 signals, are on the north edge on M3 and M5. Using every second track, 86.4 um
+  gives 86.4 / 0.036 / 2 + 86.4 / 0.048 / 2 = about 2,100 slots.
 - The decoder and corrector sit at the north edge, under the delay-buffer pins.
 - Signals route on M1-M5.
 
@@ -440,14 +440,16 @@ Top
 86.4 um the row is 8 x 86.4 + 7 x 10 = 761 um, and the die is fixed at 765 x 306 um.
 
 - The eight partitions stand in a row along the south edge, all in R0, with 10 um channels (12 um at most).
-  The row is 8 x 61 + 7 x 10 = 558 um, which leaves 11 um at each end.
+  The row is 8 x 86.4 + 7 x 10 = 761 um, which leaves 2 um at each end, so the west pins enter above
+  the partitions (y above about 183 um).
 - The north band lies above a 10 um channel. Above each lane it holds that lane's two 128x64 delay-buffer
   SRAMs (8.36 x 33.6 um) at the bottom, nearest the corrector pins, and its two 64x64 deskew SRAMs
   (8.36 x 28.0 um) above them. Each SRAM has all its pins on one vertical edge on M4, so each pair is
   placed facing inwards with its FIFO or delay-buffer logic between them. The client port registers sit at
   the north edge of the band.
 - The SRAM stack is 33.6 + 28.0 = 61.6 um high, and with halos, the FIFO logic and the client registers the
-  band is about 100 um, so the height is 122 + 10 + 100 = 232 um.
+  band is about 100 um. With the 172.8 um partitions, the 8.1 um of port rows below them and the
+  channel, the height is fixed at 306 um, which leaves the band 122 um.
 - Each group's aligner and distributor sit between its lanes 1 and 2 (and 5 and 6).
 - The APB slave and the top registers sit at the west end.
 - Client pins are on the north edge above their lanes. The APB pins, core_clk, apb_clk, their resets and
@@ -469,24 +471,80 @@ modelled bumps on the M9 straps, as the integration notes describe, and not at e
 Clock trees and scheduled offsets
 =================================
 
-``core_clk`` enters at the north-west corner. At each level a buffer and the domain's clock mux sit at
-the clock pin, and the tree builder builds the tree from the mux in large LVT buffers (BUFx12f to
-BUFx24). The plan's 595 ps insertion limit was shared out as 360 ps to a partition pin, 200 ps inside
-the partition and 35 ps of margin, with the trunk routed to the die centre and a balanced H-tree to a
-tap above each lane column. We built that trunk and H-tree by script and compared it with the
-builder's own tree on the same placement (run pcs_top 06). The trunk alone reaches the centre at about
-316 ps and the longest H-tree branch adds 170 ps, so the partition pins were reached 60 ps later than
-by the builder's tree and the lane columns were spread over 80 ps. We use the builder's tree.
+``core_clk`` enters at the north-west corner, and every one of its sinks must see the edge within
+595 ps at the slow corner, within 100 ps of each other outside the scheduled offsets. The farthest
+sinks are the registers of lane 7, about 830 um from the pin along the routes that a tree can take.
+At the slow corner a clock buffer costs 20 to 45 ps and the M4 to M7 wires about 0.4 ps/um when
+buffered, so the insertion limit binds before the skew limit does.
 
-The split does not hold as planned, but the total does. Inside the partition the tree takes 265 ps
-(pcs_lane 06), and on the routed top the farthest partition register is reached after 480.5 ps at the
-slow corner (pcs_top 08), within the 595 ps limit. The skew does not: the builder delays the top's
-registers to meet the partitions' internal insertion and leaves them spread over about 180 ps, against
-100 ps outside the scheduled offsets. Both figures are in the README's table and the skew is in the
-pending list.
+The first plan (a trunk to the die centre and an H-tree to a tap over each column, 360 ps to a
+partition pin and 200 ps inside) was built and measured in run pcs_top 06, and the builder's single
+tree replaced it. That tree reached lane 7's pin after 403 ps (extracted, run pcs_top 08) and put the
+top's registers anywhere between 310 and 500 ps, because it balanced them against the partitions'
+insertion from their timing views. With the partition's own 265 ps the partition registers were
+reached after up to 670 ps. Our own clock report had read these layouts without wire delay and
+passed them. The revised clock plan is:
 
-``rx_clk_N`` feeds partition N's pin and, up the channel, the deskew FIFO write side above it. ``tx_clk_Q``
-feeds four partitions. Both stay within 595 ps of insertion and 100 ps of skew.
+- Clock buffers are SLVT at both levels (BUFx12f, BUFx16f and BUFx24). A BUFx12f is 17 to 19% faster
+  than in LVT at the slow corner, and there are too few of them to matter for the SLVT share or leakage.
+- At the top, the clock nets above the leaves are routed on M6 and M7 only, and the estimates that the
+  tree builder and the balance use price them there. This took lane 7's pin from 464 to 397 ps in the
+  estimate.
+- Clock ports get no port buffer. Each meets only its domain mux, which is placed at the pin.
+- At the top each clock that reaches partition pins and the top's own sinks is split just below its
+  mux into a partition branch and a top branch, each driven by a buffer of its own. The builder builds
+  a tree on each branch (it is given the branch nets, so that it does not treat the two branch buffers
+  as sinks and delay one by the partitions' insertion before either branch starts).
+- After the tree, at the slow corner, the partition pins of a branch are padded by buffers at the
+  pin to the latest of them. The top branch is then delayed at its root by a chain of buffers until
+  the mean arrival of the top's registers equals the latest pin arrival plus the partition's own mean
+  insertion, or the partition branch is delayed if it is the earlier one. The partition's insertion
+  is read from the routed partition by the clock report (``clocks_slow.txt`` beside its views).
+- Offset pins (the SRAM clock pins at the top, the solver and encoder registers in the partition) are
+  taken off the tree before it is built and fed after the balance. The target is the mean arrival of all
+  the clock's sinks plus the offset, and at the top that mean counts the partitions' registers, as the
+  offset report does. Each SRAM is fed from the clock pin of the nearest partition, whose outputs its
+  data pins take, through a chain of buffers read again at the SRAM pin until the target is met, so the
+  SRAM clock follows the partition's own clock at both corners. Offset registers go in clusters of
+  eight behind a buffer of their own, hung on the tree net of the right arrival and moved up to three
+  times as measured at the pins.
+- ``rx_clk_N`` is split the same way. Its partition pin sits beside the port, and the top branch to the
+  deskew write side, about 200 um up the channel, is delayed to the pin plus the partition's receive
+  insertion. ``tx_clk_Q`` feeds four partition pins only and is left to the builder.
+
+Budget at the slow corner for the farthest path, lane 7's registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - stage
+     - budget (ps)
+   * - top: domain mux and branch buffer at the pin
+     - 70
+   * - top: partition branch to lane 7's pin, on M6 and M7
+     - 290
+   * - partition: domain mux at the pin and its own tree (SLVT), late arrival with OCV
+     - 235 mean, 263 latest
+   * - total to the latest partition register
+     - 623
+
+The budget does not close: the latest partition register is planned about 28 ps over 595 ps (C1 of the
+review). The two large terms are fixed by the floorplan and the partition's size. What the routed layout
+gives is in the README's table, and a miss stays on the pending list with this cause. The next steps
+would be to feed the partitions' clock pins ahead of the top's domain mux (each partition selects its
+own scan clock in test mode, so the mux in front of its pin does nothing there), which saves about 50 ps
+but changes the top's RTL, and a shallower partition tree.
+
+The top's registers then arrive at the same mean as the partition registers, so the top's own tree
+takes about 600 ps, about 420 ps of it in the builder's tree and the rest in the delay chain at its
+root. The balance is done on placement estimates. On the routed layout of run pcs_top 09a the partition
+pins came within 3% of their estimate, while the top's registers spread from 544 to 780 ps, because
+about 15,000 hold buffers (most at the SRAM write pins, whose clocks had been hung on loaded leaf nets)
+pushed registers away from their leaf buffers. Feeding the SRAMs from the partition pins took the worst
+hold at the fast corner from -209 to -67 ps and the total from -156 to -25 ns before repair.
+
+``rx_clk_N`` and ``tx_clk_Q`` stay within 595 ps of insertion and 100 ps of skew with this structure.
 
 Port budgets count from the mean clock arrival at the level's registers, as the chip balances its tree to
 it, so each port register sits at its pin and within 30 ps of that mean.
@@ -496,9 +554,7 @@ functional clocks, so that repair pads hold on the shift paths between functiona
 one clock domain in shift.
 
 The scheduled offsets stand in a table in the constraints folder with their reasons. The clock-tree stage
-reads it: register offsets reach the tree builder as pin latencies, which it builds as skew, and SRAM
-clock pins are moved after the tree to the tree net whose arrival is nearest the registers' mean plus
-the offset. A report checks each offset at both corners. Each offset is at most 120 ps and is met within
+reads it and builds each row after the tree as above. A report checks each offset at both corners. Each offset is at most 120 ps and is met within
 20 ps.
 
 .. list-table::
@@ -519,8 +575,8 @@ the offset. A report checks each offset at both corners. Each offset is at most 
      - early where placed timing asks
      - single-cycle accumulator and parity feedback loops
 
-Hold is fixed with buffers only within a budget of 8% of cell area in the partition (about 335 um² of
-4,185) and 10% at the top (about 250 um² of the top's own 2,480). The budget covers the offsets at the fast
+Hold is fixed with buffers only within a budget of 8% of cell area in the partition (about 664 um² of
+8,300) and 10% at the top (about 445 um² of the top's own 4,450). The budget covers the offsets at the fast
 corner, the crossings and the scan paths.
 
 

@@ -103,8 +103,17 @@ $(LANE_ABSTRACT)/pcs_lane.lef: $(LANE_ABSTRACT_ODB) flow/scripts/write_abstract.
 	ABSTRACT_CORNER=slow ABSTRACT_LIBS="$(LANE_SLOW_LIBS)" $(LANE_ABSTRACT_RUN) > $(LANE_ABSTRACT)/slow.log 2>&1
 	ABSTRACT_CORNER=typical ABSTRACT_LIBS="$(LANE_TYPICAL_LIBS)" $(LANE_ABSTRACT_RUN) > $(LANE_ABSTRACT)/typical.log 2>&1
 	ABSTRACT_CORNER=fast ABSTRACT_LIBS="$(LANE_FAST_LIBS)" $(LANE_ABSTRACT_RUN) > $(LANE_ABSTRACT)/fast.log 2>&1
+
+# The partition's own clock insertion at the slow corner, which the top's tree balances against.
+LANE_CLOCKS = $(LANE_WORK)/abstract/clocks_slow.txt
 .PHONY: pcs_lane-abstract
-pcs_lane-abstract: $(LANE_ABSTRACT)/pcs_lane.lef
+pcs_lane-abstract: $(LANE_ABSTRACT)/pcs_lane.lef $(LANE_CLOCKS)
+$(LANE_CLOCKS): $(LANE_RESULTS)/6_final.odb scripts/report_clocks.tcl scripts/clock_sinks.tcl constraints/clock_offsets.csv
+	mkdir -p $(dir $@)
+	CORNER=slow RESULTS_DIR=$(LANE_RESULTS) STAGE=6_final CLOCK_OFFSETS=$(CURDIR)/constraints/clock_offsets.csv \
+	  SLOW_LIBS="$(LANE_SLOW_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS)" SDC_FILE=$(CURDIR)/constraints/pcs_lane.func.sdc \
+	  CLOCK_SUMMARY_OUT=$@ $(PNR) -threads $(FLOW_THREADS) $(CURDIR)/scripts/report_clocks.tcl > $(dir $@)clocks_slow.log 2>&1; \
+	  test -s $@ || { tail -5 $(dir $@)clocks_slow.log; exit 1; }
 
 # TOP
 # The partition enters as a macro: its placed LEF and timing views, and a black box in synthesis.
@@ -121,6 +130,7 @@ $(TOP_VIEWS)/%.lef: $(FLOW_HOME)/platforms/asap7/lef/%.lef scripts/sram_lef.py
 	python3 scripts/sram_lef.py $< $@
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pcs_top/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) LANE_VIEWS=$(LANE_ABSTRACT) SRAM_LEF_DIR=$(TOP_VIEWS) LANE_GDS=$(LANE_RESULTS)/6_final.gds \
+  PARTITION_CLOCKS=$(LANE_CLOCKS) \
   SYNTH_NETLIST_FILES=$(TOP_SYNTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -129,7 +139,7 @@ $(TOP_SYNTH): $(TOP_RTL) $(LANE_ABSTRACT)/pcs_lane.lef $(wildcard constraints/pc
 	SYNTH_BLOCK_LIBS=$(LANE_ABSTRACT)/pcs_lane_slow.lib SYNTH_BLACKBOXES=pcs_lane \
 	  $(call synthesize,pcs_top,$(dir $@),constraints/pcs_top.flow.sdc,$(TOP_RTL)) > $(dir $@)synth.log 2>&1
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH) $(TOP_SRAM_LEFS)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH) $(TOP_SRAM_LEFS) $(LANE_CLOCKS)
 	mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/[1-6]_*
 	cp $< $@

@@ -51,12 +51,17 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-# Large LVT buffers on M4 and M5 (a tree of BUFx4 to BUFx12 reached 311 ps), skew bounded so that the builder does not spend it on data paths.
-# The offset table's rows for this level reach the builder as pin latencies, built as skew.
-# Repair waits for the constraints to be read again on the built tree.
+# Large SLVT buffers on M4 and M5, skew bounded so that the builder does not spend it on data paths.
+# LVT buffers took the partition tree to 265 ps at the slow corner, which with the 400 ps that the top
+# needs to reach the farthest partition passes the 595 ps insertion limit (run pcs_top 09).
+# The offset table's rows for this level are taken off the tree before it is built and hung after
+# it on the tree nets of the right arrival. Built by the builder as skew, the encoder input row came
+# out 30 ps short of its offset (run pcs_lane 06). Repair waits for the constraints to be read again
+# on the built tree.
 export CLOCK_OFFSETS = $(PROJECT)/constraints/clock_offsets.csv
 export FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 40 -latency_as_skew
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
+export CLOCK_OFFSET_TCL = $(FLOW_SCRIPTS)/clock_offsets.tcl

@@ -49,7 +49,8 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
+export CLOCK_TRUNK_LAYERS = M6-M7
 
 # PINS
 export IO_PLACER_H = M4 M6
@@ -76,18 +77,25 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-# The builder's tree from the clock mux at the north-west pin, in large LVT buffers. A trunk to the
-# die centre with a scripted H-tree to a tap over each lane column reached the partition pins 70 ps
-# later and spread the columns' flops over 80 ps (run pcs_top 06). The offset table's rows for the
-# top (the SRAM clock pins) are met after the tree, by moving each pin to the tree net of the right
-# arrival.
+# Each clock that reaches partition pins and the top's own sinks is split below its root mux into a
+# partition branch and a top branch, and the builder builds a tree on each. After the tree, early
+# partition pins are padded to the latest, and the earlier branch is delayed at its root so that the
+# partitions' registers (pin arrival plus the partition's own mean insertion, PARTITION_CLOCKS) and
+# the top's registers arrive together (run pcs_top 09). The builder's single tree had delayed the
+# top's registers toward the partitions' insertion and spread them over 180 ps (run pcs_top 08). A
+# scripted trunk along the partitions' north edges reached lane 7 later than the builder's tree. The
+# offset table's rows (the SRAM clock pins) are hung on the tree after the balance. SLVT clock
+# buffers, since the insertion limit binds at lane 7's registers.
+export PARTITION_MASTER = pcs_lane
+export PARTITION_CLOCKS ?= $(LANE_VIEWS)/clocks_slow.txt
+export CLOCK_BALANCE_TCL = $(FLOW_SCRIPTS)/clock_balance.tcl
 export CLOCK_OFFSETS = $(PROJECT)/constraints/clock_offsets.csv
 export FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 40 -latency_as_skew
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
-export CLOCK_OFFSET_TCL = $(FLOW_SCRIPTS)/top_sram_offsets.tcl
+export CLOCK_OFFSET_TCL = $(FLOW_SCRIPTS)/clock_offsets.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl

@@ -1,7 +1,12 @@
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 and up, so it is
-# estimated on M5 to keep the builder from sizing for a wire three times too resistive.
+# estimated on M5 to keep the builder from sizing for a wire three times too resistive. Where
+# CLOCK_TRUNK_LAYERS is given, the nets above the leaves are routed and priced on those layers only:
+# on M6 and M7 the top's partition branch reached lane 7's pin 67 ps sooner than on M4 to M7.
 set_wire_rc -clock -layer M5
+if {[info exists ::env(CLOCK_TRUNK_LAYERS)]} {
+  set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
+}
 
 # PORT BUFFERS
 # Port buffering in placement leaves out clock ports and inputs under case analysis. Each input
@@ -22,8 +27,17 @@ proc is_buffer {inst} {
   string match BUF* [[$inst getMaster] getName]
 }
 
+# Clock ports are left out: each meets only its domain mux, placed at the pin below, and a buffer
+# there would add some 20 ps to every register's insertion.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} { lappend clock_ports [get_full_name $source] }
+  }
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] in $clock_ports} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   set loads [$net getITerms]
@@ -74,26 +88,161 @@ foreach clock [all_clocks] {
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }
-detailed_placement
 
-# SCHEDULED OFFSETS
-# Each row of the offset table for this level becomes a latency on the matched register clock
-# pins, which the tree builder then builds as skew. Macro clock pins are left to the step after the
-# tree (CLOCK_OFFSET_TCL). A row that matches no pin stops the stage.
-set level $::env(DESIGN_NAME)
+# OFFSET PINS
+# Clock pins with a scheduled offset are taken off the tree before it is built and hung on it
+# after (CLOCK_OFFSET_TCL), at the tree net whose arrival meets the offset. A row that matches no
+# pin stops the stage.
+set ::detached_offset_pins {}
 set table [open $::env(CLOCK_OFFSETS)]
 gets $table
 while {[gets $table line] >= 0} {
   if {$line eq ""} continue
-  lassign [split $line ,] row_level clock pattern offset
-  if {$row_level ne $level} continue
+  lassign [split $line ,] row_level row_clock pattern
+  if {$row_level ne $::env(DESIGN_NAME)} continue
   set pins [get_pins -quiet $pattern]
-  if {[llength $pins] == 0} {
-    error "clock offset $pattern matches no pin"
+  if {[llength $pins] == 0} { error "clock offset $pattern matches no pin" }
+  foreach pin $pins {
+    set iterm [$block findITerm [get_full_name $pin]]
+    $iterm disconnect
+    lappend ::detached_offset_pins [$iterm getName]
   }
-  set registers [lmap pin $pins { expr {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock] ? [continue] : $pin} }]
-  if {[llength $registers] == 0} continue
-  puts "clock offset $offset ps on [llength $registers] pins of $clock: $pattern"
-  set_clock_latency $offset $registers
 }
 close $table
+puts "[llength $::detached_offset_pins] clock pins with a scheduled offset taken off the tree"
+
+# CLOCK BRANCHES
+# A clock that reaches both partition pins and this level's own sinks is split below its root
+# into a partition branch and a level branch, each with a buffer of its own, so that the builder
+# gives each branch its own tree. Left as one net, the builder delays this level's registers
+# toward the partitions' insertion and spreads them by some 180 ps. The step after the tree
+# (CLOCK_BALANCE_TCL) delays one branch so that both sets of registers arrive together.
+proc clock_branch_root {bterm} {
+  set net [$bterm getNet]
+  while {1} {
+    set insts [lsort -unique [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]]
+    if {[llength $insts] != 1} { return $net }
+    set inst [[ord::get_db_block] findInst [lindex $insts 0]]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} { return $net }
+    set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $outputs] != 1} { return $net }
+    set net [[lindex $outputs 0] getNet]
+  }
+}
+
+set ::clock_branches {}
+if {[info exists ::env(PARTITION_MASTER)]} {
+  set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {$name eq "scan_clk"} continue
+    foreach source [get_property $clock sources] {
+      if {![get_property $source is_port]} continue
+      set root [clock_branch_root [$block findBTerm [get_full_name $source]]]
+      set partition_pins {}
+      set level_pins {}
+      foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq $::env(PARTITION_MASTER)} {
+          lappend partition_pins $iterm
+        } else {
+          lappend level_pins $iterm
+        }
+      }
+      if {![llength $partition_pins] || ![llength $level_pins]} continue
+      set driver [[lindex [lmap iterm [$root getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+      set branches {}
+      foreach {kind loads} [list partitions $partition_pins level $level_pins] {
+        set buffer [odb::dbInst_create $block $branch_master clock_branch_${name}_$kind]
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clock_${name}_$kind]
+        $net setSigType CLOCK
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm Y] connect $net
+        lappend branches [$buffer getName]
+      }
+      dict set ::clock_branches $name [list [$root getName] {*}$branches [lmap iterm $partition_pins { $iterm getName }]]
+      puts "clock $name split: [llength $partition_pins] partition pins, [llength $level_pins] sinks of this level"
+    }
+  }
+
+  # The builder is given the nets to build on. From the clock roots it would treat the two branch
+  # buffers as sinks and delay the top branch by the partitions' insertion from their timing views,
+  # about 200 ps before either branch starts.
+  if {[dict size $::clock_branches]} {
+    set tree_nets {}
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      if {[dict exists $::clock_branches $name]} {
+        lappend tree_nets clock_${name}_partitions clock_${name}_level
+        continue
+      }
+      foreach source [get_property $clock sources] {
+        if {[get_property $source is_port]} { lappend tree_nets [[clock_branch_root [$block findBTerm [get_full_name $source]]] getName] }
+      }
+    }
+    set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[lsort -unique $tree_nets]}"
+    puts "trees on [llength [lsort -unique $tree_nets]] nets"
+  }
+}
+detailed_placement
+
+# DELAY CHAINS
+# Procedures for the steps after the tree, which run in this session. Arrivals are read at the
+# first (slow) corner, midway between early and late.
+proc clock_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -scene [[lindex [sta::scenes] 0] name] -digits 3 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no $clock arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Buffers go in one at a time between the pin's net and the pin, each read again, until the next
+# one would overshoot the delay asked for.
+proc delay_pin {iterm clock delay master tag} {
+  set block [ord::get_db_block]
+  set pin [$iterm getName]
+  set start [clock_arrival $pin $clock]
+  set added 0.0
+  set count 0
+  set location [[$iterm getInst] getLocation]
+  if {[info exists ::delay_location]} { set location $::delay_location }
+  while {1} {
+    set buffer [odb::dbInst_create $block $master clock_delay_${tag}_$count]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_delay_${tag}_$count]
+    $net setSigType CLOCK
+    set upstream [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    estimate_parasitics -placement
+    set now [expr {[clock_arrival $pin $clock] - $start}]
+    incr count
+    if {$now >= $delay || $count >= 40} {
+      if {$now - $delay > $delay - $added} {
+        # The last buffer overshot by more than the one before fell short, so it comes out again.
+        $iterm disconnect
+        $iterm connect $upstream
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr count -1
+        set now $added
+      }
+      break
+    }
+    set added $now
+  }
+  estimate_parasitics -placement
+  puts [format "%s: %d buffers, %.1f ps of %.1f ps asked" $pin $count $now $delay]
+  return $now
+}

@@ -1,0 +1,75 @@
+# BRANCH BALANCE
+# Each clock split before the tree (::clock_branches) now has a built tree on both branches. The
+# partitions' registers arrive at their pin's arrival plus the partition's own mean insertion
+# (PARTITION_CLOCKS, written from the routed partition at the slow corner), and this level's
+# registers at their own mean. The earlier branch gets a chain of buffers at its root until the two
+# agree, and each partition pin that arrives before the latest one gets a chain at the pin. All of
+# it is read at the slow corner, where the specification's clock targets stand.
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set tolerance 4.0
+estimate_parasitics -placement
+
+set partition_insertion {}
+set summary [open $::env(PARTITION_CLOCKS)]
+while {[gets $summary line] >= 0} {
+  if {[llength $line] % 2 || [lindex $line 0] ne "clock"} { error "unread line in $::env(PARTITION_CLOCKS): $line" }
+  dict set partition_insertion [lindex $line 1] [dict get [lrange $line 2 end] unscheduled_mean_ps]
+  dict set partition_sinks [lindex $line 1] [dict get [lrange $line 2 end] unscheduled_sinks]
+}
+close $summary
+
+set ::core_clock_mean {}
+dict for {clock branch} $::clock_branches {
+  lassign $branch root partition_buffer level_buffer partition_pins
+  set level_arrivals [dict get [::clock_arrival::sinks $clock] [[lindex [sta::scenes] 0] name]]
+  set level_mean [::clock_arrival::mean $level_arrivals]
+  set pin_arrivals {}
+  foreach name $partition_pins {
+    dict set pin_arrivals $name [clock_arrival $name $clock]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $pin_arrivals]]
+  set port [lindex [split $name /] end]
+  if {![dict exists $partition_insertion $port]} { error "no insertion for partition clock $port in $::env(PARTITION_CLOCKS)" }
+  set inside [dict get $partition_insertion $port]
+  puts [format "%s: level registers %d at %.1f ps mean, partition pins %.1f to %.1f ps, partition registers %.1f ps after their pin" \
+    $clock [dict size $level_arrivals] $level_mean [tcl::mathfunc::min {*}[dict values $pin_arrivals]] $latest $inside]
+
+  # Partition pins to the latest of them
+  dict for {name arrival} $pin_arrivals {
+    if {$latest - $arrival < $tolerance} continue
+    set iterm [$block findITerm $name]
+    set box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set ::delay_location [list [$pin_box xMin] [expr {[$box yMax] + 300}]]
+    delay_pin $iterm $clock [expr {$latest - $arrival}] $delay_master [regsub -all {[^A-Za-z0-9]} [lindex [split $name /] 0] _]_$clock
+    unset ::delay_location
+  }
+
+  # The earlier branch waits for the later
+  set gap [expr {$level_mean - ($latest + $inside)}]
+  if {abs($gap) >= $tolerance} {
+    set buffer [$block findInst [expr {$gap > 0 ? $partition_buffer : $level_buffer}]]
+    set ::delay_location [$buffer getLocation]
+    delay_pin [$buffer findITerm A] $clock [expr {abs($gap)}] $delay_master ${clock}_[expr {$gap > 0 ? "partitions" : "level"}]
+    unset ::delay_location
+  }
+
+  # Mean of every sink outside the offset table, partitions' registers included, as the offset
+  # report takes it
+  set level_arrivals [dict get [::clock_arrival::sinks $clock] [[lindex [sta::scenes] 0] name]]
+  set total [tcl::mathop::+ {*}[dict values $level_arrivals]]
+  set count [dict size $level_arrivals]
+  set per_partition [dict get $partition_sinks $port]
+  foreach name $partition_pins {
+    set arrival [clock_arrival $name $clock]
+    set total [expr {$total + $per_partition * ($arrival + $inside)}]
+    incr count $per_partition
+  }
+  set mean [expr {$total / $count}]
+  puts [format "%s: balanced, level registers at %.1f ps mean, all %d sinks at %.1f ps mean" \
+    $clock [::clock_arrival::mean $level_arrivals] $count $mean]
+  if {$clock eq "core_clk"} { set ::core_clock_mean $mean }
+}
+detailed_placement
+estimate_parasitics -placement

@@ -1,0 +1,204 @@
+# SCHEDULED OFFSETS
+# The clock pins named in the offset table were taken off the tree before it was built. Each is now
+# hung on its clock's tree net whose arrival comes nearest the mean arrival of the clock's sinks plus
+# the pin's offset, among the nets driven within reach of the pin. At a level with partitions the
+# mean counts the partitions' registers too (::core_clock_mean from the balance step), as the offset
+# report does. Partition branches are no candidates: their arrivals are set for the
+# partitions. Arrivals are read at the slow corner.
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu 80]
+set ::offset_scene [[lindex [sta::scenes] 0] name]
+estimate_parasitics -placement
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc arrival_at {iterm clock} {
+  with_output_to_variable text [list report_arrival -scene $::offset_scene -digits 3 [get_pins [$iterm getName]]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no $clock arrival at [$iterm getName]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Tree nets of a clock, walked down from its port through the root mux and the buffers
+proc tree_nets {clock} {
+  set block [ord::get_db_block]
+  set source [lindex [get_property [get_clocks $clock] sources] 0]
+  set root [$block findBTerm [get_full_name $source]]
+  set found {}
+  set pending [list [$root getNet]]
+  set first 1
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [driver_of $net]
+    if {$driver ne "" && ![catch {arrival_at $driver $clock} arrival]} {
+      set box [[$driver getInst] getBBox]
+      lappend found [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      if {[string match clock_branch_*_partitions [$inst getName]]} continue
+      if {[string match BUF* [[$inst getMaster] getName]] || $first} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+    set first 0
+  }
+  return $found
+}
+
+# Registers with an offset go behind buffers of their own, at most this many each: the 63 encoder
+# input registers hung straight on one tree net slowed it by 40 ps.
+set pins_per_net 8
+set cluster_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set cluster_delay 30.0
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+
+set candidates {}
+set table [open $::env(CLOCK_OFFSETS)]
+gets $table
+while {[gets $table line] >= 0} {
+  if {$line eq ""} continue
+  lassign [split $line ,] row_level clock pattern offset
+  if {$row_level ne $::env(DESIGN_NAME)} continue
+  if {![dict exists $candidates $clock]} {
+    dict set candidates $clock [tree_nets $clock]
+    if {$clock eq "core_clk" && [info exists ::core_clock_mean] && $::core_clock_mean ne ""} {
+      dict set means $clock $::core_clock_mean
+    } else {
+      dict set means $clock [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] $::offset_scene]]
+    }
+    puts [format "%s: mean arrival %.1f ps, %d tree nets" $clock [dict get $means $clock] [llength [dict get $candidates $clock]]]
+  }
+  set target [expr {[dict get $means $clock] + $offset}]
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] == 0} { error "clock offset $pattern matches no pin" }
+  set iterms [lmap pin $pins { $block findITerm [get_full_name $pin] }]
+  set partition_pins {}
+  if {[info exists ::clock_branches] && [dict exists $::clock_branches $clock]} {
+    set partition_pins [lindex [dict get $::clock_branches $clock] 3]
+  }
+
+  if {[llength $partition_pins]} {
+    # Macro pins at a level with partitions: each macro is fed from the clock pin of the nearest
+    # partition, whose outputs its data pins take, through a chain that brings it to the target.
+    set by_inst {}
+    foreach iterm $iterms { dict lappend by_inst [[$iterm getInst] getName] $iterm }
+    set errors {}
+    dict for {inst_name inst_iterms} $by_inst {
+      set box [[lindex $inst_iterms 0] getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set nearest ""
+      foreach name $partition_pins {
+        set pin_box [[$block findITerm $name] getBBox]
+        set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $px)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $name $distance] }
+      }
+      set anchor [[$block findITerm [lindex $nearest 0]] getNet]
+      foreach iterm $inst_iterms {
+        $iterm disconnect
+        $iterm connect $anchor
+      }
+      estimate_parasitics -placement
+      set first [lindex $inst_iterms 0]
+      set delay [expr {$target - [clock_arrival [$first getName] $clock]}]
+      if {$delay > 4} {
+        set ::delay_location [list [$box xMin] [$box yMin]]
+        delay_pin $first $clock $delay $delay_master [regsub -all {[^A-Za-z0-9]} [$first getName] _]
+        unset ::delay_location
+        foreach iterm [lrange $inst_iterms 1 end] {
+          $iterm disconnect
+          $iterm connect [$first getNet]
+        }
+        estimate_parasitics -placement
+      }
+      lappend errors [expr {[clock_arrival [$first getName] $clock] - $target}]
+    }
+    puts [format "%s: %d pins on %d macros at %.1f ps, errors %.1f to %.1f ps" $pattern [llength $iterms] \
+      [dict size $by_inst] $target [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+    continue
+  }
+
+  # Registers: clusters of nearby pins, each behind a buffer of its own, hung on the tree net whose
+  # arrival comes nearest the target less the buffer's delay. A cluster that lands more than 8 ps
+  # off moves once to the net that makes up the difference.
+  set sorted [lsort -command {apply {{a b} {
+    set box_a [[$a getInst] getBBox]
+    set box_b [[$b getInst] getBBox]
+    expr {[$box_a yMin] / 10000 != [$box_b yMin] / 10000 ? [$box_a yMin] - [$box_b yMin] : [$box_a xMin] - [$box_b xMin]}
+  }}} $iterms]
+  set clusters {}
+  for {set index 0} {$index < [llength $sorted]} {incr index $pins_per_net} {
+    lappend clusters [lrange $sorted $index [expr {$index + $pins_per_net - 1}]]
+  }
+  set buffers {}
+  foreach cluster $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $cluster {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+    }
+    set cx [expr {$sum_x / [llength $cluster]}]
+    set cy [expr {$sum_y / [llength $cluster]}]
+    set tag [regsub -all {[^A-Za-z0-9]} [[[lindex $cluster 0] getInst] getName] _]
+    set buffer [odb::dbInst_create $block $cluster_master clock_offset_$tag]
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_offset_$tag]
+    $net setSigType CLOCK
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    lappend buffers [list $buffer $cluster $cx $cy]
+  }
+  proc nearest_net {candidates cx cy reach want} {
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net x y arrival
+      if {abs($x - $cx) + abs($y - $cy) > $reach} continue
+      set miss [expr {abs($arrival - $want)}]
+      if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss] }
+    }
+    if {$best eq ""} { error "no tree net within reach of the offset cluster at $cx $cy" }
+    return [lindex $best 0]
+  }
+  foreach entry $buffers {
+    lassign $entry buffer cluster cx cy
+    [$buffer findITerm A] connect [nearest_net [dict get $candidates $clock] $cx $cy $reach [expr {$target - $cluster_delay}]]
+  }
+  estimate_parasitics -placement
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach entry $buffers {
+      lassign $entry buffer cluster cx cy
+      set arrivals [lmap iterm $cluster { clock_arrival [$iterm getName] $clock }]
+      set error [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
+      if {abs($error) > 8} {
+        set input [$buffer findITerm A]
+        set now [clock_arrival [$input getName] $clock]
+        $input disconnect
+        $input connect [nearest_net [dict get $candidates $clock] $cx $cy $reach [expr {$now - $error}]]
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set errors {}
+  foreach entry $buffers {
+    lassign $entry buffer cluster cx cy
+    foreach iterm $cluster { lappend errors [expr {[clock_arrival [$iterm getName] $clock] - $target}] }
+  }
+  puts [format "%s: %d pins in %d clusters at %.1f ps, errors %.1f to %.1f ps" $pattern [llength $iterms] \
+    [llength $buffers] $target [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+}
+close $table
+estimate_parasitics -placement
