@@ -73,7 +73,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 5
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+# With the balanced tree a margin of 10 ps took 10,500 hold buffers at global route for 59 endpoints
+# that missed (13.1% of the area with those of the tree stage, run pcs_top 09b); the constraints
+# already carry 8 ps of hold uncertainty.
+export HOLD_SLACK_MARGIN = 4
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
@@ -96,6 +99,8 @@ export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_AS
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
 export CLOCK_OFFSET_TCL = $(FLOW_SCRIPTS)/clock_offsets.tcl
+# After global routing the balance and the SRAM offsets are measured again and trimmed.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_trim.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl

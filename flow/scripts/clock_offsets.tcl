@@ -153,7 +153,8 @@ while {[gets $table line] >= 0} {
     set buffer [odb::dbInst_create $block $cluster_master clock_offset_$tag]
     $buffer setLocation $cx $cy
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_offset_$tag]
+    # A net of the same name as a cell breaks netlist readers.
+    set net [odb::dbNet_create $block clock_offset_${tag}_net]
     $net setSigType CLOCK
     foreach iterm $cluster {
       $iterm disconnect

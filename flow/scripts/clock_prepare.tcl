@@ -194,55 +194,5 @@ if {[info exists ::env(PARTITION_MASTER)]} {
 detailed_placement
 
 # DELAY CHAINS
-# Procedures for the steps after the tree, which run in this session. Arrivals are read at the
-# first (slow) corner, midway between early and late.
-proc clock_arrival {pin clock} {
-  with_output_to_variable text [list report_arrival -scene [[lindex [sta::scenes] 0] name] -digits 3 [get_pins $pin]]
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "no $clock arrival at $pin"
-  }
-  expr {($early + $late) / 2}
-}
-
-# Buffers go in one at a time between the pin's net and the pin, each read again, until the next
-# one would overshoot the delay asked for.
-proc delay_pin {iterm clock delay master tag} {
-  set block [ord::get_db_block]
-  set pin [$iterm getName]
-  set start [clock_arrival $pin $clock]
-  set added 0.0
-  set count 0
-  set location [[$iterm getInst] getLocation]
-  if {[info exists ::delay_location]} { set location $::delay_location }
-  while {1} {
-    set buffer [odb::dbInst_create $block $master clock_delay_${tag}_$count]
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_delay_${tag}_$count]
-    $net setSigType CLOCK
-    set upstream [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $net
-    estimate_parasitics -placement
-    set now [expr {[clock_arrival $pin $clock] - $start}]
-    incr count
-    if {$now >= $delay || $count >= 40} {
-      if {$now - $delay > $delay - $added} {
-        # The last buffer overshot by more than the one before fell short, so it comes out again.
-        $iterm disconnect
-        $iterm connect $upstream
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        incr count -1
-        set now $added
-      }
-      break
-    }
-    set added $now
-  }
-  estimate_parasitics -placement
-  puts [format "%s: %d buffers, %.1f ps of %.1f ps asked" $pin $count $now $delay]
-  return $now
-}
+# The procedures for the steps after the tree run in this session.
+source [file join [file dirname [info script]] clock_chains.tcl]

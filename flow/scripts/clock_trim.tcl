@@ -1,0 +1,163 @@
+# CLOCK TRIM AFTER GLOBAL ROUTE
+# The branch balance and the SRAM offsets were built on placement estimates. Read with the global
+# routes' parasitics, the partition pins came about 35 ps later and the top's registers 30 ps sooner,
+# and the SRAM clocks up to 60 ps early (run pcs_top 09b). So both are measured again here, with the
+# global routes, and trimmed by adding buffers to, or taking them from, the chains at the top branch's
+# root and at the SRAM clock pins. Each change is sized with placement estimates, which see the
+# difference a buffer makes as well as the routes do. The changed nets are then routed again.
+source [file join [file dirname [info script]] clock_chains.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+# Trims are small: a BUFx2 in SLVT takes about half the delay of the chains' BUFx4f.
+set trim_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set tolerance 6.0
+set scene [[lindex [sta::scenes] 0] name]
+
+set partition_insertion {}
+set summary [open $::env(PARTITION_CLOCKS)]
+while {[gets $summary line] >= 0} {
+  if {[llength $line] % 2 || [lindex $line 0] ne "clock"} { error "unread line in $::env(PARTITION_CLOCKS): $line" }
+  dict set partition_insertion [lindex $line 1] [dict get [lrange $line 2 end] unscheduled_mean_ps]
+  dict set partition_sinks [lindex $line 1] [dict get [lrange $line 2 end] unscheduled_sinks]
+}
+close $summary
+
+# Partition clock pins below a branch buffer, found by walking down its buffers
+proc branch_partition_pins {buffer} {
+  set found {}
+  set pending [list [[$buffer findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq $::env(PARTITION_MASTER)} {
+        lappend found $iterm
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc register_arrivals {clock} {
+  set arrivals {}
+  dict for {pin arrival} [dict get [::clock_arrival::sinks $clock] [[lindex [sta::scenes] 0] name]] {
+    set inst [[[ord::get_db_block] findITerm [get_full_name $pin]] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    dict set arrivals $pin $arrival
+  }
+  return $arrivals
+}
+
+# MEASURE WITH THE GLOBAL ROUTES
+estimate_parasitics -global_routing
+set plans {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_branch_(.+)_level$} [$inst getName] -> clock]} continue
+  set partition_buffer [$block findInst clock_branch_${clock}_partitions]
+  set pins [branch_partition_pins $partition_buffer]
+  if {![llength $pins]} { error "no partition pins below clock_branch_${clock}_partitions" }
+  set port [[lindex $pins 0] getMTerm]
+  set port [$port getName]
+  set pin_arrivals [lmap iterm $pins { clock_arrival [$iterm getName] $clock }]
+  set latest [tcl::mathfunc::max {*}$pin_arrivals]
+  set inside [dict get $partition_insertion $port]
+  set levels [register_arrivals $clock]
+  set level_mean [::clock_arrival::mean $levels]
+  set gap [expr {$level_mean - ($latest + $inside)}]
+  puts [format "%s: with global routes, top registers %.1f ps, partition pins %.1f to %.1f ps, partition registers %.1f ps after them, gap %.1f ps" \
+    $clock $level_mean [tcl::mathfunc::min {*}$pin_arrivals] $latest $inside $gap]
+  lappend plans [list $clock $inst $partition_buffer $gap $pins $pin_arrivals $inside [dict size $levels] $level_mean [dict get $partition_sinks $port]]
+}
+
+# SRAM offset pins, measured against the mean of every sink as the offset report takes it
+set offset_pins {}
+set table [open $::env(CLOCK_OFFSETS)]
+gets $table
+while {[gets $table line] >= 0} {
+  if {$line eq ""} continue
+  lassign [split $line ,] row_level clock pattern offset
+  if {$row_level ne $::env(DESIGN_NAME)} continue
+  foreach pin [get_pins -quiet $pattern] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    lappend offset_pins [list $iterm $clock $offset [clock_arrival [$iterm getName] $clock]]
+  }
+}
+close $table
+
+# TRIM
+global_route -start_incremental
+estimate_parasitics -placement
+set means {}
+foreach plan $plans {
+  lassign $plan clock level_buffer partition_buffer gap pins pin_arrivals inside level_count level_mean per_partition
+  # Partition pins to the latest of them, as the global routes give it
+  set latest [tcl::mathfunc::max {*}$pin_arrivals]
+  foreach iterm $pins arrival $pin_arrivals {
+    if {$latest - $arrival < $tolerance} continue
+    set pin_box [$iterm getBBox]
+    set ::delay_location [list [$pin_box xMin] [expr {[[[$iterm getInst] getBBox] yMax] + 300}]]
+    delay_pin $iterm $clock [expr {$latest - $arrival}] $trim_master [regsub -all {[^A-Za-z0-9]} [$iterm getName] _]
+    unset ::delay_location
+  }
+  set pin_arrivals [lmap arrival $pin_arrivals { expr {$latest} }]
+
+  set moved 0.0
+  if {$gap < -$tolerance} {
+    set ::delay_location [$level_buffer getLocation]
+    set moved [delay_pin [$level_buffer findITerm A] $clock [expr {-$gap}] $delay_master ${clock}_level]
+    unset ::delay_location
+  } elseif {$gap > $tolerance} {
+    set moved [expr {-[undelay_pin [$level_buffer findITerm A] $clock $gap]}]
+  }
+  set total [expr {$level_count * ($level_mean + $moved)}]
+  foreach arrival $pin_arrivals { set total [expr {$total + $per_partition * ($arrival + $inside)}] }
+  dict set means $clock [expr {$total / ($level_count + $per_partition * [llength $pin_arrivals])}]
+  puts [format "%s: top branch moved by %.1f ps, mean of every sink %.1f ps" $clock $moved [dict get $means $clock]]
+}
+
+set by_inst {}
+foreach entry $offset_pins {
+  lassign $entry iterm clock offset arrival
+  dict lappend by_inst [[$iterm getInst] getName] $entry
+}
+set errors {}
+dict for {inst_name entries} $by_inst {
+  lassign [lindex $entries 0] first clock offset arrival
+  if {![dict exists $means $clock]} { error "no mean for $clock at [$first getName]" }
+  set error [expr {$arrival - ([dict get $means $clock] + $offset)}]
+  set others [lmap entry [lrange $entries 1 end] { lindex $entry 0 }]
+  foreach iterm $others { $iterm disconnect }
+  set moved 0.0
+  if {$error < -$tolerance} {
+    set box [$first getBBox]
+    set ::delay_location [list [$box xMin] [$box yMin]]
+    set moved [delay_pin $first $clock [expr {-$error}] $trim_master [regsub -all {[^A-Za-z0-9]} [$first getName] _]]
+    unset ::delay_location
+  } elseif {$error > $tolerance} {
+    set moved [expr {-[undelay_pin $first $clock $error]}]
+  }
+  foreach iterm $others { $iterm connect [$first getNet] }
+  lappend errors [expr {$error + $moved}]
+}
+if {[llength $errors]} {
+  puts [format "SRAM clock pins: %d macros, errors after the trim %.1f to %.1f ps (estimated)" \
+    [dict size $by_inst] [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+}
+
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+foreach plan $plans {
+  lassign $plan clock level_buffer partition_buffer gap pins
+  set levels [register_arrivals $clock]
+  set pin_arrivals [lmap iterm $pins { clock_arrival [$iterm getName] $clock }]
+  puts [format "%s: after the trim, top registers %.1f ps, partition pins up to %.1f ps" \
+    $clock [::clock_arrival::mean $levels] [tcl::mathfunc::max {*}$pin_arrivals]]
+}
