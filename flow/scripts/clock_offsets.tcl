@@ -31,10 +31,10 @@ proc tree_nets {clock} {
   set source [lindex [get_property [get_clocks $clock] sources] 0]
   set root [$block findBTerm [get_full_name $source]]
   set found {}
-  set pending [list [$root getNet]]
-  set first 1
+  # The port buffer and the domain mux lie within the first two levels; below them only buffers.
+  set pending [list [list [$root getNet] 0]]
   while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net level
     set pending [lrange $pending 1 end]
     set driver [driver_of $net]
     if {$driver ne "" && ![catch {arrival_at $driver $clock} arrival]} {
@@ -45,11 +45,10 @@ proc tree_nets {clock} {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
       if {[string match clock_branch_*_partitions [$inst getName]]} continue
-      if {[string match BUF* [[$inst getMaster] getName]] || $first} {
-        lappend pending [[$inst findITerm Y] getNet]
+      if {[string match BUF* [[$inst getMaster] getName]] || $level < 2} {
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
       }
     }
-    set first 0
   }
   return $found
 }
@@ -185,8 +184,10 @@ while {[gets $table line] >= 0} {
       set arrivals [lmap iterm $cluster { clock_arrival [$iterm getName] $clock }]
       set error [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
       if {abs($error) > 8} {
+        # The wire from the tree net to the buffer comes on top of the net's own arrival, so the
+        # next net is chosen by its arrival less the error.
         set input [$buffer findITerm A]
-        set now [clock_arrival [$input getName] $clock]
+        set now [lindex [lsearch -inline -index 0 [dict get $candidates $clock] [$input getNet]] 3]
         $input disconnect
         $input connect [nearest_net [dict get $candidates $clock] $cx $cy $reach [expr {$now - $error}]]
       }

@@ -27,23 +27,23 @@ proc is_buffer {inst} {
   string match BUF* [[$inst getMaster] getName]
 }
 
-# Clock ports are left out: each meets only its domain mux, placed at the pin below, and a buffer
-# there would add some 20 ps to every register's insertion.
+# Clock ports get an SLVT buffer, since it adds to every register's insertion.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     if {[get_property $source is_port]} { lappend clock_ports [get_full_name $source] }
   }
 }
+set clock_port_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-  if {[$bterm getName] in $clock_ports} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   set loads [$net getITerms]
   if {[llength $loads] == 0 || [llength [lmap iterm $loads { expr {[is_buffer [$iterm getInst]] ? [continue] : $iterm} }]] == 0} continue
   set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-  set buffer [odb::dbInst_create $block $::port_buffer port_buffer_$name]
+  set master [expr {[$bterm getName] in $clock_ports ? $clock_port_buffer : $::port_buffer}]
+  set buffer [odb::dbInst_create $block $master port_buffer_$name]
   $buffer setLocation {*}[at_pin $bterm]
   $buffer setPlacementStatus PLACED
   set buffered [odb::dbNet_create $block ${name}_buffered]
