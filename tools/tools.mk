@@ -7,6 +7,8 @@ synthesize = $(SYNTH_TOOL) $(CURDIR)/tools/synth/synth.tcl $(1) $(abspath $(2)) 
 # PLACE AND ROUTE
 OPENROAD_EXE = $(shell command -v laypnr)
 PNR = $(OPENROAD_EXE) -exit -no_init
+# Settings of this tool that the top's global-route stage reads (PRE_GLOBAL_ROUTE_TCL).
+export PNR_GLOBAL_ROUTE_TCL = $(CURDIR)/tools/pnr_global_route.tcl
 
 # SIMULATION
 SIMULATOR = poppy sim
