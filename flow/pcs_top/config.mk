@@ -73,6 +73,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 5
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 5
+# The tool layer's settings for repair on the global routes (long late nets on wider wires).
+export PRE_GLOBAL_ROUTE_TCL = $(PNR_GLOBAL_ROUTE_TCL)
 # With the balanced tree a margin of 10 ps took 10,500 hold buffers at global route for 59 endpoints
 # that missed (13.1% of the area with those of the tree stage, run pcs_top 09b); the constraints
 # already carry 8 ps of hold uncertainty.
