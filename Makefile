@@ -244,16 +244,26 @@ model:
 	done
 
 # LAYOUT PICTURES
-# doc/layout_*.png are written by this target from the routed DEFs of the current build.
+# Drawn from the routed DEFs of the current build, which this target only reads: it fails when one is
+# missing and builds nothing. doc/layout_top_floorplan.png shows the top's partitions, SRAMs, cells
+# and clock nets without the signal routing.
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_CELL_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
   $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
-image = IMAGE_LEFS="$(1)" IMAGE_DEF=$(2) IMAGE_PNG=$(3) IMAGE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
-  openroad -exit -no_init scripts/layout_image.tcl > $(FLOW_WORK)/image.log 2>&1
+IMAGE_TOP_LEFS = $(IMAGE_CELL_LEFS) $(TOP_SRAM_LEFS) $(LANE_ABSTRACT)/pcs_lane.lef
+IMAGE_WORK = $(FLOW_WORK)/images
+# $(call image,LEFS,DEF,NAME,WIDTH,VIEW): draws doc/NAME.png through a copy in the build folder.
+image = IMAGE_LEFS="$(1)" IMAGE_DEF=$(2) IMAGE_PNG=$(IMAGE_WORK)/$(3).png IMAGE_WIDTH=$(4) IMAGE_VIEW=$(5) \
+  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl > $(IMAGE_WORK)/$(3).log 2>&1 && \
+  test -s $(IMAGE_WORK)/$(3).png && cp $(IMAGE_WORK)/$(3).png doc/$(3).png
 .PHONY: images
-images: $(LANE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
-	$(call image,$(IMAGE_CELL_LEFS),$(LANE_RESULTS)/6_final.def,doc/layout_lane.png,300)
-	$(call image,$(IMAGE_CELL_LEFS) $(TOP_SRAM_LEFS) $(LANE_ABSTRACT)/pcs_lane.lef,$(TOP_RESULTS)/6_final.def,doc/layout_top.png,800)
+images:
+	for file in $(LANE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def $(IMAGE_TOP_LEFS); do \
+	  test -f $$file || { echo "missing $$file: build the layouts first"; exit 1; }; done
+	rm -rf $(IMAGE_WORK) && mkdir -p $(IMAGE_WORK)
+	$(call image,$(IMAGE_TOP_LEFS),$(TOP_RESULTS)/6_final.def,layout_top_floorplan,1200,floorplan)
+	$(call image,$(IMAGE_TOP_LEFS),$(TOP_RESULTS)/6_final.def,layout_top_routed,1200,routed)
+	$(call image,$(IMAGE_CELL_LEFS),$(LANE_RESULTS)/6_final.def,layout_lane,400,routed)
 
 # PHYSICAL REPORTS
 # The specification's targets that the sign-off command does not measure, read from each level's

@@ -6,7 +6,7 @@ RS(528,514)). The design has two levels: the lane partition `pcs_lane`, hardened
 times, and the top `pcs_top`, which holds the 32 deskew and delay-buffer SRAMs, the 128GFC aligners and
 distributors, the client port registers and the APB slave.
 
-![pcs_top routed, run pcs_top 08](doc/layout_top.png)
+![pcs_top floorplan with partitions, SRAMs, standard cells and clock nets, layout of the current build](doc/layout_top_floorplan.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings with their tests are in
