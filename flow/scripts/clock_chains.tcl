@@ -75,6 +75,7 @@ proc undelay_pin {iterm clock excess} {
     if {$driver eq "" || ![string match clock_delay_* [$driver getName]]} break
     if {[llength [$net getITerms]] != 2} break
     set upstream [[$driver findITerm A] getNet]
+    set location [$driver getLocation]
     $iterm disconnect
     $iterm connect $upstream
     odb::dbInst_destroy $driver
@@ -84,8 +85,9 @@ proc undelay_pin {iterm clock excess} {
     incr count
     if {$now >= $excess - 4 || $now - $excess > $excess - $removed} {
       if {$now - $excess > $excess - $removed} {
+        # The last buffer taken out goes back in where it stood.
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] [unique_name clock_delay_trim]]
-        $buffer setLocation {*}[[$iterm getInst] getLocation]
+        $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
         set back [odb::dbNet_create $block [$buffer getName]_net]
         $back setSigType CLOCK
