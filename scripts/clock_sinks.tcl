@@ -147,6 +147,12 @@ proc clock_figures {arrivals planned partition_master partition_figures} {
   }
   if {$count == 0} { return {} }
   set mean [expr {$unscheduled ? $unscheduled_sum / $unscheduled : 0.0}]
+  # The sinks that set the skew outside offsets
+  set names [dict keys $arrivals]
+  set earliest [lindex $names [lsearch -exact -real $adjusted_low [tcl::mathfunc::min {*}$adjusted_low]]]
+  set latest [lindex $names [lsearch -exact -real $adjusted_high [tcl::mathfunc::max {*}$adjusted_high]]]
+  puts [format "  earliest outside offsets %s (%.1f ps), latest %s (%.1f ps)" $earliest \
+    [tcl::mathfunc::min {*}$adjusted_low] $latest [tcl::mathfunc::max {*}$adjusted_high]]
   dict create sinks $count partition_pins $pins \
     min_ps [tcl::mathfunc::min {*}$low] max_ps [tcl::mathfunc::max {*}$high] \
     adjusted_min_ps [tcl::mathfunc::min {*}$adjusted_low] adjusted_max_ps [tcl::mathfunc::max {*}$adjusted_high] \
