@@ -106,3 +106,16 @@ proc undelay_pin {iterm clock excess} {
   puts [format "%s: %d buffers out, %.1f ps of %.1f ps asked" $pin $count $now $excess]
   return $now
 }
+
+# A place for a buffer that drives a macro's pin: just outside the macro, level with the pin. Placed
+# on the pin itself, the legalizer moved such buffers up to 250 um away.
+proc pin_side_location {iterm} {
+  set pin [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set margin [ord::microns_to_dbu 3]
+  if {([$pin xMin] + [$pin xMax]) / 2 - [$macro xMin] < ([$macro xMax] - [$macro xMin]) / 2} {
+    return [list [expr {[$macro xMin] - $margin}] $y]
+  }
+  return [list [expr {[$macro xMax] + $margin}] $y]
+}

@@ -109,7 +109,7 @@ while {[gets $table line] >= 0} {
       set first [lindex $inst_iterms 0]
       set delay [expr {$target - [clock_arrival [$first getName] $clock]}]
       if {$delay > 4} {
-        set ::delay_location [list [$box xMin] [$box yMin]]
+        set ::delay_location [pin_side_location $first]
         delay_pin $first $clock $delay $delay_master [regsub -all {[^A-Za-z0-9]} [$first getName] _]
         unset ::delay_location
         foreach iterm [lrange $inst_iterms 1 end] {

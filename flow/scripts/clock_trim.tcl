@@ -11,8 +11,8 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-# Trims are small: a BUFx2 in SLVT takes about half the delay of the chains' BUFx4f.
-set trim_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+# Trims are small: a BUFx4f in SLVT takes about half the delay of the chains' RVT one.
+set trim_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set tolerance 6.0
 set scene [[lindex [sta::scenes] 0] name]
 
@@ -136,8 +136,7 @@ dict for {inst_name entries} $by_inst {
   foreach iterm $others { $iterm disconnect }
   set moved 0.0
   if {$error < -$tolerance} {
-    set box [$first getBBox]
-    set ::delay_location [list [$box xMin] [$box yMin]]
+    set ::delay_location [pin_side_location $first]
     set moved [delay_pin $first $clock [expr {-$error}] $trim_master [regsub -all {[^A-Za-z0-9]} [$first getName] _]]
     unset ::delay_location
   } elseif {$error > $tolerance} {
