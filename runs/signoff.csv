@@ -1,19 +1,19 @@
 name,figure,value
 pcs_lane,bench_codeword_cycles,105.89
-pcs_lane,cell_area_um2,8497.12
+pcs_lane,cell_area_um2,8541.43
 pcs_lane,core_area_um2,14293
 pcs_lane,die_area_um2,14929.9
 pcs_lane,excepted_endpoints,4424
 pcs_lane,exceptions,21
-pcs_lane,hold_slack_ns,0.000445
+pcs_lane,hold_slack_ns,0.007989
 pcs_lane,max_delays_ns,8.6568
 pcs_lane,multicycles,3
 pcs_lane,period_ns,0.8888
-pcs_lane,power_mw,26.9269
-pcs_lane,setup_slack_ns,0.024645
-pcs_lane,synth_cells,52253
+pcs_lane,power_mw,27.533
+pcs_lane,setup_slack_ns,0.028334
+pcs_lane,synth_cells,52249
 pcs_lane,timed_endpoints,32791
-pcs_lane,wire_length_um,382305
+pcs_lane,wire_length_um,400620
 pcs_top,bench_codeword_cycles,105.89
 pcs_top,cell_area_um2,10653.5
 pcs_top,core_area_um2,231702
