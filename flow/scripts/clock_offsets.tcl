@@ -59,6 +59,8 @@ set pins_per_net 8
 set cluster_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set cluster_delay 30.0
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set sram_driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set pending_drivers {}
 
 set candidates {}
 set table [open $::env(CLOCK_OFFSETS)]
@@ -86,42 +88,35 @@ while {[gets $table line] >= 0} {
   }
 
   if {[llength $partition_pins]} {
-    # Macro pins at a level with partitions: each macro is fed from the clock pin of the nearest
-    # partition, whose outputs its data pins take, through a chain that brings it to the target.
-    set by_inst {}
-    foreach iterm $iterms { dict lappend by_inst [[$iterm getInst] getName] $iterm }
-    set errors {}
-    dict for {inst_name inst_iterms} $by_inst {
-      set box [[lindex $inst_iterms 0] getBBox]
-      set px [expr {([$box xMin] + [$box xMax]) / 2}]
-      set nearest ""
-      foreach name $partition_pins {
-        set pin_box [[$block findITerm $name] getBBox]
-        set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $px)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $name $distance] }
-      }
-      set anchor [[$block findITerm [lindex $nearest 0]] getNet]
-      foreach iterm $inst_iterms {
-        $iterm disconnect
-        $iterm connect $anchor
-      }
-      estimate_parasitics -placement
-      set first [lindex $inst_iterms 0]
-      set delay [expr {$target - [clock_arrival [$first getName] $clock]}]
-      if {$delay > 4} {
-        set ::delay_location [pin_side_location $first]
-        delay_pin $first $clock $delay $delay_master [regsub -all {[^A-Za-z0-9]} [$first getName] _]
-        unset ::delay_location
-        foreach iterm [lrange $inst_iterms 1 end] {
-          $iterm disconnect
-          $iterm connect [$first getNet]
+    # Macro pins at a level with partitions: each macro gets a driver of its own for the pins of one
+    # target (an SRAM's read and write clocks take 25 fF each), fed from the clock pin of the nearest
+    # partition, whose outputs its data pins take, through a chain that brings the pins to the target.
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      set name clock_sram_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]_${clock}_[string map {- m} $offset]
+      set driver [$block findInst $name]
+      if {$driver eq "NULL"} {
+        set driver [odb::dbInst_create $block $sram_driver_master $name]
+        $driver setLocation {*}[pin_side_location $iterm]
+        $driver setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$driver findITerm Y] connect $net
+        set box [$iterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set nearest ""
+        foreach partition_pin $partition_pins {
+          set pin_box [[$block findITerm $partition_pin] getBBox]
+          set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $px)}]
+          if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $partition_pin $distance] }
         }
-        estimate_parasitics -placement
+        [$driver findITerm A] connect [[$block findITerm [lindex $nearest 0]] getNet]
       }
-      lappend errors [expr {[clock_arrival [$first getName] $clock] - $target}]
+      $iterm disconnect
+      $iterm connect [[$driver findITerm Y] getNet]
+      # Rows that share a macro's driver join it before its chain is sized, so the chain sees every load.
+      dict set pending_drivers [$driver getName] [list $clock $target $driver $iterm]
     }
-    puts [format "%s: %d pins on %d macros at %.1f ps, errors %.1f to %.1f ps" $pattern [llength $iterms] \
-      [dict size $by_inst] $target [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
     continue
   }
 
@@ -203,4 +198,23 @@ while {[gets $table line] >= 0} {
     [llength $buffers] $target [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
 }
 close $table
+
+# CHAINS OF THE MACRO DRIVERS
+# Sized once every row has joined its pins to the drivers, and measured at a pin of each macro.
+estimate_parasitics -placement
+set errors {}
+dict for {name entry} $pending_drivers {
+  lassign $entry clock target driver pin
+  set delay [expr {$target - [clock_arrival [$pin getName] $clock]}]
+  if {$delay > 4} {
+    set ::delay_location [$driver getLocation]
+    delay_pin [$driver findITerm A] $clock $delay $delay_master [regsub -all {[^A-Za-z0-9]} $name _]
+    unset ::delay_location
+  }
+  lappend errors [expr {[clock_arrival [$pin getName] $clock] - $target}]
+}
+if {[llength $errors]} {
+  puts [format "%d macro drivers, errors %.1f to %.1f ps" [dict size $pending_drivers] \
+    [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+}
 estimate_parasitics -placement

@@ -122,32 +122,35 @@ foreach plan $plans {
   puts [format "%s: top branch moved by %.1f ps, mean of every sink %.1f ps" $clock $moved [dict get $means $clock]]
 }
 
-set by_inst {}
+# Each SRAM's pins of one target hang on a driver of its own, and its chain ends at the driver.
+set by_driver {}
 foreach entry $offset_pins {
   lassign $entry iterm clock offset arrival
-  dict lappend by_inst [[$iterm getInst] getName] $entry
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { set driver [$other getInst] }
+  }
+  if {$driver eq "" || ![string match clock_sram_* [$driver getName]]} { error "[$iterm getName] is not driven by its macro driver" }
+  if {![dict exists $by_driver [$driver getName]]} { dict set by_driver [$driver getName] [list $driver $clock $offset $arrival] }
 }
 set errors {}
-dict for {inst_name entries} $by_inst {
-  lassign [lindex $entries 0] first clock offset arrival
-  if {![dict exists $means $clock]} { error "no mean for $clock at [$first getName]" }
+dict for {name entry} $by_driver {
+  lassign $entry driver clock offset arrival
+  if {![dict exists $means $clock]} { error "no mean for $clock at $name" }
   set error [expr {$arrival - ([dict get $means $clock] + $offset)}]
-  set others [lmap entry [lrange $entries 1 end] { lindex $entry 0 }]
-  foreach iterm $others { $iterm disconnect }
   set moved 0.0
   if {$error < -$tolerance} {
-    set ::delay_location [pin_side_location $first]
-    set moved [delay_pin $first $clock [expr {-$error}] $trim_master [regsub -all {[^A-Za-z0-9]} [$first getName] _]]
+    set ::delay_location [$driver getLocation]
+    set moved [delay_pin [$driver findITerm A] $clock [expr {-$error}] $trim_master [regsub -all {[^A-Za-z0-9]} $name _]]
     unset ::delay_location
   } elseif {$error > $tolerance} {
-    set moved [expr {-[undelay_pin $first $clock $error]}]
+    set moved [expr {-[undelay_pin [$driver findITerm A] $clock $error]}]
   }
-  foreach iterm $others { $iterm connect [$first getNet] }
   lappend errors [expr {$error + $moved}]
 }
 if {[llength $errors]} {
-  puts [format "SRAM clock pins: %d macros, errors after the trim %.1f to %.1f ps (estimated)" \
-    [dict size $by_inst] [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+  puts [format "SRAM clock pins: %d macro drivers, errors after the trim %.1f to %.1f ps (estimated)" \
+    [dict size $by_driver] [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
 }
 
 detailed_placement
