@@ -10,24 +10,6 @@ set_clock_uncertainty -setup 150 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # The domain muxes pass either the functional clocks or scan_clk, never both at once.
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk rx_clk_* tx_clk_* apb_clk}]
-# Under scan_clk only scan inputs capture: in shift scan_en selects every flop's scan input, and in
-# capture the functional clocks run. So paths that end at a flop's functional data pin, or at a data
-# pin of a partition other than its scan inputs, or at an SRAM, never capture at scan_clk. Timed, they
-# cross from the partitions' scan clock, which enters each partition at its own pin, to the top's
-# registers behind the core clock's balanced branch, and took some 14,000 hold buffers that no test
-# needs (run pcs_top 09). The shift mode's case analysis removes the same paths at sign-off.
-set functional_pins {}
-foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
-  if {[get_property $pin lib_pin_name] eq "D"} { lappend functional_pins $pin }
-}
-foreach pin [get_pins -quiet -filter "direction == input" {g_lane*/* g_lane*.u_delay.u_*.u_macro/* g_lane*.u_deskew.u_*.u_macro/*}] {
-  set name [get_property $pin lib_pin_name]
-  if {[string match *clk $name] || [string match scan_* $name] || $name eq "test_mode"} continue
-  lappend functional_pins $pin
-}
-if {[llength $functional_pins]} {
-  set_false_path -to [get_clocks scan_clk] -through $functional_pins
-}
 
 source $constraints/drivers.sdc
 source $constraints/derates.sdc
