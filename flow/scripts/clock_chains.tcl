@@ -65,6 +65,7 @@ proc undelay_pin {iterm clock excess} {
   set pin [$iterm getName]
   set start [clock_arrival $pin $clock]
   set removed 0.0
+  set now 0.0
   set count 0
   while {1} {
     set net [$iterm getNet]

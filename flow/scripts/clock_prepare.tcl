@@ -40,7 +40,13 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   set loads [$net getITerms]
-  if {[llength $loads] == 0 || [llength [lmap iterm $loads { expr {[is_buffer [$iterm getInst]] ? [continue] : $iterm} }]] == 0} continue
+  if {[llength $loads] == 0} continue
+  if {[llength [lmap iterm $loads { expr {[is_buffer [$iterm getInst]] ? [continue] : $iterm} }]] == 0} {
+    # Buffers that placement put at the port stay: repair after the tree removed one (client_rx_ready_6)
+    # and left the port meeting logic (run pcs_top 09).
+    foreach iterm $loads { [$iterm getInst] setDoNotTouch 1 }
+    continue
+  }
   set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
   set master [expr {[$bterm getName] in $clock_ports ? $clock_port_buffer : $::port_buffer}]
   set buffer [odb::dbInst_create $block $master port_buffer_$name]
