@@ -155,16 +155,18 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
        registers end 40 ps early, the top's mean moves by 36 ps, the port registers sit 21 to 51 ps from
        it and the SRAM offsets miss by about 36 ps.
      - high
-     - The routed layout is measured by the clock and offset reports and sign-off's port skew. A
-       correction after routing was not built; the figures show whether it is needed.
+     - A step after global routing measures the balance, the partition pins and the SRAM clocks again
+       with the global routes and trims the chains (``flow/scripts/clock_trim.tcl``). Routed, the skew
+       outside offsets is 67 ps and the SRAM offsets are within 18 ps.
      - clock and offset reports, sign-off clocks group (run pcs_top 09)
    * - C3
      - Hanging a pin on the nearest tree net cannot reach 20 ps: stages are 20 to 45 ps apart, and an 80 um
        branch to the pin adds some 18 ps plus the load on the net.
      - medium
-     - SRAM clock pins are fed from the nearest partition's clock pin through a chain of buffers, each read
-       again at the pin until the offset is met. Offset registers go behind buffers of their own, eight
-       each, moved up to three times toward the target as measured at the pins.
+     - Each SRAM's clock pins of one target get a driver of their own, fed from the nearest partition's
+       clock pin through a chain of buffers read again at the pin until the offset is met, and trimmed
+       after global routing. Offset registers go behind buffers of their own, eight each, moved up to
+       three times toward the target as measured at the pins.
      - offset report (runs pcs_lane 07, pcs_top 09)
    * - C4
      - Offsets built from buffers shrink at the fast corner (-80 ps becomes about -47 ps), so "met within
@@ -179,9 +181,10 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
        registers (scan clock behind the top's branch) in shift, and pads some 100 bits a lane by about
        200 ps at FF.
      - high
-     - In the flow constraints, paths that end at a flop's functional data pin, at a partition data pin
-       other than its scan inputs, or at an SRAM are false under scan_clk, with the reason in place. Shift
-       itself is judged at sign-off with test_mode and scan_en held by case analysis.
+     - Tried and taken back: with those paths false under scan_clk in the flow constraints, sign-off's
+       shift mode still checked them (the flops' checks on D do not depend on scan_en) and the top
+       missed hold in shift by 439 ps. The paths are repaired in the flow, and their hold buffers
+       count in the hold-buffer area, which stays open.
      - hold-buffer report, sign-off hold in shift (run pcs_top 09)
    * - C6
      - SLVT is 17 to 19% faster than LVT for BUFx12f at the slow corner, not a quarter.

@@ -520,29 +520,33 @@ Budget at the slow corner for the farthest path, lane 7's registers:
 
    * - stage
      - budget (ps)
-   * - top: domain mux and branch buffer at the pin
-     - 70
-   * - top: partition branch to lane 7's pin, on M6 and M7
-     - 290
-   * - partition: domain mux at the pin and its own tree (SLVT), late arrival with OCV
-     - 235 mean, 263 latest
-   * - total to the latest partition register
-     - 623
+   * - top: clock port buffer, domain mux and branch buffer at the pin
+     - 110
+   * - top: partition branch to the latest partition pin, on M6 and M7
+     - 300
+   * - partition: port buffer, domain mux and its own tree (SLVT), late arrival with OCV
+     - 292 mean, 306 latest
+   * - total to the latest partition register (routed, run pcs_top 09)
+     - 730
 
-The budget does not close: the latest partition register is planned about 28 ps over 595 ps (C1 of the
-review). The two large terms are fixed by the floorplan and the partition's size. What the routed layout
+The budget does not close: the latest partition register is reached about 135 ps after 595 ps (C1 of
+the review). Sign-off asks for a buffer at each clock port, which adds about 20 ps at each level. The two large terms are fixed by the floorplan and the partition's size. What the routed layout
 gives is in the README's table, and a miss stays on the pending list with this cause. The next steps
 would be to feed the partitions' clock pins ahead of the top's domain mux (each partition selects its
 own scan clock in test mode, so the mux in front of its pin does nothing there), which saves about 50 ps
 but changes the top's RTL, and a shallower partition tree.
 
 The top's registers then arrive at the same mean as the partition registers, so the top's own tree
-takes about 600 ps, about 420 ps of it in the builder's tree and the rest in the delay chain at its
+takes about 690 ps, about 430 ps of it in the builder's tree and the rest in the delay chain at its
 root. The balance is done on placement estimates. On the routed layout of run pcs_top 09a the partition
 pins came within 3% of their estimate, while the top's registers spread from 544 to 780 ps, because
 about 15,000 hold buffers (most at the SRAM write pins, whose clocks had been hung on loaded leaf nets)
 pushed registers away from their leaf buffers. Feeding the SRAMs from the partition pins took the worst
-hold at the fast corner from -209 to -67 ps and the total from -156 to -25 ns before repair.
+hold at the fast corner from -209 to -67 ps and the total from -156 to -25 ns before repair. A step
+after global routing then measures the balance, the partition pins and the SRAM clocks again with the
+global routes and trims their chains; each SRAM's clock pins of one target hang on a driver of their
+own (each pin takes 25 fF). Routed, the skew outside offsets is 67 ps and the SRAM offsets are met
+within 18 ps at the slow corner (run pcs_top 09).
 
 ``rx_clk_N`` and ``tx_clk_Q`` stay within 595 ps of insertion and 100 ps of skew with this structure.
 
