@@ -94,6 +94,7 @@ export SKIP_REPORT_METRICS = 1
 export PARTITION_MASTER = pcs_lane
 export PARTITION_CLOCKS ?= $(LANE_VIEWS)/clocks_slow.txt
 export CLOCK_BALANCE_TCL = $(FLOW_SCRIPTS)/clock_balance.tcl
+export SHIFT_ALIGNED_CLOCKS = apb_clk
 export CLOCK_OFFSETS = $(PROJECT)/constraints/clock_offsets.csv
 export FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl

@@ -71,5 +71,37 @@ dict for {clock branch} $::clock_branches {
     $clock [::clock_arrival::mean $level_arrivals] $count $mean]
   if {$clock eq "core_clk"} { set ::core_clock_mean $mean }
 }
+
+# CLOCKS ALIGNED IN SHIFT
+# In shift every domain runs on scan_clk through its own tree, and sign-off holds the port
+# registers within 5% of the scan period of the mean arrival. The APB tree is short, and its port
+# registers came 324 ps ahead of a mean set by the core clock's delayed top branch (run pcs_top 09),
+# so each clock in SHIFT_ALIGNED_CLOCKS is delayed at its root to the core clock's top registers.
+# Its own port budgets count from its own tree, so the delay costs it nothing.
+if {[info exists ::env(SHIFT_ALIGNED_CLOCKS)] && [dict exists $::clock_branches core_clk]} {
+  set core_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks core_clk] [[lindex [sta::scenes] 0] name]]]
+  foreach clock $::env(SHIFT_ALIGNED_CLOCKS) {
+    set own_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] [[lindex [sta::scenes] 0] name]]]
+    set root [clock_branch_root [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]]
+    set loads [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} {
+      set gather [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clock_gather_$clock]
+      $gather setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+      $gather setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clock_gather_${clock}_net]
+      $net setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$gather findITerm A] connect $root
+      [$gather findITerm Y] connect $net
+      set loads [list [$gather findITerm A]]
+    }
+    set ::delay_location [[[lindex $loads 0] getInst] getLocation]
+    delay_pin [lindex $loads 0] $clock [expr {$core_mean - $own_mean}] $delay_master ${clock}_shift
+    unset ::delay_location
+  }
+}
 detailed_placement
 estimate_parasitics -placement
