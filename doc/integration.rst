@@ -133,9 +133,12 @@ pin to every flop, register file and partition register at both corners, where a
 counts with the partition's own tree. The chip's tree must be balanced to these pins with the figures
 below as the block's own insertion.
 
-Estimates from the current build at commit 0f5e7d9 (the acceptance reports of the hand-off, run on the
-routed databases with extracted wires, in the run record Acceptance reports and hand-off load check). The top's clock tree is being rebuilt, so the top's rows will
-change, and they rest on the partition's abstract and the typical-only register-file views.
+Each clock that reaches partition pins is split below its mux into a partition branch and a top
+branch. The top branch of ``core_clk`` is delayed at its root so that the top's registers arrive with
+the partitions' registers (partition pin plus the partition's own insertion), and ``apb_clk`` is
+delayed to the same point so that the APB port registers sit with the rest in shift. Estimates from
+the routed layout of run pcs_top 09 (commit 9a2e8e5), read with extracted wires, late arrival with
+5% OCV; they rest on the partition's abstract and the typical-only register-file views.
 
 .. list-table::
    :header-rows: 1
@@ -149,28 +152,28 @@ change, and they rest on the partition's abstract and the typical-only register-
      - skew fast, ps
    * - ``core_clk``
      - west, north-west corner
-     - 314 to 465
-     - 158
-     - 188 to 278
-     - 119
+     - 635 to 787
+     - 101
+     - 422 to 519
+     - 111
    * - ``rx_clk_N``
      - south, under lane N
-     - 208 to 365
-     - 75 to 116
-     - 125 to 220
-     - 45 to 70
+     - 284 to 394
+     - 30 to 51
+     - 179 to 281
+     - 31 to 71
    * - ``tx_clk_Q``
      - south, under lane 4Q
-     - 281 to 298
-     - 4
-     - 170 to 180
-     - 3
+     - 324 to 340
+     - 6 to 8
+     - 210 to 217
+     - 4 to 5
    * - ``apb_clk``
      - west
-     - 232 to 275
-     - 43
-     - 140 to 167
-     - 27
+     - 747 to 809
+     - 62
+     - 425 to 483
+     - 58
    * - ``scan_clk``
      - west
      - not reported
@@ -178,18 +181,18 @@ change, and they rest on the partition's abstract and the typical-only register-
      - not reported
      -
 
-Inside the partition, from its own pins, the insertion is 183 to 242 ps for ``core_clk``, 160 to 179 ps
-for ``rx_clk`` and 139 to 143 ps for ``tx_clk`` at the slow corner, and 109 to 144, 97 to 108 and 84 to
-86 ps at the fast corner. The specification limits insertion to 595 ps and skew outside the scheduled
-offsets to 100 ps. The top's ``core_clk`` skew and the slow ``rx_clk_0`` and ``rx_clk_3`` skew miss that
-limit in this build.
+Inside the partition, from its own pins, the insertion is 222 to 306 ps for ``core_clk``, 157 to 190 ps
+for ``rx_clk`` and 110 to 133 ps for ``tx_clk`` at the slow corner (run pcs_lane 07). The specification
+limits insertion to 595 ps and skew outside the scheduled offsets to 100 ps: ``core_clk`` misses the
+insertion limit by 192 ps and the skew limit by 0.8 ps at the top, as the pending list says.
 
 Scheduled offsets
 -----------------
 
 The offsets stand in ``constraints/clock_offsets.csv`` with their reasons. Each is counted from the mean
-arrival of the clock's sinks without an offset and must be met within 20 ps. Estimates from the same
-build:
+arrival of the clock's sinks without an offset and must be met within 20 ps at the slow corner; the fast
+corner's figures are reported beside them. Estimates from the same layouts (the built offset is the
+mean of the row's pins, the error that of its worst pin):
 
 .. list-table::
    :header-rows: 1
@@ -203,23 +206,23 @@ build:
    * - ``pcs_lane``
      - solver broadcast registers (``u_decoder.u_kes.discrepancy``)
      - -60
-     - -50.0 (10.1)
-     - -29.0 (31.1)
+     - -67.3 (-9.9)
+     - -44.2 (16.3)
    * - ``pcs_lane``
      - encoder input registers (``u_marker_insert.msg_data``)
      - -40
-     - -35.9 (6.5)
-     - -19.7 (21.9)
+     - -38.8 (18.3)
+     - -19.6 (28.7)
    * - ``pcs_top``
      - delay-buffer register files, read and write clocks
      - -80
-     - -86.7 (-40.7)
-     - -54.4 (36.4)
+     - -71.0 (29.3)
+     - -59.8 (37.8)
    * - ``pcs_top``
      - deskew register files, read clocks
      - -80
-     - -90.0 (-40.7)
-     - -57.2 (43.5)
+     - -76.0 (20.7)
+     - -63.3 (33.2)
 
 A built offset shrinks at the fast corner, because it is built from cell and wire delays that all
 shrink. No offset reaches outside the block: the chip sees only the insertion above.
@@ -346,10 +349,11 @@ Power
 =====
 
 The block has one supply, VDD and VSS. Its supply pins are the M9 straps of the top's grid, which run
-north to south across the whole die, 1.6 um wide at a pitch of 21.6 um: VSS centred at x = 5.08 +
-21.6·k um and VDD 2.6 um further east, for k = 0 to 35. M8 straps of the same width and pitch run east to
-west under them and are tied to them at every crossing. The mesh below M8 is the block's own and feeds
-the partitions through their M5 supply pins and the register files through their own straps.
+north to south across the whole die, 1.6 um wide at a pitch of 5.4 um: VSS centred at x = 5.08 + 5.4·k um
+and VDD 2.6 um further east. M8 straps 2.0 um wide at a pitch of 6.0 um run east to west under them,
+with each pair of the two nets straddling a bump row, and are tied to them at every crossing. The mesh
+below M8 is the block's own. It feeds the partitions through their M5 supply pins, and each register
+file through M5, M6 and M7 straps of its own that reach M8 over the macro.
 
 The static IR figure of the top is judged with feed points at modelled bumps, not at every strap. Each
 feed point sits on one M9 strap. The bumps stand in columns on every third strap pair (64.8 um apart)
@@ -359,9 +363,12 @@ dense over the block for the IR figure to hold. ``scripts/bump_sources.py`` writ
 top's sign-off configuration.
 
 The IR limit of 3% is shared as 1.0% inside the partition and 2.0% at the top. The partition meets its
-share (0.36%, run pcs_lane 06), and the top missed its share by far at the register files (16.5%, run
-pcs_top 08), where the band's grid is being redesigned. The register-file load is taken as 2.0 mW per
-128x64 and 1.2 mW per 64x64 file, as the specification states.
+share (0.38%, run pcs_lane 07). The top reads @TOPIRTEXT@ (run pcs_top 09): with M8 and M9 made ideal
+the grid below them reads 0.5%, so the rest is each bump's current spreading from one 1.6 um feed point
+through M8 and M9, which are at their rule limits (record of the top's supply grid). Feeding each bump
+over its pad, as a real bump joins every strap beneath it, read 1.98% on a trial layout. The
+register-file load is each file's Liberty power plus 2.0 mW per 128x64 and 1.2 mW per 64x64 file, as
+the sign-off limits state.
 
 
 Register files

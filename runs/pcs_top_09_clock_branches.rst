@@ -72,21 +72,78 @@ After routing, the partition pins came about 35 ps later than estimated and the 
 predicted (case C2). A margin of 10 ps took 10,500 hold buffers at global route for 59 endpoints that
 missed.
 
-09c: trim after global route
-----------------------------
+09c: trim after global route, SRAM drivers
+------------------------------------------
 
 A step after global routing (``flow/scripts/clock_trim.tcl``) measures the balance, the partition
 pins and the SRAM clocks again with the global routes' parasitics, and adds buffers to or takes them
 from the chains at the top branch's root, the partition pins and the SRAM pins; the changed nets are
-routed again. The hold margin at the top went from 10 to 4 ps.
+routed again. The hold margin at the top went from 10 to 4 ps. Two placement faults showed up on the
+routed layout: a trim buffer dropped on an SRAM's corner was legalized 300 um away, and an SRAM's read
+and write clock pins (25 fF each) shared one small chain buffer (200 ps of slew). Each SRAM now gets a
+BUFx12f driver of its own, placed beside its pins, with the chain ahead of it.
+
+At commit 0eafd50 this gave, routed: core_clk skew 67.0 ps, SRAM offsets within 17.7 ps, rx_clk_N
+skew at most 45 ps, insertion 729.6 ps. Its whole sign-off run (stopped before DRC) showed four new
+misses, each fixed for the final layout:
+
+- hold in shift, -439 ps on 924 endpoints: the flow constraints had made shift paths into functional
+  data pins false (review case C5), but sign-off's shift mode checks them, because the flops' checks
+  on D do not depend on scan_en. They are repaired in the flow again.
+- port skew in shift, 324 ps against 250 ps at the APB port registers: in shift every domain runs on
+  scan_clk, and the short APB tree sat far ahead of the core clock's delayed top branch. The APB tree
+  is now delayed at its root to the core clock's top registers.
+- one input port (client_rx_ready_6) met logic without a buffer: repair had removed the buffer that
+  placement put there. Such buffers are now kept.
+- static drop 16.5% (the old grid); the new grid of the IR record went in.
+
+Final layout (commit 9a2e8e5)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, routed, own reports)
+     - 08
+     - 09 at 0eafd50
+     - 09 final
+   * - core_clk insertion, latest sink
+     - 660 (480.5 read without wires)
+     - 729.6
+     - 787.1
+   * - core_clk skew outside offsets
+     - 179.0
+     - 67.0
+     - 100.8
+   * - SRAM offsets, worst pin's error
+     - 90.4
+     - 17.7
+     - 29.9
+   * - rx_clk_N skew, worst
+     - 216.2
+     - 45.2
+     - 50.7
+   * - hold-buffer area
+     - 24.5%
+     - 12.8%
+     - 13.9%
+
+The final layout repairs shift hold in the flow and carries the denser supply grid, whose M5 straps
+every 5.4 um take about 4% of M5. Routed, its top branch came about 60 ps later than the global routes
+had it, so the top's latest registers (client port registers of lane 0) set both the insertion and the
+skew.
 
 What stays open
 ---------------
 
-- Insertion: the latest partition register is the pin's arrival (about 390 ps for 810 um from the
-  north-west corner, with the top's domain mux and branch buffer taking 95 ps of it) plus the
-  partition's own 263 ps. The plan's budget does not close (review case C1).
-- The register bus to lane 7: the launching register sits at the top's mean arrival and the path to
-  the pin takes 695 ps for about 700 um, through some 30 buffers that repair placed every 23 um
-  (sized for the signal wire estimate of the thin layers). The partition's input budget leaves the
-  top 561 ps.
+- Insertion: the latest partition register is the pin's arrival (about 400 ps for 810 um from the
+  north-west corner, with the clock port buffer, domain mux and branch buffer taking 110 ps of it) plus
+  the partition's own 306 ps, and the top's registers are balanced to it. The plan's budget does not
+  close (review case C1). Feeding the partition pins ahead of the top's domain mux would save about
+  50 ps and needs an RTL change.
+- The trim after global routing is sized on the global routes, and the routed top branch still moved
+  by up to 60 ps; a trim on the routed database (an ECO stage) is the next step for skew and offsets.
+- The register bus to lane 7 took 695 ps for about 700 um, through some 30 buffers that repair placed
+  every 23 um for the thin layers' wire estimate, against 561 ps that the partition's input budget
+  leaves. The tool layer's setting for wide late nets at global route (``tools/``) took it from
+  -111 ps to +147 ps on the same placement.

@@ -2,7 +2,7 @@
 """Feed points for the top's static IR drop, one per modelled supply bump on the M9 straps."""
 import argparse
 
-# M9 straps of the top grid (flow/scripts/top_pdn.tcl): 1.6 um wide, 1.0 um apart, pitch 21.6 um.
+# Bump columns stand on every fourth pair of the top grid's M9 straps (1.6 um wide, pitch 5.4 um), 21.6 um apart.
 # The grid lays VSS first, centred 4.0 um inside the core edge (1.08 um), and VDD 2.6 um east of it.
 STRAP_PITCH = 21.6
 STRAP_WIDTH = 1.6
