@@ -363,7 +363,7 @@ dense over the block for the IR figure to hold. ``scripts/bump_sources.py`` writ
 top's sign-off configuration.
 
 The IR limit of 3% is shared as 1.0% inside the partition and 2.0% at the top. The partition meets its
-share (0.38%, run pcs_lane 07). The top reads @TOPIRTEXT@ (run pcs_top 09): with M8 and M9 made ideal
+share (0.38%, run pcs_lane 07). The top reads 5.95% on VDD and 5.79% on VSS (run pcs_top 09): with M8 and M9 made ideal
 the grid below them reads 0.5%, so the rest is each bump's current spreading from one 1.6 um feed point
 through M8 and M9, which are at their rule limits (record of the top's supply grid). Feeding each bump
 over its pad, as a real bump joins every strap beneath it, read 1.98% on a trial layout. The

@@ -149,6 +149,30 @@ estimate. The last column of routed runs is the sign-off command's verdict.
      - 10,654 (top cells)
      - 95,970
      - ``pcs_top_08_signoff.rst``
+   * - pcs_lane 07
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +28.3 / 0
+     - +27.8 / +8.7 (func); +27.8 / +8.0 (shift)
+     - none; 0 router violations, 0 DRC
+     - 8,541
+     - 59,593
+     - ``pcs_lane_07_offsets_after_tree.rst``
+   * - pcs_top 09a, 09b
+     - routed, clock branches and balance (own reports only)
+     - not judged
+     - not judged
+     - none
+     - not read
+     - not read
+     - ``pcs_top_09_clock_branches.rst``
+   * - pcs_top 09
+     - GDS, whole sign-off (all but DRC run: open slack, electrical, ir)
+     - -119.4 / -5,535
+     - func met; shift -8.0 (inputs), output hold -166.1
+     - none; 0 router violations
+     - 10,561 (top cells)
+     - not read
+     - ``pcs_top_09_clock_branches.rst``
 
 Early sign-off
 --------------

@@ -6,7 +6,7 @@ RS(528,514)). The design has two levels: the lane partition `pcs_lane`, hardened
 times, and the top `pcs_top`, which holds the 32 deskew and delay-buffer SRAMs, the 128GFC aligners and
 distributors, the client port registers and the APB slave.
 
-![pcs_top floorplan with partitions, SRAMs, standard cells and clock nets, layout of the current build](doc/layout_top_floorplan.png)
+![pcs_top floorplan with partitions, SRAMs, standard cells and clock nets, run pcs_top 09](doc/layout_top_floorplan.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings with their tests are in
@@ -15,46 +15,46 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS with no router violation, and the sign-off
-command has been run whole on both: `pcs_lane` gives SIGNOFF FAIL with its mutant draw as the one failing
-check (run pcs_lane 06, before the pending list, where that draw now stands), and `pcs_top` gives SIGNOFF
-FAIL. The RTL is frozen at commit 55b8277 (outlines in the plan's Status section). What is still
-open stands in [signoff/pending](signoff/pending), and the table below gives every target with its
-figure. Figures of the top rest on the partition's timing views and on the typical-only SRAM views, so
-they are estimates.
+`pcs_lane` is signed off: the sign-off command gives SIGNOFF PASS with all 27 checks passing on the
+routed partition (run pcs_lane 07). `pcs_top` is not signed off. Its whole sign-off run stands in the
+table below with the checks that still fail, each of which is on the pending list
+([signoff/pending](signoff/pending)) with its figure and cause. The RTL is frozen at commit 55b8277
+(outlines in the plan's Status section). Figures of the top rest on the partition's timing views and on
+the typical-only SRAM views, so they are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core_clk period, setup at the slow corner with 5% OCV, `pcs_lane` (sign-off command, extracted) | met in every mode and corner | +24.6 ps (func, slow); shift +2,112 ps | pcs_lane 06 | 2ef1637 |
-| hold at the slow and fast corners, `pcs_lane` | met | +30.3 / +11.0 ps (func), +24.2 / +0.4 ps (shift) | pcs_lane 06 | 2ef1637 |
-| setup and hold, `pcs_top` (estimate on the partition's views and typical-only SRAMs) | met | setup -74.5 ps on 8 register-bus paths to lane 7; hold -2.8 ps (func, fast, 4 paths), -16.8 ps (shift, fast, 130 paths) at the client input ports, missed | pcs_top 08 | cc7fef2 |
-| placed slack, slow corner | no worse than -44 ps | +24.6 ps after routing (partition); +51.1 ps placed (top, estimate) | pcs_lane 06, pcs_top 05 | 2ef1637, 55b8277 |
-| core_clk insertion at every flop and SRAM | at most 595 ps | 265.0 ps inside the partition; 480.5 ps at the top with the partition's own insertion added (slow) | pcs_lane 06, pcs_top 08 | 2ef1637, cc7fef2 |
-| core_clk skew outside scheduled offsets | at most 100 ps | 48.0 ps (partition); 179.0 ps (top), missed | pcs_lane 06, pcs_top 08 | 2ef1637, cc7fef2 |
-| lane clocks insertion and skew | 595 ps, 100 ps | partition 229.7 / 21.7 ps (rx), 181.0 / 11.7 ps (tx); top rx_clk_N up to 421.9 ps and 216.2 ps skew, missed, tx_clk_Q 349.8 / 16.8 ps | pcs_lane 06, pcs_top 08 | 2ef1637, cc7fef2 |
-| scheduled offsets met | within 20 ps, within ±120 ps | partition -60 ps row off by 16.2 ps (slow) and 34.3 ps (fast), -40 ps row off by 29.7 ps; top SRAM rows off by up to 90.4 ps (slow), 42.6 ps (fast), missed | pcs_lane 06, pcs_top 08 | 2ef1637, cc7fef2 |
-| hold-buffer area | under 8% (partition), 10% (top) | 3.0% (partition); 24.5% (top), missed | pcs_lane 06, pcs_top 08 | 2ef1637, cc7fef2 |
-| SLVT cells | at most 35% | 6.2% (partition), 8.9% (top) | pcs_lane 06, pcs_top 08 | 2ef1637, cc7fef2 |
-| static IR drop | 1.0% partition, 2.0% top (3% in all) | 0.36% (partition); top: 16.5% at the SRAMs, missed | pcs_lane 06, pcs_top 08 | 2ef1637, cc7fef2 |
-| DRC, LVS, router violations | none beyond a stock block's | partition: 0 DRC (36 of 162 windows), LVS pass, 0 router violations; top: 0 DRC markers beyond a stock block's (150246 stock markers), LVS pass, 0 router violations | pcs_lane 06, pcs_top 08 | 2ef1637, cc7fef2 |
-| decoder latency, last symbol in to first corrected symbol out | at most 101 cycles (16 slices) | 98 cycles | `make decoder-bench` | 55b8277 |
-| core cycles per corrected codeword at the client port, worst lane | at most 106 | 105.89 | testbench workload run | e0b0ee8 |
-| coverage of lines and branches, all runs | 90% | top 99.9% / 99.4%, partition 99.8% / 99.2% | `make coverage` | e0b0ee8 |
-| mutants caught (main, control draws) | 26 of 30, 14 of 20 | top 26 of 30, 17 of 20; partition 23 of 30, missed, 17 of 20 | runs/bench_mutants.rst | e0b0ee8 |
-| `pcs_lane` outline and utilization | 1:2, 58% | 86.4 x 172.8 um, 59.9% routed | pcs_lane 06 | 2ef1637 |
-| `pcs_top` outline and channels | 2.5:1, channels at most 12 um | 765 x 306 um, channels 9.9 to 10.1 um | pcs_top 08 | cc7fef2 |
-| routing layers | M1-M5 (partition), M1-M7 (top), power on M8-M9 | signals on M2-M5 and M2-M7; M8/M9 carry only the supply mesh | pcs_lane 06, pcs_top 08 | 2ef1637, cc7fef2 |
-| scan chains | at most 1,500 flops each, every chain shifts | 53 chains of 1,141 to 1,500 flops, each shifted with its measured length and inversion | `make scan-shift-top` | cc7fef2 |
-| no control output unknown after reset | four-state run | 2,249 core_clk cycles checked, none unknown, 25 reads | `make xprop` | e0b0ee8 |
-| flat timing across the hierarchy | met | not judged yet: the flat run lacks the partition's own exceptions (pending list) | `make flat-timing` | cc7fef2 |
-| cells | about 27,000 (partition), 16,000 (top) | 52,253 and about 28,700 synthesized; nothing padded or cut | pcs_lane 06 | 2ef1637 |
+| sign-off command, `pcs_lane` | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | pcs_lane 07 | dadf838 |
+| sign-off command, `pcs_top` | SIGNOFF PASS | whole run of commit 9a2e8e5: every check but DRC finished (DRC was still running at this commit); open: slack, electrical, ir (pending list); clocks failed only on a pending row that no longer covered anything, since port skew now passes in both modes (row removed); 22 other checks pass, not signed off | pcs_top 09 | 9a2e8e5 |
+| setup at the slow corner with 5% OCV, `pcs_lane` (sign-off command, extracted) | met in every mode and corner | +28.3 ps (func, slow); shift +1,638 ps | pcs_lane 07 | dadf838 |
+| hold at the slow and fast corners, `pcs_lane` | met | +27.8 / +8.7 ps (func), +27.8 / +8.0 ps (shift) | pcs_lane 07 | dadf838 |
+| setup and hold, `pcs_top` (estimate on the partition's views and typical-only SRAMs) | met | setup -119.4 ps (func, slow) on register-bus paths to lane 7 and partition-to-distributor paths, 206 endpoints; hold met in func at every corner; in shift hold -8.0 ps at the client_rx_ready inputs (30 endpoints) and output hold -166.1 ps at the pma_tx_data ports (640 endpoints), missed | pcs_top 09 | 9a2e8e5 |
+| core_clk insertion at every flop and SRAM (late arrival with OCV, slow) | at most 595 ps | 305.7 ps inside the partition; 787.1 ps at the top's latest register, 634.5 ps at the earliest sink, missed | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| core_clk skew outside scheduled offsets (slow; fast reported) | at most 100 ps | partition 36.4 ps (fast 41.2); top 100.8 ps (fast 110.7), missed by 0.8 ps | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| lane clocks insertion and skew (slow) | 595 ps, 100 ps | partition rx 189.7 / 13.4 ps, tx 133.3 / 5.7 ps; top rx_clk_N up to 393.5 / 50.7 ps, tx_clk_Q up to 339.9 / 8.1 ps | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| scheduled offsets (slow; fast reported) | each at most 120 ps, met within 20 ps | partition -60 ps row off by 9.9 ps, -40 ps row by 18.3 ps (fast 16.3, 28.7); top SRAM rows built at -71 to -76 ps on average, worst pin off by 29.9 ps (fast 38.3), missed | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| hold-buffer area | under 8% (partition), 10% (top) | 2.3% (partition); 13.9% (top), missed | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| SLVT cells | at most 35% | 7.5% (partition), 12.7% (top) | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| static IR drop (sign-off command, bump feed points of the integration notes) | 1.0% partition, 2.0% top | 0.38% (partition); top: 5.95% (VDD) and 5.79% (VSS), missed (16.5% before the SRAM-band grid) | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| DRC, LVS, router violations | none beyond a stock block's | partition: 0 DRC markers beyond the stock block's (36 of 162 windows), LVS pass, 0 router violations; top: LVS pass, 0 router violations (routing check passes); DRC not finished at this commit | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| decoder latency, last symbol in to first corrected symbol out | at most 101 cycles (16 slices) | 98 cycles | `make decoder-bench` | 9a2e8e5 |
+| core cycles per corrected codeword at the client port, worst lane | at most 106 | 105.89 | testbench workload run | dadf838 |
+| coverage of lines and branches, all runs | 90% | top passes (4 of 4 items), partition 99.8% / 99.2% | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| mutants caught (main, control draws) | 26 of 30, 14 of 20 | partition 28 of 30, 20 of 20; top passes (2 of 2 draws) | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| `pcs_lane` outline and utilization | 1:2, 58% | 86.4 x 172.8 um, 60.2% routed | pcs_lane 07 | dadf838 |
+| `pcs_top` outline and channels | 2.5:1, channels at most 12 um | 765 x 306 um, channels at most 10.08 um | pcs_top 09 | 9a2e8e5 |
+| routing layers | M1-M5 (partition), M1-M7 (top), power on M8-M9 | no signal net above M5 (partition) or M7 (top), supplies only on the planned layers | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| scan chains | at most 1,500 flops each, every chain shifts | 53 chains of 1,124 to 1,500 flops, each shifted with its measured length and inversion | `make scan-shift-top` | 9a2e8e5 |
+| no control output unknown after reset | four-state run | passes (`make xprop`, CI rehearsal) | `make xprop` | 9a2e8e5 |
+| flat timing across the hierarchy | met | not run on the final layouts (pending list); on the layouts of runs pcs_lane 06 and pcs_top 08 with the partition exceptions carried into every copy: func setup -249.1 ps, shift hold -118.2 ps, missed | `make flat-timing` | 4d5b152 |
+| cells | about 27,000 (partition), 16,000 (top) | 52,249 synthesized (partition); the top's own logic about 28,700; nothing padded or cut | pcs_lane 07 | dadf838 |
 
 Run names refer to [runs/README.rst](runs/README.rst), where each run that decided something has its
-record. Each figure comes from the commit named beside it. The partition's flow changed after pcs_lane 06
-(``test_mode`` timed in the flow constraints, port buffers kept from repair), so the layouts that `make`
-builds at the latest commit differ slightly from the judged ones and have not been run through the
-sign-off command whole. The pictures in `doc/` are written by `make images` from the routed DEFs of runs pcs_lane 06 and
-pcs_top 08.
+record. The partition's figures come from its routed layout as built by commit dadf838 and unchanged
+since; the top's from the commit named beside them. Our own clock, offset and hold reports had timed
+the extracted layouts without wire delay until commit 5234883, so the figures of earlier runs in the
+records (pcs_lane 06, pcs_top 08) are optimistic where they concern clocks. The pictures in `doc/` are
+written by `make images` from the routed DEFs of runs pcs_lane 07 and pcs_top 09.
 
 ## Using the repository
 
