@@ -166,7 +166,7 @@ estimate. The last column of routed runs is the sign-off command's verdict.
      - not read
      - ``pcs_top_09_clock_branches.rst``
    * - pcs_top 09
-     - GDS, whole sign-off (all but DRC run: open slack, electrical, ir)
+     - GDS, whole sign-off (FAIL on two stale pending rows; open slack, electrical, ir)
      - -119.4 / -5,535
      - func met; shift -8.0 (inputs), output hold -166.1
      - none; 0 router violations

@@ -25,7 +25,7 @@ the typical-only SRAM views, so they are estimates.
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | sign-off command, `pcs_lane` | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | pcs_lane 07 | dadf838 |
-| sign-off command, `pcs_top` | SIGNOFF PASS | whole run of commit 9a2e8e5: every check but DRC finished (DRC was still running at this commit); open: slack, electrical, ir (pending list); clocks failed only on a pending row that no longer covered anything, since port skew now passes in both modes (row removed); 22 other checks pass, not signed off | pcs_top 09 | 9a2e8e5 |
+| sign-off command, `pcs_top` | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; open (pending list): slack, electrical, ir; clocks and levels failed only on pending rows that no longer covered anything (port skew now passes in both modes, and the partition's GDS is the one its PASS run judged), rows removed after the run | pcs_top 09 | 9a2e8e5 |
 | setup at the slow corner with 5% OCV, `pcs_lane` (sign-off command, extracted) | met in every mode and corner | +28.3 ps (func, slow); shift +1,638 ps | pcs_lane 07 | dadf838 |
 | hold at the slow and fast corners, `pcs_lane` | met | +27.8 / +8.7 ps (func), +27.8 / +8.0 ps (shift) | pcs_lane 07 | dadf838 |
 | setup and hold, `pcs_top` (estimate on the partition's views and typical-only SRAMs) | met | setup -119.4 ps (func, slow) on register-bus paths to lane 7 and partition-to-distributor paths, 206 endpoints; hold met in func at every corner; in shift hold -8.0 ps at the client_rx_ready inputs (30 endpoints) and output hold -166.1 ps at the pma_tx_data ports (640 endpoints), missed | pcs_top 09 | 9a2e8e5 |
@@ -36,11 +36,11 @@ the typical-only SRAM views, so they are estimates.
 | hold-buffer area | under 8% (partition), 10% (top) | 2.3% (partition); 13.9% (top), missed | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
 | SLVT cells | at most 35% | 7.5% (partition), 12.7% (top) | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
 | static IR drop (sign-off command, bump feed points of the integration notes) | 1.0% partition, 2.0% top | 0.38% (partition); top: 5.95% (VDD) and 5.79% (VSS), missed (16.5% before the SRAM-band grid) | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
-| DRC, LVS, router violations | none beyond a stock block's | partition: 0 DRC markers beyond the stock block's (36 of 162 windows), LVS pass, 0 router violations; top: LVS pass, 0 router violations (routing check passes); DRC not finished at this commit | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| DRC, LVS, router violations | none beyond a stock block's | partition: 0 DRC markers beyond the stock block's (36 of 162 windows), LVS pass, 0 router violations; top: 0 DRC markers beyond the stock block's (342,429 stock markers, 478 of 2,387 windows), LVS pass, 0 router violations | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
 | decoder latency, last symbol in to first corrected symbol out | at most 101 cycles (16 slices) | 98 cycles | `make decoder-bench` | 9a2e8e5 |
 | core cycles per corrected codeword at the client port, worst lane | at most 106 | 105.89 | testbench workload run | dadf838 |
-| coverage of lines and branches, all runs | 90% | top passes (4 of 4 items), partition 99.8% / 99.2% | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
-| mutants caught (main, control draws) | 26 of 30, 14 of 20 | partition 28 of 30, 20 of 20; top passes (2 of 2 draws) | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| coverage of lines and branches, all runs | 90% | top 99.9% / 99.3%, partition 99.8% / 99.2% | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| mutants caught (main, control draws) | 26 of 30, 14 of 20 | partition 28 of 30, 20 of 20; top 26 of 30, 17 of 20 | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
 | `pcs_lane` outline and utilization | 1:2, 58% | 86.4 x 172.8 um, 60.2% routed | pcs_lane 07 | dadf838 |
 | `pcs_top` outline and channels | 2.5:1, channels at most 12 um | 765 x 306 um, channels at most 10.08 um | pcs_top 09 | 9a2e8e5 |
 | routing layers | M1-M5 (partition), M1-M7 (top), power on M8-M9 | no signal net above M5 (partition) or M7 (top), supplies only on the planned layers | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
