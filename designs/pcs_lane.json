@@ -43,7 +43,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -98,7 +98,8 @@
       "+test=negotiate +seed=7",
       "+test=relock +seed=8",
       "+test=backpressure +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=capture +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -884,6 +884,29 @@ top-level testbench, and the rx lane, tx quad and apb resets by its domain_reset
 raised in mid-traffic by the negotiate run (mode writes) and by the retrain in the registers run.
 
 
+Test mode
+=========
+
+With ``test_mode`` high, every clock domain of both levels (core, apb, each rx lane and each tx quad)
+runs on ``scan_clk``, and every reset synchronizer holds its output inactive, so the reset pins reach no
+logic. With ``scan_en`` low as well, each register takes its functional input on ``scan_clk``, as in the
+capture cycles of a scan test. In that state:
+
+- APB accesses are served on ``scan_clk`` as in functional mode, and no reset pin clears a register.
+- ``LANE_STATUS`` of each lane reads [2:1] = 0 and keeps its sequencer state, and ``GROUP_STATUS`` shows
+  no group in reset. Rx lock follows the marker rules, so a lane that was locked stays locked for at
+  least two marker periods whatever its PMA input.
+- ``serdes_eq_N`` and ``serdes_rate_N`` keep their values.
+- The client and PMA ports are not defined, because the lane rates do not hold with every domain on one
+  clock.
+
+With ``scan_en`` high the registers form the scan chains, and no functional output is defined. Every
+functional clock must be low while ``test_mode`` changes, since a clock mux would otherwise pass a short
+pulse. A reset pin that is still low when ``test_mode`` falls takes its domain into reset at once. The
+capture run of the top-level testbench covers these rules, with every functional clock stopped and
+every reset pin low in test mode.
+
+
 Requests that meet
 ==================
 

@@ -234,3 +234,110 @@ With the new bench the partition's coverage stays at 99.8% of lines and 99.2% of
 1,036 and 502 of 506), which the top's bench alone already reached: the points left are the 32-bit
 saturation of ``SYM_CORRECTED`` and three branches that no short run reaches. The bench check, which
 runs the top's bench alone, passes as before (``--only lock,design,bench``).
+
+Partition at a release
+----------------------
+
+A release counts the design's own bench alone, and for ``pcs_lane`` that is the top-level testbench in
+place. We ran the partition's configuration without its extra bench (a copy of ``signoff/pcs_lane.toml``
+kept out of the repository) with ``--only design,bench,mutants`` into ``build/h_rel_mut``. It caught 23
+of 30 in the main draw against 26, and 19 of 20 in the control draw.
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 620 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Seen at the top's pins
+   * - 1
+     - ``rx_frontend``: word 1 valid without lock
+     - none found: at 64GFC every codeword starts in word 0, so only 128GFC with an odd M can give the
+       extra word at the third bad marker, and it is then flushed with the lock loss of a group that has
+       lost alignment. The relock run loses lock on every lane of such a group without failing on it
+   * - 2
+     - ``tx_repack``: marker flag of the held codeword inverted
+     - no: the distributor takes bits 59:0 of the encoder words only
+   * - 4, 6
+     - flush debt in ``lane_regs``, gearbox wait at 56 to 59 bits
+     - no, as for the partition's own bench above
+   * - 16
+     - rx reset synchronizer: test_mode held at 0
+     - yes, with the reset pins low in test mode while scan_clk runs
+   * - 17
+     - ``link_sequencer``: the tx reset request drops in the cycle after RESET
+     - no: a release needs two tx_clk edges inside one core_clk cycle, which the stated clocks never give
+   * - 20
+     - tx_clk mux: test_mode held at 0
+     - no: the lane's ``tx_clk`` pin already carries the top's own mux output, so in test mode both
+       inputs of the lane's mux are scan_clk
+   * - 110 (control)
+     - ``tx_transcoder``: reset value of the offered group inverted
+     - not worked on, since the control draw passes
+
+No run of the top-level testbench toggled scan_clk, so nothing in the partition ran in test mode. The
+interface document said nothing about the ports in test mode, so it now has a section, Test mode, that
+gives what is defined there with scan_en low: APB accesses are served on scan_clk, no reset pin
+clears a register or puts a lane or group in reset, ``serdes_eq_N`` and ``serdes_rate_N`` keep their
+values, and a reset pin still low when test_mode falls resets its domain. The client and PMA ports are
+left undefined, because the lane rates do not hold on one clock.
+
+The new run ``capture`` (``+test=capture +seed=11``) brings both groups up at 64GFC, writes
+``SCRATCH`` and a different equalizer setting into each lane, stops every functional clock low, raises
+test_mode and starts scan_clk at 5 ns, and then pulls every reset pin low. In test mode it reads
+``ID``, ``SCRATCH`` (also after a write), ``GROUP_STATUS``, the eight ``LANE_STATUS`` registers and one
+``LANE_CTRL``, where a pslverr fails the run, and checks ``serdes_eq_N`` and ``serdes_rate_N`` three
+times. The window stays under two marker periods, so the frozen PMA input cannot cost lock. It then
+leaves test mode with the pins low, checks that the equalizer pins clear, releases the resets, and
+expects ``SCRATCH`` at 0, three good codewords on every port, transmit on every lane and every lane up.
+The testbench's APB master follows scan_clk while test_mode is high. The run takes 2.3 s in Verilator.
+Because scan_clk now toggles, both design files give it the period of 5 ns.
+
+Before the draw the run was seen to fail on patched copies of ``pcs_lane`` with test_mode tied low at
+each of its three reset synchronizers: ``LANE_STATUS`` read 0x3A (rx) and 0x3D (tx) in test mode, and
+``serdes_eq`` cleared (core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Needed
+   * - partition, top-level testbench alone, main
+     - 23 of 30
+     - 24 of 30
+     - 26
+   * - partition, top-level testbench alone, control
+     - 19 of 20
+     - 19 of 20
+     - 14
+   * - top, main
+     - 26 of 30
+     - 26 of 30
+     - 26
+   * - top, control
+     - 17 of 20
+     - 17 of 20
+     - 14
+
+The partition's figures before come from ``build/h_rel_mut`` and after from ``build/h_rel_lane``, both on
+the configuration without the extra bench with ``--only design,bench,coverage,mutants``. The top's come
+from its whole sign-off run (pcs_top 09) and from ``signoff/pcs_top.toml`` with the same checks in
+``build/h_rel_top``. The eleven runs took 27.2 s and 30.3 s together in those two runs, against 40 s.
+Coverage did not move: 99.8% of lines and 99.2% of branches for the partition, 99.9% and 99.3% for the
+top. The top's gate-level check (``--only gatesim``, ``build/h_rel_gates``) passed all eleven runs on
+the synthesized and the routed netlist, from every start. The partition's gate-level check was not run.
+
+Open points:
+
+- The partition's release bar is still missed, 24 of 30 against 26. Of the six survivors, none changes
+  a top pin under the stated clocks, so no check of the top-level testbench can catch them. Only the
+  partition's own bench, which counts at a release only if it becomes the partition's design bench,
+  reaches 1, 2, 17 and 20.
+- The top's main draw still has no margin. Its survivors (12 in ``tx_distributor``, 13 and 22 in the skid
+  buffers of lane 1, 27 in the delay buffer of lane 5) are as before.

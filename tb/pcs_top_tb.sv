@@ -345,6 +345,20 @@ module pcs_top_tb;
     scan_in = '0;
   end
 
+  // scan_clk runs only while scan_run is set, and always stops low.
+  bit scan_run;
+
+  initial begin
+    scan_run = 0;
+    #1;
+    forever begin
+      if (!scan_run)
+        wait (scan_run);
+      #2.5 scan_clk = 1;
+      #2.5 scan_clk = 0;
+    end
+  end
+
   for (genvar q = 0; q < 2; q++) begin : g_tx_clock
     initial begin
       tx_clk[q] = 0;
@@ -1197,7 +1211,9 @@ module pcs_top_tb;
   end
 
   // APB MASTER
+  // The master follows the clock that the APB domain runs on, which is scan_clk in test mode.
   int apb_accesses;
+  wire apb_master_clk = test_mode ? scan_clk : apb_clk;
 
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error);
@@ -1207,11 +1223,11 @@ module pcs_top_tb;
     apb_pwrite <= write;
     apb_paddr <= address;
     apb_pwdata <= wdata;
-    @(posedge apb_clk);
+    @(posedge apb_master_clk);
     apb_penable <= 1'b1;
     waited = 0;
     do begin
-      @(posedge apb_clk);
+      @(posedge apb_master_clk);
       waited++;
     end while (apb_pready !== 1'b1 && waited < 300);
     if (waited >= 300)
@@ -1223,15 +1239,15 @@ module pcs_top_tb;
     apb_accesses++;
   endtask
 
-  // Starts on the next rising edge of apb_clk.
+  // Starts on the next rising edge of the APB clock.
   task automatic apb_read(input logic [15:0] address, output logic [31:0] rdata, output bit error);
-    @(posedge apb_clk);
+    @(posedge apb_master_clk);
     apb_access(0, address, 32'h0, rdata, error);
   endtask
 
   task automatic apb_write(input logic [15:0] address, input logic [31:0] wdata, output bit error);
     logic [31:0] unused;
-    @(posedge apb_clk);
+    @(posedge apb_master_clk);
     apb_access(1, address, wdata, unused, error);
   endtask
 
@@ -1269,7 +1285,7 @@ module pcs_top_tb;
   task automatic expect_slverr(input bit write, input logic [15:0] address, input logic [31:0] wdata, input string what);
     logic [31:0] rdata;
     bit error;
-    @(posedge apb_clk);
+    @(posedge apb_master_clk);
     apb_access(write, address, wdata, rdata, error);
     if (!error)
       fail($sformatf("%s: no pslverr", what));
@@ -1911,9 +1927,8 @@ module pcs_top_tb;
   endtask
 
   // Every domain runs on scan_clk in shift mode, so while scan_clk stands still the registered
-  // outputs hold although the functional clocks run. scan_clk is never toggled, because the
-  // design gives it no functional period. All resets are low, and reach the logic when test_mode
-  // falls.
+  // outputs hold although the functional clocks run. All resets are low, and reach the logic when
+  // test_mode falls.
   task automatic shift_hold();
     logic [79:0] tx_held [8];
     logic rx_valid_held [8];
@@ -2073,6 +2088,101 @@ module pcs_top_tb;
       expect_register(lane_reg(lane, LOCK_LOSS), 32'h0, $sformatf("lane %0d LOCK_LOSS after shift mode", lane));
   endtask
 
+  // A register read in test mode, where pslverr is a failure rather than a reason to retry.
+  task automatic expect_in_test_mode(input logic [15:0] address, input logic [31:0] value, input string what);
+    logic [31:0] rdata;
+    bit error;
+    apb_read(address, rdata, error);
+    if (error || rdata !== value)
+      fail($sformatf("%s in test mode: register %h reads %h with pslverr %0d, expected %h",
+                     what, address, rdata, error, value));
+  endtask
+
+  // Lane n is given the equalizer setting 3 + 5n.
+  function automatic logic [31:0] lane_equalizer(int lane);
+    return {26'h0, 6'(3 + 5 * lane)};
+  endfunction
+
+  function automatic void expect_equalizers(bit written, string what);
+    logic [31:0] setting;
+    for (int n = 0; n < 8; n++) begin
+      setting = written ? lane_equalizer(n) : 32'h0;
+      if (serdes_eq[n] !== setting[5:0] || serdes_rate[n] !== 1'b0)
+        fail($sformatf("%s: serdes_eq_%0d is %h and serdes_rate_%0d %b", what, n, serdes_eq[n], n, serdes_rate[n]));
+    end
+  endfunction
+
+  // Test mode with scan_en low and every functional clock stopped. The reset pins go low and must
+  // reach no logic. The window is kept under two marker periods, because three bad markers on the
+  // frozen PMA input would cost lock.
+  task automatic test_capture();
+    bit error;
+    bring_up();
+    wait_turns(8'hFF, 3, 30000, "start");
+    apb_write_ok(REG_SCRATCH, 32'h7E57_0D0E);
+    for (int lane = 0; lane < 8; lane++)
+      apb_write_ok(lane_reg(lane, LANE_CTRL), lane_equalizer(lane));
+    for (int lane = 0; lane < 8; lane++)
+      expect_register(lane_reg(lane, LANE_STATUS), STATUS_UP, $sformatf("lane %0d before test mode", lane));
+    expect_equalizers(1, "before test mode");
+
+    // functional clocks stop low, then scan_clk takes every domain
+    for (int n = 0; n < 8; n++)
+      rx_stop[n] = 1;
+    apb_stop = 1;
+    core_stop = 1;
+    tx_stop = 1;
+    #6;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_run = 1;
+    repeat (4) @(posedge scan_clk);
+    #1;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    for (int n = 0; n < 8; n++)
+      rx_rst_n[n] = 1'b0;
+    tx_rst_n[0] = 1'b0;
+    tx_rst_n[1] = 1'b0;
+    note("test mode on scan_clk, every reset pin low");
+    repeat (8) @(posedge scan_clk);
+    expect_equalizers(1, "reset pins low in test mode");
+
+    expect_in_test_mode(REG_ID, ID_VALUE, "ID");
+    expect_in_test_mode(REG_SCRATCH, 32'h7E57_0D0E, "SCRATCH");
+    apb_write(REG_SCRATCH, 32'h0123_4567, error);
+    if (error)
+      fail("SCRATCH write in test mode answers pslverr");
+    expect_in_test_mode(REG_SCRATCH, 32'h0123_4567, "SCRATCH written");
+    expect_in_test_mode(REG_GROUP_STATUS, 32'h0, "GROUP_STATUS");
+    for (int lane = 0; lane < 8; lane++)
+      expect_in_test_mode(lane_reg(lane, LANE_STATUS), STATUS_UP, $sformatf("lane %0d LANE_STATUS", lane));
+    expect_in_test_mode(lane_reg(6, LANE_CTRL), lane_equalizer(6), "lane 6 LANE_CTRL");
+    expect_equalizers(1, "end of test mode");
+
+    // leave test mode into reset
+    scan_run = 0;
+    #6;
+    test_mode = 1'b0;
+    disrupt_group(0, 1);
+    disrupt_group(1, 1);
+    for (int p = 0; p < 8; p++)
+      tx_codewords[p] = 0;
+    core_stop = 0;
+    tx_stop = 0;
+    apb_stop = 0;
+    for (int n = 0; n < 8; n++)
+      rx_stop[n] = 0;
+    repeat (20) @(posedge core_clk);
+    expect_equalizers(0, "reset pins low after test mode");
+    bring_up();
+    expect_register(REG_SCRATCH, 32'h0, "SCRATCH after test mode");
+    wait_turns(8'hFF, 3, 30000, "after test mode");
+    expect_transmit(8'hFF, 1, "after test mode");
+    for (int lane = 0; lane < 8; lane++)
+      expect_register(lane_reg(lane, LANE_STATUS), STATUS_UP, $sformatf("lane %0d after test mode", lane));
+  endtask
+
   // MAIN
   initial begin
     for (int n = 0; n < 16; n++) begin
@@ -2197,6 +2307,7 @@ module pcs_top_tb;
       "relock": test_relock();
       "backpressure": test_backpressure();
       "registers": test_registers();
+      "capture": test_capture();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
