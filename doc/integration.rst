@@ -355,20 +355,54 @@ with each pair of the two nets straddling a bump row, and are tied to them at ev
 below M8 is the block's own. It feeds the partitions through their M5 supply pins, and each register
 file through M5, M6 and M7 straps of its own that reach M8 over the macro.
 
-The static IR figure of the top is judged with feed points at modelled bumps, not at every strap. Each
-feed point sits on one M9 strap. The bumps stand in columns on every third strap pair (64.8 um apart)
-and in rows at y = 30, 90, 150, 210 and 270 um (60 um apart), with VDD and VSS alternating along each
-column and between neighbouring columns, 30 points of each. The chip's bump map must be at least this
-dense over the block for the IR figure to hold. ``scripts/bump_sources.py`` writes these points into the
+The static IR figure of the top is judged with feed points at modelled bumps, not at every strap. The
+bumps stand in columns on every third strap pair (64.8 um apart) and in rows at y = 30, 90, 150, 210 and
+270 um (60 um apart), with VDD and VSS alternating along each column and between neighbouring columns,
+30 bumps of each. Each bump is a 16 um square pad centred on one M9 strap of its net. Because M9 is thin
+(0.4 ohm a square), the feed follows the pad: every strap of its net that lies whole beneath it (three,
+or two in the west column) is fed at five points 3.6 um apart along the pad, so every M8 crossing under
+the pad is fed. That gives 435 feed points on VDD and 440 on VSS, each a 1.6 um square on a strap of its
+own net in the routed layout. The chip's bump map must be at least this dense over the block, with pads
+of at least 16 um, for the IR figure to hold. ``scripts/bump_sources.py`` writes these points into the
 top's sign-off configuration.
 
 The IR limit of 3% is shared as 1.0% inside the partition and 2.0% at the top. The partition meets its
-share (0.38%, run pcs_lane 07). The top reads 5.95% on VDD and 5.79% on VSS (run pcs_top 09): with M8 and M9 made ideal
-the grid below them reads 0.5%, so the rest is each bump's current spreading from one 1.6 um feed point
-through M8 and M9, which are at their rule limits (record of the top's supply grid). Feeding each bump
-over its pad, as a real bump joins every strap beneath it, read 1.98% on a trial layout. The
-register-file load is each file's Liberty power plus 2.0 mW per 128x64 and 1.2 mW per 64x64 file, as
-the sign-off limits state.
+share (0.38%, run pcs_lane 07). The check draws 501.5 mW in all:
+
+- each partition at the power of its own sign-off run (27.53 mW), drawn at its M5 supply pins
+- each register file at its Liberty power plus the sign-off limits' 2.0 mW per 128x64 and 1.2 mW per
+  64x64 file, because ``power.macro_mw`` adds to what Liberty states
+- the top's own cells at the workload's activity
+
+The kit's register-file Liberty gives 1.345 pJ on each edge of ``rclk`` and ``wclk`` and 128.9 uW of
+leakage, so at the workload a 128x64 file draws 6.21 mW and a 64x64 file (written at 722.5 MHz) 5.12 to
+5.13 mW, 181.4 mW for the 32 files. With the limits' figures added they draw 232.6 mW in the check, where
+the specification's assumption of 2.0 and 1.2 mW a file comes to 51.2 mW. The limit as read therefore
+counts the register files at about four and a half times the power that the requirement assumes.
+
+The top reads 4.60% on VDD and 4.63% on VSS (run pcs_top 09, power and IR only, pad feed model), worst
+at the supply pins of lanes 1 and 7. The solver attaches a partition's current at the middle of each
+supply pin shape, so the whole lane current (39 mA a rail) runs along the partition's own 0.12 um M5
+straps to mid-height. The top's own cells and register files read at most 16.0 mV (2.29%). Our own
+solve of the same layout, load and feed points gives the same figures, and these with two changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load and attachment
+     - VDD
+     - VSS
+   * - as the check reads them
+     - 4.60%
+     - 4.63%
+   * - partition current at every top M6 crossing of its pins
+     - 2.30%
+     - 2.27%
+   * - that, with each register file at exactly 2.0 or 1.2 mW
+     - 1.64%
+     - 1.65%
+
+These last two figures are not sign-off results (record of the top's supply grid).
 
 
 Register files

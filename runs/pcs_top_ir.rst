@@ -159,3 +159,123 @@ clock stage may differ between the two. Both routed with no violation.
      - 3.25 million
 
 The sign-off IR check took 26 minutes with its power run, against 25 in run 08.
+
+pcs_top 09, power and IR only, pad feed model
+=============================================
+
+The whole run pcs_top 09 read 5.95% on VDD and 5.79% on VSS against 2.0%, with one 1.6 um feed point a
+bump. Its load had grown from about 280 to 501.5 mW, because each partition now counts with the
+27.53 mW of its own sign-off run, drawn at its M5 supply pins. We changed only the feed model: each bump
+is now a 16 um pad, and every M9 strap of its net that lies whole beneath it is fed at five points
+3.6 um apart along the pad (15 points a bump, 10 in the west column). The bump positions are unchanged.
+Every one of the 435 VDD and 440 VSS points lies on an M9 strap of its own net in the routed DEF.
+
+We ran ``signoff run signoff/pcs_top.toml --only power,ir`` on the routed layout of run pcs_top 09 (a
+byte-identical copy of its DEF, given with ``-D layout``), on 4 cores:
+
+::
+
+   PASS  power        14 of 14 items passed, 545 s
+   OPEN  ir           0 of 2 items passed, 1424 s
+           fail drop/VDD: 4.6047 % (at most 2), 32.2 mV at g_lane[1].u_lane (140.262, 95.58)
+           fail drop/VSS: 4.6304 % (at most 2), 32.4 mV at g_lane[7].u_lane (718.374, 95.58)
+           note: static, with ideal supplies: VDD at the 435 points of power.sources; VSS at the 440 points of power.sources
+
+Where the drop is
+-----------------
+
+We read the worst pin of each kind from the voltage maps of both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Point feed, VDD / VSS
+     - Pad feed, VDD / VSS
+   * - partition supply pins
+     - 41.7 / 40.5 mV
+     - 32.2 / 32.4 mV
+   * - register files
+     - 26.9 / 23.5 mV
+     - 15.3 / 14.3 mV
+   * - the top's own cells
+     - 25.9 / 24.7 mV
+     - 16.0 / 15.8 mV
+   * - figure
+     - 5.95% / 5.79%
+     - 4.60% / 4.63%
+
+The pad feed took 8 to 12 mV off every kind of pin, which was the spread from the single point. What is left
+at the partitions is not in the top's grid. The solver joins a partition's current to each supply pin
+shape at one point, the middle of the shape (y = 95.58 um for every lane). The whole lane current of
+39 mA a rail therefore runs along the partition's own 0.12 um M5 straps (3.9 ohm/um) and through their
+two-cut V5 vias near the middle, and the current map shows every strap's current growing towards
+mid-height. In the partition's own run the same straps are fed over their full length, so this metal is
+counted once there (0.38%) and again here.
+
+The top's cells and register files read 15.3 to 16.0 mV. The worst are the clock delay cells of lane 4's
+even delay buffer at (413.2, 223.8) um and lane 7's odd deskew file at the east edge (746.8, 244.3) um,
+where the band's current spreads from the bumps through M8 and M9, as in the earlier grid work. Over the
+partitions the top grid itself loses only 4 to 7 mV (third row of the table below).
+
+Measurements
+------------
+
+We solved the same routed DEF with the same feed points in our own sessions, with OpenROAD's
+``analyze_power_grid``, the kit's resistances and the instance powers of run pcs_top 09. This solve
+gives the sign-off figures (4.60% and 4.63%, 32.2 and 32.4 mV at the same pins). Each change below was made on a copy and is not a
+sign-off result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 14 16
+
+   * - Change
+     - VDD
+     - VSS
+     - Worst pins
+   * - none (as the check reads the load)
+     - 4.60%
+     - 4.63%
+     - partitions
+   * - register files at exactly 2.0 and 1.2 mW, without their Liberty power
+     - 4.55%
+     - 4.57%
+     - partitions (31.8 mV), cells 11.1 mV
+   * - partition pins written as one piece per top M6 crossing
+     - 2.30%
+     - 2.27%
+     - cells and files (16.1 mV), partitions 6.9 mV
+   * - both of the above
+     - 1.64%
+     - 1.65%
+     - cells (11.5 mV)
+   * - an M6 pair across each partition at its mid-height, 0.192 um either side
+     - 3.44%
+     - 3.42%
+     - partitions (24.1 mV)
+
+The third row splits each M5 strap of a copy of the partition's abstract into abutting pieces of 5.4 um,
+each centred on a top M6 crossing. The metal is the same, but the solver then joins the lane current at
+every crossing, as the partition's rails draw it. The partition pins fall from 32.2 to 6.9 mV, which
+confirms that the rest of their drop lies in the partition's straps. The last row brings a via to each
+strap's middle, but its two V5 cuts (5.9 ohm) still carry up to 2.5 mA each, so the grid alone cannot
+remove the effect, and we would not change the grid for it.
+
+The check counts each register file at its Liberty power (6.21 mW for a 128x64 file and 5.12 to
+5.13 mW for a 64x64 file at the workload, from 1.345 pJ on each clock edge) plus the limits' 2.0 and
+1.2 mW, 232.6 mW for the 32 files. The requirement assumes 51.2 mW. With the files at that figure the
+top's own cells fall from 16.0 to 11.1 mV, and with the partitions' current joined at every crossing as
+well, both rails read under 2.0%.
+
+The place-and-route tool's own solver, run on the same inputs, read 2.21% and 2.64% (1.73% and 1.99% with the
+specification's file power), with the partition pins at 9 to 11 mV: it joins a partition's current
+differently from the sign-off solver, so we give its figures only for the record.
+
+What was not run
+----------------
+
+- No other check of the sign-off command was run. The layout, grid and flow are unchanged, so the grid,
+  routing and DRC results of run pcs_top 09 stand.
+- The three changed solves above are our own and are not sign-off results. The split abstract and the
+  mid-height M6 pair were never built into a layout.
