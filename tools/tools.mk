@@ -9,6 +9,10 @@ OPENROAD_EXE = $(shell command -v laypnr)
 PNR = $(OPENROAD_EXE) -exit -no_init
 # Settings of this tool that the top's global-route stage reads (PRE_GLOBAL_ROUTE_TCL).
 export PNR_GLOBAL_ROUTE_TCL = $(CURDIR)/tools/pnr_global_route.tcl
+# Settings of this tool for the top's repairs from placement on (PRE_RESIZE_TCL).
+export PNR_TOP_SETTINGS_TCL = $(CURDIR)/tools/pnr_top_settings.tcl
+# Repair of the routed top in the sign-off modes (PRE_FINAL_REPORT_TCL).
+export PNR_ROUTED_REPAIR_TCL = $(CURDIR)/tools/pnr_routed_repair.tcl
 
 # SIMULATION
 SIMULATOR = poppy sim
