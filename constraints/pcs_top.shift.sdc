@@ -25,8 +25,15 @@ set scan [at_mean_arrival scan_clk]
 set shift_inputs [get_ports {pma_rx_data_* client_rx_ready_* client_tx_data_* client_tx_valid_* client_tx_frame_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in*}]
 set_input_delay {*}$scan -max 1500 $shift_inputs
 set_input_delay {*}$scan -min 0 $shift_inputs
-set_output_delay {*}$scan -max 1500 [all_outputs]
-set_output_delay {*}$scan -min 0 [all_outputs]
+set shift_outputs [get_ports {serdes_rate_* serdes_eq_* client_rx_data_* client_rx_valid_* client_rx_last_* client_tx_ready_* client_tx_last_* apb_prdata* apb_pready apb_pslverr scan_out*}]
+set_output_delay {*}$scan -max 1500 $shift_outputs
+set_output_delay {*}$scan -min 0 $shift_outputs
+# The PMA transmit registers sit inside the partitions and no register of this level shares their
+# tree, so these outputs count from the clock at the port, as tx_clk_Q does in func mode. Against
+# the mean of the top's scan registers, which wait for the partitions' core registers, they missed
+# hold by 166 ps (run pcs_top 09).
+set_output_delay -clock scan_clk -max 1500 [get_ports pma_tx_data_*]
+set_output_delay -clock scan_clk -min 0 [get_ports pma_tx_data_*]
 
 # ASYNCHRONOUS INPUTS
 # Raw resets and SerDes status enter through synchronizers, so only their wire length is bounded.

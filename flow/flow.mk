@@ -166,9 +166,12 @@ pcs_top-finish: $(TOP_RESULTS)/1_2_yosys.v | $(LANE_RESULTS)/6_final.gds
 	$(call finish_stage,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_FINISH_INPUTS))
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds: | pcs_top-finish
 	test -f $@
-# The partition's GDS is merged into the top's, and the final report reads the top's layer RC hook.
+# The partition's GDS is merged into the top's. The final report repairs the routed layout in the
+# sign-off modes (top_finish.tcl), so its hooks and the constraints are inputs too.
 TOP_FINISH_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(LANE_RESULTS)/6_final.gds \
-  $(LANE_ABSTRACT)/pcs_lane.lef $(TOP_SRAM_LEFS) $(CURDIR)/flow/scripts/top_layer_rc.tcl
+  $(LANE_ABSTRACT)/pcs_lane.lef $(TOP_SRAM_LEFS) $(CURDIR)/flow/scripts/top_layer_rc.tcl \
+  $(CURDIR)/flow/scripts/top_finish.tcl $(PNR_ROUTED_REPAIR_TCL) \
+  $(wildcard $(CURDIR)/constraints/pcs_top.*.sdc $(CURDIR)/constraints/d*.sdc $(CURDIR)/constraints/s*.sdc)
 
 TOP_CHECK = RESULTS_DIR=$(TOP_RESULTS) STAGE=3_place EXTRA_LEFS="$(LANE_ABSTRACT)/pcs_lane.lef $(TOP_SRAM_LEFS)" \
   SLOW_LIBS="$(LANE_SLOW_LIBS) $(LANE_ABSTRACT)/pcs_lane_slow.lib $(TOP_SRAM_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS) $(LANE_ABSTRACT)/pcs_lane_fast.lib $(TOP_SRAM_LIBS)"

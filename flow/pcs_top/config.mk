@@ -69,7 +69,10 @@ export SCAN_FIRST_PORT = 48
 export SCAN_CHAIN_MAX = 1500
 
 # REPAIR
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# Partition outputs are buffered at their pins before the first repair, and long wires are
+# estimated on the layers that they end on (top_wire_rc.tcl).
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_repair.tcl
 export PLACE_SETUP_MARGIN = 5
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 5
@@ -100,10 +103,11 @@ export FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_repair.tcl
 export CLOCK_OFFSET_TCL = $(FLOW_SCRIPTS)/clock_offsets.tcl
 # After global routing the balance and the SRAM offsets are measured again and trimmed.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_trim.tcl
 
 # FINAL REPORT
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
+# The routed layout is repaired in both sign-off modes before the final database is written.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_finish.tcl
