@@ -708,6 +708,13 @@ the model, and has ten runs, each named by its ``+test`` argument.
    * - register run (``registers``)
      - ID, SCRATCH, the pslverr cases, the equalizer setting, clear-on-read counters, retrain
      - reset values, read data, side effects, pslverr
+   * - capture run (``capture``)
+     - link up with SCRATCH and a different equalizer setting per lane written, then every functional
+       clock stopped low, test_mode high with scan_en low, scan_clk at 5 ns and every reset pin low;
+       then test_mode low with the reset pins still low
+     - in test mode: ID, SCRATCH read and write, ``GROUP_STATUS``, every ``LANE_STATUS``, one
+       ``LANE_CTRL`` and the SerDes setting pins keep their values; after it every domain resets and
+       traffic, transmit and lane status come back
 
 The transmit-fill checks (an empty slot becomes an error block inside a frame and an idle block between
 frames, and ``client_tx_last`` comes on the 80th or 76th slot) run in every run.
