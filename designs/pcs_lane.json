@@ -65,41 +65,23 @@
     }
   ],
   "bench": {
-    "top": "pcs_top_tb",
+    "top": "pcs_lane_tb",
     "files": [
-      "rtl/apb_slave.sv",
-      "rtl/client_port_rx.sv",
-      "rtl/client_port_tx.sv",
-      "rtl/delay_buffer.sv",
-      "rtl/deskew_fifo.sv",
-      "rtl/lane_aligner.sv",
-      "rtl/pcs_top.sv",
-      "rtl/reg_bus.sv",
-      "rtl/sram_128x64.sv",
-      "rtl/sram_64x64.sv",
-      "rtl/top_regs.sv",
-      "rtl/tx_distributor.sv",
       "tb/model/rs_model_pkg.sv",
       "tb/model/pcs_model_pkg.sv",
-      "tb/pcs_top_tb.sv"
+      "tb/pcs_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/100fs",
-    "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=skew128 +m=5 +seed=2",
-      "+test=skew128 +m=6 +seed=3",
-      "+test=uncorrectable +seed=4",
-      "+test=core_reset +seed=5",
-      "+test=domain_reset +seed=6",
-      "+test=negotiate +seed=7",
-      "+test=relock +seed=8",
-      "+test=backpressure +seed=9",
-      "+test=registers +seed=10",
-      "+test=capture +seed=11"
+      "+test=traffic +seed=1",
+      "+test=rate128 +seed=2",
+      "+test=lock +seed=3",
+      "+test=registers +seed=4",
+      "+test=resets +seed=5",
+      "+test=shift +seed=6"
     ]
   },
   "spec": "doc/interface.rst",

@@ -341,3 +341,84 @@ Open points:
   reaches 1, 2, 17 and 20.
 - The top's main draw still has no margin. Its survivors (12 in ``tx_distributor``, 13 and 22 in the skid
   buffers of lane 1, 27 in the delay buffer of lane 5) are as before.
+
+Partition bench as the design bench
+-----------------------------------
+
+The partition's own bench now stands as its design bench in ``designs/pcs_lane.json`` (top
+``pcs_lane_tb``, the six runs above, no instance), and ``signoff/pcs_lane.toml`` has no extra bench, so
+what a release counts is what the draw counts. The top-level testbench keeps testing the partition in
+place, all eight copies, under the top's own sign-off (``signoff/pcs_top.toml``), which this change
+does not touch.
+
+We first ran a copy of both files, kept out of the repository, with
+``--only design,bench,coverage,mutants`` into ``build/h_own_lane``. Every check passed, but the main
+draw had no margin:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 261 s
+         note: survivor 4 (all): rtl/xing_flush.sv:90: u_regs.u_flush.b_owed_q stuck at 0
+         note: survivor 6 (all): rtl/tx_transcoder.sv:228: u_tx_transcoder.gear_count[2] stuck at 1 ...
+         note: survivor 14 (all): rtl/clock_gate.sv:17: u_regs.u_flush.u_b_ack_sync.clk stuck at 1 ...
+         note: survivor 21 (all): rtl/rx_frontend.sv:60: u_rx_frontend.search_window[38] inverted ...
+         note: survivor 109 (control): rtl/xing_flush.sv:53: u_tx_fifo.u_flush.a_owed_q stuck at 0 ...
+
+Survivors 14, 21 and 109 were caught by the top-level testbench before. Mutant 21 breaks the compare of
+prefix symbol P1 at bit 30 of the search window, so the lane can no longer find a 128GFC marker whose
+prefix starts at bit 20 of the PMA word. The top's ``skew128`` run at M = 6 caught it. The
+partition's bench tried only two 128GFC offsets, bits 23 and 63 at M = 5, and at an odd M a missed
+marker is found again 40 bits on. The ``rate128`` run now adds a 128GFC stretch at M = 6, where every
+marker keeps its bit offset. The marker starts at bit 9 and nine bit slips of 11 bits move it to bits
+20, 31, 42, 53, 64, 75, 6, 17 and 28, one offset at each bit phase of a symbol. At every slip the
+lane must lose lock once, lock again within 3,000 cycles and count one ``LOCK_LOSS``. A copy of the RTL
+with that compare broken failed the run at bit 20 ("no marker lock within 3000 cycles"), and the
+unchanged RTL passes it. The run now takes 0.50 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Before (``build/h_own_lane``)
+     - After (``build/h_own_lane2``)
+   * - bench
+     - every run passes
+     - 6 of 6, 1.11 s together
+     - 6 of 6, 1.57 s together
+   * - coverage, lines
+     - 90%
+     - 99.4% (1,030 of 1,036)
+     - 99.4% (1,030 of 1,036)
+   * - coverage, branches
+     - 90%
+     - 98.4% (498 of 506)
+     - 98.4% (498 of 506)
+   * - mutants, main
+     - 26 of 30
+     - 26 of 30
+     - 27 of 30
+   * - mutants, control
+     - 14 of 20
+     - 19 of 20
+     - 19 of 20
+
+Against the two benches together, coverage falls from 99.8% of lines and 99.2% of branches. The new
+gaps are a reset that meets the acknowledgement of the previous flush still high, in both halves of
+``xing_flush`` (the owed request of survivors 4 and 109), and two rarely taken branches of
+``rs_chien_forney`` and ``rx_frontend``.
+
+Open points:
+
+- Survivors 4 and 6 are as described above. Survivor 14 turns each transmit FIFO row's clock gate into
+  a level enable, which takes the write data at the falling edge before the rising edge that should
+  take it. The port budget puts ``txd_wr_data`` at most 250 ps after the rising edge, before the
+  falling edge, so only test mode shows it, and the specification leaves the PMA output undefined
+  there. Survivor 109 is the flush
+  debt of the transmit FIFO, the counterpart of 4, which the top's ``negotiate`` run reached.
+- The main draw is one mutant above the bar. A second reset of one domain while the acknowledgement
+  of the previous flush is still high would reach the owed request of 4 and 109, and has not been
+  tried.
+- The power check takes its activity from the partition's ``traffic`` run (the first run, since none is
+  named workload) instead of the top's workload.
+- The plan's verification section still describes the partition's bench as run beside the top's.

@@ -1557,8 +1557,11 @@ module pcs_lane_tb;
   endtask
 
   // A rate change to 128GFC inside a group reset, on the third lane of a group with an odd M, so
-  // that the lane's markers move by 40 bits in the PMA word from one to the next.
+  // that the lane's markers move by 40 bits in the PMA word from one to the next. Then bit slips at
+  // 128GFC, and back to 64GFC.
   task automatic test_rate128();
+    int falls;
+    int waited;
     far_error_percent = 30;
     far_error_max = 8;
     power_on(0, 4, 6, 11);
@@ -1576,6 +1579,27 @@ module pcs_lane_tb;
     wait_locked("128GFC", 4000);
     wait_codewords("128GFC traffic", 8, 10, 8000);
     drain_counters("128GFC traffic", 0, 0);
+
+    // At an even M every marker keeps its bit offset. Nine slips of 11 bits move it from bit 9
+    // through every bit phase of a symbol, and the lane must find it again at each.
+    group_reset(1, 6, 1, 9);
+    restart_counters();
+    wait_locked("128GFC at M = 6", 4000);
+    for (int slip = 1; slip <= 9; slip++) begin
+      falls = lock_falls;
+      far_slip(11);
+      waited = 0;
+      while (lock_falls == falls && waited < 3000) begin
+        @(posedge core_root);
+        waited++;
+      end
+      if (lock_falls != falls + 1)
+        fail($sformatf("128GFC slip %0d: lock fell %0d times", slip, lock_falls - falls));
+      wait_locked($sformatf("128GFC relock at bit %0d", (9 + 11 * slip) % 80), 3000);
+      expect_register(LOCK_LOSS, 32'h1, $sformatf("128GFC slip %0d", slip));
+    end
+    wait_codewords("128GFC after the bit slips", 4, 4, 8000);
+    drain_counters("128GFC after the bit slips", 0, 0);
 
     // and back, with a marker in every codeword
     group_reset(0, 1, 1, 71);
