@@ -403,6 +403,58 @@ unchanged RTL passes it. The run now takes 0.50 s.
      - 19 of 20
      - 19 of 20
 
+The gate-level check (``--only gatesim``, ``build/h_own_gates``) then ran the six runs on the
+synthesized and the routed netlist for the first time and failed all twelve items. The bench had three
+faults that the RTL runs could not show:
+
+- The register monitor judged ``reg_ack`` from the first edge, before reset had acted, and a netlist
+  started with its answer flop high ("reg_ack with no request outstanding" at 1.4 ns in every run).
+  It now judges nothing while the core reset pin is low outside test mode, or while the bench's model of
+  the synchronized reset holds. The pin is needed as well, because the model's own flops start at
+  random in this check (seen in ``build/h_own_lane3`` from one start).
+- The ``lock`` run counted lock rises from time 0, so a lock seen before reset failed its hunt check.
+  It now counts from the end of the reset.
+- The ``shift`` run held ``scan_en`` high in test mode. The scan chains of the routed netlist then
+  shift, and every output check failed from that point. The interface's Test mode section defines
+  the outputs only with ``scan_en`` low, which the run now keeps, as the top's ``capture`` run does.
+  The run name stays.
+
+With these fixes the same checks together (``--only design,bench,gatesim,coverage,mutants``,
+``build/h_own_lane4``, on ``signoff/pcs_lane.toml`` as committed) gave:
+
+::
+
+   PASS  bench        12 of 12 items passed, 81 s
+   PASS  coverage     4 of 4 items passed, 88 s
+   PASS  gatesim      12 of 12 items passed, 241 s
+   PASS  mutants      2 of 2 items passed, 343 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - ``build/h_own_lane4``
+   * - bench
+     - every run passes
+     - 6 of 6, 1.66 s together
+   * - gatesim
+     - every run, both netlists, four starts
+     - 12 of 12
+   * - coverage, lines / branches
+     - 90% / 90%
+     - 99.4% / 98.4%
+   * - mutants, main
+     - 26 of 30
+     - 27 of 30
+   * - mutants, control
+     - 14 of 20
+     - 20 of 20
+
+In this run the mutant runs started from a random state (``+verilator+rand+reset+1`` in their command
+files), and 109 was caught by the ``shift`` run because the transmit FIFO never left its flush, so no
+turn was sent. The earlier runs, without that option, let it survive.
+
 Against the two benches together, coverage falls from 99.8% of lines and 99.2% of branches. The new
 gaps are a reset that meets the acknowledgement of the previous flush still high, in both halves of
 ``xing_flush`` (the owed request of survivors 4 and 109), and two rarely taken branches of
@@ -414,11 +466,10 @@ Open points:
   a level enable, which takes the write data at the falling edge before the rising edge that should
   take it. The port budget puts ``txd_wr_data`` at most 250 ps after the rising edge, before the
   falling edge, so only test mode shows it, and the specification leaves the PMA output undefined
-  there. Survivor 109 is the flush
-  debt of the transmit FIFO, the counterpart of 4, which the top's ``negotiate`` run reached.
-- The main draw is one mutant above the bar. A second reset of one domain while the acknowledgement
-  of the previous flush is still high would reach the owed request of 4 and 109, and has not been
-  tried.
+  there. Survivor 109 is the flush debt of the transmit FIFO, the counterpart of 4, which the top's
+  ``negotiate`` run reached. Only a random start reaches it in the partition's bench.
+- The main draw is one mutant above the bar. A second reset of one domain while the acknowledgement of
+  the previous flush is still high would reach the owed request of 4 and 109, and has not been tried.
 - The power check takes its activity from the partition's ``traffic`` run (the first run, since none is
   named workload) instead of the top's workload.
 - The plan's verification section still describes the partition's bench as run beside the top's.

@@ -1051,15 +1051,20 @@ module pcs_lane_tb;
   // edge whichever clock derivation the simulator evaluates first.
   int reg_pending;
 
+  // Nothing is judged while the core domain is in reset, where a netlist's answer flop may start high.
   always @(posedge core_root) begin
-    if (reg_ack === 1'b1) begin
-      if (reg_pending == 0)
-        fail("reg_ack with no request outstanding");
-      else
-        reg_pending--;
+    if (top_core_rst || (core_rst_n !== 1'b1 && !test_mode)) begin
+      reg_pending = 0;
+    end else begin
+      if (reg_ack === 1'b1) begin
+        if (reg_pending == 0)
+          fail("reg_ack with no request outstanding");
+        else
+          reg_pending--;
+      end
+      if (reg_req === 1'b1)
+        reg_pending++;
     end
-    if (reg_req === 1'b1)
-      reg_pending++;
   end
 
   // Drives the request in the current cycle.
@@ -1613,6 +1618,7 @@ module pcs_lane_tb;
 
   // Marker lock rules at 64GFC with a marker in every codeword.
   task automatic test_lock();
+    int rises;
     int falls;
     int resets;
     int breaks;
@@ -1620,12 +1626,13 @@ module pcs_lane_tb;
     far_error_percent = 20;
     far_error_max = 6;
     power_on(0, 1, 0, 53);
+    rises = lock_rises;
 
     // Exact and inexact markers in turn never give two exact markers one period apart.
     for (int i = 0; i < 24; i++)
       far_plan.push_back((i % 2 == 0) ? 0 : (1 << (i / 2 % 6)));
     wait_plan_sent("hunt");
-    if (lock_rises != 0)
+    if (lock_rises != rises)
       fail("marker lock without two exact markers one period apart");
     expect_status(8'h38, 8'hFF, "hunting");
     wait_locked("after the exact markers", 600);
@@ -1936,7 +1943,7 @@ module pcs_lane_tb;
     drain_counters("resets", 0, 0);
   endtask
 
-  // Shift mode: every domain runs on scan_clk, and the reset pins do not reach the logic.
+  // Test mode with scan_en low: every domain runs on scan_clk, and the reset pins do not reach the logic.
   task automatic test_shift();
     int received;
     int sent;
@@ -1950,13 +1957,13 @@ module pcs_lane_tb;
     wait_codewords("before shift mode", 3, 3, 3000);
     write_register(LANE_CTRL, 32'h2A);
 
-    // Functional clocks stop low, then test_mode selects scan_clk.
+    // Functional clocks stop low, then test_mode selects scan_clk. scan_en stays low, because with
+    // it high the chains of the netlist shift and no output is defined.
     rx_stop = 1;
     tx_stop = 1;
     core_stop = 1;
     #5;
     test_mode = 1;
-    scan_en = 1;
     pma_check_on = 0;
     #1;
     scan_run = 1;
@@ -2023,7 +2030,6 @@ module pcs_lane_tb;
     tx_stop = 1;
     core_stop = 1;
     #6;
-    scan_en = 0;
     test_mode = 0;
     pma_check_on = 1;
     #1;
