@@ -137,7 +137,7 @@ Each clock that reaches partition pins is split below its mux into a partition b
 branch. The top branch of ``core_clk`` is delayed at its root so that the top's registers arrive with
 the partitions' registers (partition pin plus the partition's own insertion), and ``apb_clk`` is
 delayed to the same point so that the APB port registers sit with the rest in shift. Estimates from
-the routed layout of run pcs_top 09 (commit 9a2e8e5), read with extracted wires, late arrival with
+the routed layout of run pcs_top 12 (commit 77b862f), read with extracted wires, late arrival with
 5% OCV; they rest on the partition's abstract and the typical-only register-file views.
 
 .. list-table::
@@ -152,28 +152,28 @@ the routed layout of run pcs_top 09 (commit 9a2e8e5), read with extracted wires,
      - skew fast, ps
    * - ``core_clk``
      - west, north-west corner
-     - 635 to 787
-     - 101
-     - 422 to 519
-     - 111
+     - 629 to 788
+     - 107
+     - 412 to 505
+     - 77
    * - ``rx_clk_N``
      - south, under lane N
-     - 284 to 394
-     - 30 to 51
-     - 179 to 281
-     - 31 to 71
+     - 287 to 425
+     - 15 to 48
+     - 179 to 291
+     - 18 to 53
    * - ``tx_clk_Q``
      - south, under lane 4Q
-     - 324 to 340
+     - 324 to 342
      - 6 to 8
-     - 210 to 217
-     - 4 to 5
+     - 209 to 218
+     - 4
    * - ``apb_clk``
      - west
-     - 747 to 809
-     - 62
-     - 425 to 483
-     - 58
+     - 763 to 799
+     - 37
+     - 431 to 468
+     - 36
    * - ``scan_clk``
      - west
      - not reported
@@ -184,7 +184,7 @@ the routed layout of run pcs_top 09 (commit 9a2e8e5), read with extracted wires,
 Inside the partition, from its own pins, the insertion is 222 to 306 ps for ``core_clk``, 157 to 190 ps
 for ``rx_clk`` and 110 to 133 ps for ``tx_clk`` at the slow corner (run pcs_lane 07). The specification
 limits insertion to 595 ps and skew outside the scheduled offsets to 100 ps: ``core_clk`` misses the
-insertion limit by 192 ps and the skew limit by 0.8 ps at the top, as the pending list says.
+insertion limit by 193 ps and the skew limit by 6.7 ps at the top, as the pending list says.
 
 Scheduled offsets
 -----------------
@@ -216,13 +216,13 @@ mean of the row's pins, the error that of its worst pin):
    * - ``pcs_top``
      - delay-buffer register files, read and write clocks
      - -80
-     - -71.0 (29.3)
-     - -59.8 (37.8)
+     - -70.8 (18.3)
+     - -63.5 (26.9)
    * - ``pcs_top``
      - deskew register files, read clocks
      - -80
-     - -76.0 (20.7)
-     - -63.3 (33.2)
+     - -73.8 (20.2)
+     - -65.7 (23.7)
 
 A built offset shrinks at the fast corner, because it is built from cell and wire delays that all
 shrink. No offset reaches outside the block: the chip sees only the insertion above.
@@ -423,7 +423,6 @@ These figures are estimates and must be rechecked with the chip's own views:
 
 - every timing figure of the top, which rests on the partition's Liberty views and on the typical-only
   register-file views
-- the clock insertion, skew and offset figures above, which come from a build that is not signed off and
-  from a top clock tree that is being rebuilt
-- the top's static IR drop, which rests on the bump model above and on the register-file power that the
-  specification assumes
+- the clock insertion, skew and offset figures above, which come from a build that is not signed off
+- the top's static IR drop, which rests on the bump model above and on the register-file power as the
+  sign-off command counts it (the files' own Liberty power plus the figures of the specification)

@@ -730,8 +730,9 @@ Unit benches in ``tests/unit`` add the cases that are hard to reach from the pin
 - the receive transcoder unit bench runs the model's counterexamples T1 and T2
 - the sequencer unit bench brings two sequencers up against each other and one uncabled lane
 
-The partition also has a bench of its own, ``pcs_lane_tb``, which its sign-off runs beside the top's
-bench for coverage and mutants. It stands in for the top around one lane and drives what the top ties
+The partition has a bench of its own, ``pcs_lane_tb``, which is the partition's design bench in its
+sign-off; the top's bench keeps testing the partition in place under the top's sign-off. It stands in
+for the top around one lane and drives what the top ties
 or drives one way only: ``lane_id``, the group configuration and reset, the SerDes sideband, the
 register bus, and ``test_mode`` with ``scan_clk``. Its runs are ``traffic`` (64GFC with errors and
 client stalls), ``rate128`` (a rate change to 128GFC and back on lane 2 of a group), ``lock`` (the
