@@ -295,7 +295,7 @@ single_report = $(1) $(REPORT_RUN) $(CURDIR)/$(2) > $(3).log 2>&1; status=$$?; g
   grep -q "^REPORT" $(3).log || tail -5 $(3).log; exit $$status
 
 .PHONY: clock-report-lane clock-report-top offsets-report-lane offsets-report-top hold-report-lane hold-report-top
-.PHONY: vt-report-lane vt-report-top layout-report-lane layout-report-top shift-exceptions-top flat-timing reports-lane reports-top
+.PHONY: vt-report-lane vt-report-top layout-report-lane layout-report-top flat-timing reports-lane reports-top
 # The top's clock report adds each partition's own insertion from the partition's report of the same
 # corner, so the partition's report runs first.
 clock-report-lane:
@@ -318,12 +318,6 @@ hold-report-lane:
 hold-report-top:
 	mkdir -p $(TOP_REPORTS)
 	$(call single_report,$(TOP_REPORT_ENV) HOLD_AREA_LIMIT=0.10,scripts/report_hold.tcl,$(TOP_REPORTS)/hold)
-
-# The hold exception of the shift constraints on the client inputs, proved on the layout.
-SHIFT_HOLD_PORTS = client_rx_ready_* client_tx_data_* client_tx_valid_* client_tx_frame_*
-shift-exceptions-top:
-	mkdir -p $(TOP_REPORTS)
-	$(call single_report,CORNER=slow $(TOP_REPORT_ENV) SDC_FILE=$(CURDIR)/constraints/pcs_top.shift.sdc SHIFT_HOLD_PORTS="$(SHIFT_HOLD_PORTS)",scripts/check_shift_exceptions.tcl,$(TOP_REPORTS)/shift_exceptions)
 
 vt-report-lane:
 	mkdir -p $(LANE_REPORTS)
@@ -366,7 +360,7 @@ flat-timing:
 # GROUPED REPORTS
 # Every check runs even after one fails; the target fails at the end if any did.
 LANE_CHECKS = clock-report-lane offsets-report-lane hold-report-lane vt-report-lane layout-report-lane
-TOP_CHECKS = clock-report-top offsets-report-top hold-report-top vt-report-top layout-report-top shift-exceptions-top flat-timing
+TOP_CHECKS = clock-report-top offsets-report-top hold-report-top vt-report-top layout-report-top flat-timing
 reports-lane:
 	mkdir -p $(LANE_REPORTS)
 	for check in $(LANE_CHECKS); do $(MAKE) --no-print-directory $$check || echo "CHECK FAILED: $$check"; done 2>&1 \
@@ -387,9 +381,8 @@ rejected = test $$? -ne 0 || { echo "$(1): passed the check"; exit 1; }; \
   grep -qE "$(3)" $(2) || { echo "$(1): failed without the expected finding"; tail -5 $(2); exit 1; }; \
   echo "$(1): rejected"; grep -E "$(3)" $(2)
 .PHONY: report-bad-inputs clock-report-bad-input offsets-report-bad-input hold-report-bad-input vt-report-bad-input
-.PHONY: layout-report-bad-input flat-timing-bad-input shift-exceptions-bad-input
-report-bad-inputs: clock-report-bad-input offsets-report-bad-input hold-report-bad-input vt-report-bad-input layout-report-bad-input \
-  shift-exceptions-bad-input
+.PHONY: layout-report-bad-input flat-timing-bad-input
+report-bad-inputs: clock-report-bad-input offsets-report-bad-input hold-report-bad-input vt-report-bad-input layout-report-bad-input
 
 clock-report-bad-input:
 	mkdir -p $(BAD_REPORTS)
@@ -419,13 +412,6 @@ layout-report-bad-input:
 	python3 scripts/check_layout.py --def tests/cases/layout_bad_lane.def --config flow/pcs_lane/config.mk > $(BAD_REPORTS)/layout.log 2>&1; \
 	  $(call rejected,layout_bad_lane.def,$(BAD_REPORTS)/layout.log,FAIL: 1 signal nets use layers above M5)
 	grep -q "FAIL: supply wires on M3" $(BAD_REPORTS)/layout.log
-
-# The scan inputs reach the chains' scan input pins, which shift samples, so no proof may pass them.
-shift-exceptions-bad-input:
-	mkdir -p $(BAD_REPORTS)
-	CORNER=slow $(TOP_REPORT_ENV) SDC_FILE=$(CURDIR)/constraints/pcs_top.shift.sdc SHIFT_HOLD_PORTS="scan_in* client_rx_ready_0" \
-	  $(REPORT_RUN) $(CURDIR)/scripts/check_shift_exceptions.tcl > $(BAD_REPORTS)/shift_exceptions.log 2>&1; \
-	  $(call rejected,scan inputs,$(BAD_REPORTS)/shift_exceptions.log,/SI .* is not the D pin of a scan flop)
 
 # Needs both whole sign-off runs, like flat-timing itself. The second case adds to the partition's
 # constraints one exception on a port that the partition lacks, so no copy can take it.

@@ -25,10 +25,6 @@ set scan [at_mean_arrival scan_clk]
 set shift_inputs [get_ports {pma_rx_data_* client_rx_ready_* client_tx_data_* client_tx_valid_* client_tx_frame_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in*}]
 set_input_delay {*}$scan -max 1500 $shift_inputs
 set_input_delay {*}$scan -min 0 $shift_inputs
-# In shift every scan flop takes its scan input, so the client inputs reach only D pins that are not
-# sampled; the scan flops' hold checks on D do not depend on scan_en. make shift-exceptions-top proves
-# that every endpoint these inputs reach is such a pin.
-set_false_path -hold -from [get_ports {client_rx_ready_* client_tx_data_* client_tx_valid_* client_tx_frame_*}]
 set shift_outputs [get_ports {serdes_rate_* serdes_eq_* client_rx_data_* client_rx_valid_* client_rx_last_* client_tx_ready_* client_tx_last_* apb_prdata* apb_pready apb_pslverr scan_out*}]
 set_output_delay {*}$scan -max 1500 $shift_outputs
 set_output_delay {*}$scan -min 0 $shift_outputs
