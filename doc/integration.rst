@@ -137,7 +137,7 @@ Each clock that reaches partition pins is split below its mux into a partition b
 branch. The top branch of ``core_clk`` is delayed at its root so that the top's registers arrive with
 the partitions' registers (partition pin plus the partition's own insertion), and ``apb_clk`` is
 delayed to the same point so that the APB port registers sit with the rest in shift. Estimates from
-the routed layout of run pcs_top 12 (commit 77b862f), read with extracted wires, late arrival with
+the routed layout of run pcs_top 13 (commit c0910aa), read with extracted wires, late arrival with
 5% OCV; they rest on the partition's abstract and the typical-only register-file views.
 
 .. list-table::
@@ -184,7 +184,7 @@ the routed layout of run pcs_top 12 (commit 77b862f), read with extracted wires,
 Inside the partition, from its own pins, the insertion is 222 to 306 ps for ``core_clk``, 157 to 190 ps
 for ``rx_clk`` and 110 to 133 ps for ``tx_clk`` at the slow corner (run pcs_lane 07). The specification
 limits insertion to 595 ps and skew outside the scheduled offsets to 100 ps: ``core_clk`` misses the
-insertion limit by 193 ps and the skew limit by 6.7 ps at the top, as the pending list says.
+insertion limit by 193 ps and the skew limit by 6.6 ps at the top, as the pending list says.
 
 Scheduled offsets
 -----------------
@@ -216,13 +216,13 @@ mean of the row's pins, the error that of its worst pin):
    * - ``pcs_top``
      - delay-buffer register files, read and write clocks
      - -80
-     - -70.8 (18.3)
-     - -63.5 (26.9)
+     - -70.8 (18.2)
+     - -63.5 (26.8)
    * - ``pcs_top``
      - deskew register files, read clocks
      - -80
      - -73.8 (20.2)
-     - -65.7 (23.7)
+     - -65.7 (23.8)
 
 A built offset shrinks at the fast corner, because it is built from cell and wire delays that all
 shrink. No offset reaches outside the block: the chip sees only the insertion above.
