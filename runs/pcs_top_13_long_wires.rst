@@ -1,4 +1,4 @@
-pcs_top 10 to 12: long wires, partition outputs and the routed repair
+pcs_top 10 to 13: long wires, partition outputs and the routed repair
 =====================================================================
 
 Run pcs_top 09 missed setup by 119.4 ps at the slow corner on 206 endpoints: the register bus to lanes
@@ -96,10 +96,16 @@ The sign-off command's slack and electrical groups on this layout (``--only``, o
 
 - setup and every hold met in func mode.
 - Shift-mode hold missed by 12.9 ps (slow), 17.5 ps (typical) and 21.9 ps (fast) at 737 endpoints. All of
-  them ran from client_rx_ready into the client registers' D pins. In shift every scan flop takes its
-  scan input, so those pins are not sampled. The shift constraints now carry a hold exception on the
-  client inputs, and ``make shift-exceptions-top`` proves on the layout that each of the 1,640
-  endpoints they reach is the D pin of a scan flop whose enable is held at 1.
+  them ran from client_rx_ready into the client registers' D pins. The final repair had read +5.9 ps
+  there: the command takes the mean scan arrival with the lockup latches among the registers (its
+  reference pin was ``scan_lockup_2_10/CLK``), and the router's session does not.
+
+In shift every scan flop takes its scan input, so those D pins are not sampled. We first cut their
+hold check in the shift constraints, with a script that proved every one of the 1,640 endpoints
+to be such a pin. The command refuses that: a clocked port keeps its hold check (``constrained``,
+item ``port_hold``, seen on the early run of the top). The exception and its proof were taken out
+again. Run 13 is run 12 with the final repair taking the client inputs 30 ps earlier in shift mode
+(``flow/scripts/top_finish.tcl``).
 - Slew of 328.9 ps against 320 ps at 16 pins. These are the dsk_data0 outputs of the partitions, now with
   a buffer 3 um from each pin. The partition's timing view gives each of them 29.5 fF of its own wire
   as pin capacitance, with 280 ps at its first table point, so any load at the top passes the

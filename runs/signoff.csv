@@ -1,5 +1,4 @@
 name,figure,value
-pcs_lane,bench_codeword_cycles,105.89
 pcs_lane,cell_area_um2,8541.43
 pcs_lane,core_area_um2,14293
 pcs_lane,die_area_um2,14929.9
@@ -9,7 +8,7 @@ pcs_lane,hold_slack_ns,0.007989
 pcs_lane,max_delays_ns,8.6568
 pcs_lane,multicycles,3
 pcs_lane,period_ns,0.8888
-pcs_lane,power_mw,27.533
+pcs_lane,power_mw,29.861
 pcs_lane,setup_slack_ns,0.028334
 pcs_lane,synth_cells,52249
 pcs_lane,timed_endpoints,32791
