@@ -173,6 +173,46 @@ estimate. The last column of routed runs is the sign-off command's verdict.
      - 10,561 (top cells)
      - not read
      - ``pcs_top_09_clock_branches.rst``
+   * - pcs_top 10
+     - routed, partition outputs buffered after placement repair (own extraction only)
+     - -167.7 / not read
+     - +17.4 / +8.6 (func)
+     - none
+     - not read
+     - not read
+     - ``pcs_top_13_long_wires.rst``
+   * - pcs_top 11
+     - routed, long wires estimated on M4/M5 (own extraction only)
+     - -184.4 / not read
+     - +31.6 / +11.5 (func)
+     - none
+     - not read
+     - not read
+     - ``pcs_top_13_long_wires.rst``
+   * - pcs_top 12, 12b
+     - GDS, crosstalk cures off and routed repair; sign-off slack and electrical only (12)
+     - +3.6 / 0 (12); 0 / 0 (12b)
+     - func met; shift -21.9 at the fast corner, client inputs (12); shift -22.8 (12b, own extraction)
+     - none
+     - 7,501 (top cells, 12)
+     - 346,647 instances (12)
+     - ``pcs_top_13_long_wires.rst``
+   * - pcs_lane 08
+     - GDS of run 07, whole sign-off with the partition's own bench (SIGNOFF PASS)
+     - +28.3 / 0
+     - +27.8 / +8.7 (func); +27.8 / +8.0 (shift)
+     - none; 0 router violations, 0 DRC
+     - 8,541
+     - 59,593
+     - ``bench_mutants.rst``
+   * - pcs_top 13
+     - GDS, whole sign-off (FAIL on sdc; open slack, electrical, ir)
+     - +7.1 / 0
+     - func met; shift -13.8 (fast), -1.9 (typical), client inputs
+     - none; 0 router violations, 0 DRC beyond stock
+     - 7,529 (top cells)
+     - 61,532 placed cells
+     - ``pcs_top_13_long_wires.rst``
 
 Early sign-off
 --------------

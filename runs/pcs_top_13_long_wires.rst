@@ -158,6 +158,31 @@ scan input pins, where a chain joins registers whose clocks differ. The clock sk
 offsets are trimmed on the global routes and move again in detailed routing. None of these was
 worked on in these runs.
 
+Run 13 whole sign-off
+---------------------
+
+Run 13 was built by ``make`` from synthesis at commit c0910aa (about 10 minutes at eight threads from
+the netlist) and judged by the sign-off command at commit 24a5452:
+
+::
+
+   SIGNOFF FAIL pcs_top (not signed off): 25 passed; failed: sdc; open: ir, slack, electrical
+   fail hold/shift/FF: -0.013796 ns (at least 0), client_rx_ready_7 to g_lane[7].u_client_rx.pin_data[14]$_DFFE_PP_/D; 76 of 19868 endpoints miss
+   fail slew/func/SS: 16 pins over; worst g_lane[4].u_lane/dsk_data0[6] 0.3294 ns (at most 0.32)
+   fail drop/VDD: 4.9793 % (at most 2), 34.9 mV at g_lane[5].u_lane (525.75, 95.58)
+   fail output_delay/shift: pma_tx_data_0[0], pma_tx_data_0[10], pma_tx_data_0[11] and 637 more: [0.8713, 2.371] ns against the mean clock arrival at SS (min at most 0, max at least 1.5)
+
+- Setup is met in every mode and corner (+7.1 ps at the slow corner), against -119.4 ps on run 09.
+- The sdc failure comes from the shift-mode change of run 12. The pma_tx_data outputs count from
+  scan_clk at the port, as their transmit clock does in func mode. The command wants every port budget
+  counted from the mean scan arrival. Counted from that mean, as on run 09, these outputs miss output
+  hold by 166 ps. The item is on the pending list. A delay ahead of the transmit trees in shift mode
+  alone would close the gap. It was not tried.
+- The drop rose from 4.60% (run 09 layout, same feed model) to 4.98%, because the partition's power now
+  comes from its own bench's traffic run (29.9 mW against 27.5 mW).
+- DRC found no marker beyond the stock block's on 478 of 2,387 windows, LVS passed, levels passed on
+  run pcs_lane 08.
+
 What was not run: the whole sign-off of the final layout is recorded in ``runs/signoff.csv`` and
 the README. Runs 10, 11 and 12b were read only with our own extraction sessions. Their figures of
 hold and instances are not comparable to the sign-off command's.

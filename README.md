@@ -6,7 +6,7 @@ RS(528,514)). The design has two levels: the lane partition `pcs_lane`, hardened
 times, and the top `pcs_top`, which holds the 32 deskew and delay-buffer SRAMs, the 128GFC aligners and
 distributors, the client port registers and the APB slave.
 
-![pcs_top floorplan with partitions, SRAMs, standard cells and clock nets, run pcs_top 09](doc/layout_top_floorplan.png)
+![pcs_top floorplan with partitions, SRAMs, standard cells and clock nets, run pcs_top 13](doc/layout_top_floorplan.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings with their tests are in
@@ -16,45 +16,49 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 `pcs_lane` is signed off: the sign-off command gives SIGNOFF PASS with all 27 checks passing on the
-routed partition (run pcs_lane 07). `pcs_top` is not signed off. Its whole sign-off run stands in the
-table below with the checks that still fail, each of which is on the pending list
-([signoff/pending](signoff/pending)) with its figure and cause. The RTL is frozen at commit 55b8277
-(outlines in the plan's Status section). Figures of the top rest on the partition's timing views and on
-the typical-only SRAM views, so they are estimates.
+routed partition (run pcs_lane 08), whose design bench is now its own testbench. `pcs_top` is not
+signed off. Its whole sign-off run stands in the table below with the checks that still fail, each of
+which is on the pending list ([signoff/pending](signoff/pending)) with its figure and cause. The RTL
+is frozen at commit 55b8277 (outlines in the plan's Status section). Figures of the top rest on the
+partition's timing views and on the typical-only SRAM views, so they are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sign-off command, `pcs_lane` | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | pcs_lane 07 | dadf838 |
-| sign-off command, `pcs_top` | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; open (pending list): slack, electrical, ir; clocks and levels failed only on pending rows that no longer covered anything (port skew now passes in both modes, and the partition's GDS is the one its PASS run judged), rows removed after the run | pcs_top 09 | 9a2e8e5 |
-| setup at the slow corner with 5% OCV, `pcs_lane` (sign-off command, extracted) | met in every mode and corner | +28.3 ps (func, slow); shift +1,638 ps | pcs_lane 07 | dadf838 |
-| hold at the slow and fast corners, `pcs_lane` | met | +27.8 / +8.7 ps (func), +27.8 / +8.0 ps (shift) | pcs_lane 07 | dadf838 |
-| setup and hold, `pcs_top` (estimate on the partition's views and typical-only SRAMs) | met | setup -119.4 ps (func, slow) on register-bus paths to lane 7 and partition-to-distributor paths, 206 endpoints; hold met in func at every corner; in shift hold -8.0 ps at the client_rx_ready inputs (30 endpoints) and output hold -166.1 ps at the pma_tx_data ports (640 endpoints), missed | pcs_top 09 | 9a2e8e5 |
-| core_clk insertion at every flop and SRAM (late arrival with OCV, slow) | at most 595 ps | 305.7 ps inside the partition; 787.1 ps at the top's latest register, 634.5 ps at the earliest sink, missed | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
-| core_clk skew outside scheduled offsets (slow; fast reported) | at most 100 ps | partition 36.4 ps (fast 41.2); top 100.8 ps (fast 110.7), missed by 0.8 ps | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
-| lane clocks insertion and skew (slow) | 595 ps, 100 ps | partition rx 189.7 / 13.4 ps, tx 133.3 / 5.7 ps; top rx_clk_N up to 393.5 / 50.7 ps, tx_clk_Q up to 339.9 / 8.1 ps | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
-| scheduled offsets (slow; fast reported) | each at most 120 ps, met within 20 ps | partition -60 ps row off by 9.9 ps, -40 ps row by 18.3 ps (fast 16.3, 28.7); top SRAM rows built at -71 to -76 ps on average, worst pin off by 29.9 ps (fast 38.3), missed | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
-| hold-buffer area | under 8% (partition), 10% (top) | 2.3% (partition); 13.9% (top), missed | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
-| SLVT cells | at most 35% | 7.5% (partition), 12.7% (top) | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
-| static IR drop (sign-off command, bump feed points of the integration notes) | 1.0% partition, 2.0% top | 0.38% (partition); top: 5.95% (VDD) and 5.79% (VSS), missed (16.5% before the SRAM-band grid) | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
-| DRC, LVS, router violations | none beyond a stock block's | partition: 0 DRC markers beyond the stock block's (36 of 162 windows), LVS pass, 0 router violations; top: 0 DRC markers beyond the stock block's (342,429 stock markers, 478 of 2,387 windows), LVS pass, 0 router violations | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
+| sign-off command, `pcs_lane` | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | pcs_lane 08 | c0910aa |
+| sign-off command, `pcs_top` | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, LVS, equivalence, levels, clocks, crossings, mutants, coverage, gatesim, routing, power and the rest); open (pending list): slack, electrical, ir; failed: sdc, on the shift-mode budget of the pma_tx_data outputs, now on the pending list | pcs_top 13 | 24a5452 |
+| setup at the slow corner with 5% OCV, `pcs_lane` (sign-off command, extracted) | met in every mode and corner | +28.3 ps (func, slow); shift +1,638 ps | pcs_lane 08 | c0910aa |
+| hold at the slow and fast corners, `pcs_lane` | met | +27.8 / +8.7 ps (func), +27.8 / +8.0 ps (shift) | pcs_lane 08 | c0910aa |
+| setup and hold, `pcs_top` (estimate on the partition's views and typical-only SRAMs) | met | setup +7.1 ps (func, slow) and met in every mode and corner; hold met in func at every corner; in shift hold -13.8 ps at the fast corner and -1.9 ps at the typical at the client_rx_ready inputs (76 and 2 endpoints), missed | pcs_top 13 | 24a5452 |
+| core_clk insertion at every flop and SRAM (late arrival with OCV, slow) | at most 595 ps | 305.7 ps inside the partition; 787.5 ps at the top's latest register, 629.1 ps at the earliest sink, missed | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
+| core_clk skew outside scheduled offsets (slow; fast reported) | at most 100 ps | partition 36.4 ps (fast 41.2); top 106.6 ps (fast 76.6), missed | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
+| lane clocks insertion and skew (slow) | 595 ps, 100 ps | partition rx 189.7 / 13.4 ps, tx 133.3 / 5.7 ps; top rx_clk_N up to 425.1 / 48.2 ps, tx_clk_Q up to 342.4 / 8.1 ps | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
+| scheduled offsets (slow; fast reported) | each at most 120 ps, met within 20 ps | partition -60 ps row off by 9.9 ps, -40 ps row by 18.3 ps (fast 16.3, 28.7); top SRAM rows built at -71 to -74 ps on average, worst pin off by 20.2 ps (fast 26.8), missed | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
+| hold-buffer area | under 8% (partition), 10% (top) | 2.3% (partition); 19.26% (top), missed | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
+| SLVT cells | at most 35% | 7.5% (partition), 9.2% (top) | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
+| static IR drop (sign-off command, bump pads of the integration notes) | 1.0% partition, 2.0% top | 0.38% (partition); top: 4.98% (VDD) and 5.01% (VSS) with each bump fed over its 16 um pad, missed; the limit as read adds the specification's SRAM power to the register files' own Liberty power (pending list) | pcs_lane 08, pcs_top 13 | c0910aa, 24a5452 |
+| DRC, LVS, router violations | none beyond a stock block's | partition: 0 DRC markers beyond the stock block's, LVS pass, 0 router violations; top: 0 DRC markers beyond the stock block's (326,048 stock markers, 478 of 2,387 windows), LVS pass, 0 router violations | pcs_lane 08, pcs_top 13 | c0910aa, 24a5452 |
 | decoder latency, last symbol in to first corrected symbol out | at most 101 cycles (16 slices) | 98 cycles | `make decoder-bench` | 9a2e8e5 |
-| core cycles per corrected codeword at the client port, worst lane | at most 106 | 105.89 | testbench workload run | dadf838 |
-| coverage of lines and branches, all runs | 90% | top 99.9% / 99.3%, partition 99.8% / 99.2% | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
-| mutants caught (main, control draws) | 26 of 30, 14 of 20 | partition 28 of 30, 20 of 20; top 26 of 30, 17 of 20 | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
-| `pcs_lane` outline and utilization | 1:2, 58% | 86.4 x 172.8 um, 60.2% routed | pcs_lane 07 | dadf838 |
-| `pcs_top` outline and channels | 2.5:1, channels at most 12 um | 765 x 306 um, channels at most 10.08 um | pcs_top 09 | 9a2e8e5 |
-| routing layers | M1-M5 (partition), M1-M7 (top), power on M8-M9 | no signal net above M5 (partition) or M7 (top), supplies only on the planned layers | pcs_lane 07, pcs_top 09 | dadf838, 9a2e8e5 |
-| scan chains | at most 1,500 flops each, every chain shifts | 53 chains of 1,124 to 1,500 flops, each shifted with its measured length and inversion | `make scan-shift-top` | 9a2e8e5 |
-| no control output unknown after reset | four-state run | passes (`make xprop`, CI rehearsal) | `make xprop` | 9a2e8e5 |
-| flat timing across the hierarchy | met | not run on the final layouts (pending list); on the layouts of runs pcs_lane 06 and pcs_top 08 with the partition exceptions carried into every copy: func setup -249.1 ps, shift hold -118.2 ps, missed | `make flat-timing` | 4d5b152 |
-| cells | about 27,000 (partition), 16,000 (top) | 52,249 synthesized (partition); the top's own logic about 28,700; nothing padded or cut | pcs_lane 07 | dadf838 |
+| core cycles per corrected codeword at the client port, worst lane | at most 106 | 105.89 | testbench workload run | c0910aa |
+| coverage of lines and branches, all runs | 90% | top 99.9% / 99.3%, partition 99.4% / 98.4% (its own bench alone) | pcs_lane 08, pcs_top 13 | c0910aa, 24a5452 |
+| mutants caught (main, control draws) | 26 of 30, 14 of 20 | partition 27 of 30, 20 of 20 (its own bench alone); top 26 of 30, 17 of 20 | pcs_lane 08, pcs_top 13 | c0910aa, 24a5452 |
+| `pcs_lane` outline and utilization | 1:2, 58% | 86.4 x 172.8 um, 60.2% routed | pcs_lane 08 | c0910aa |
+| `pcs_top` outline and channels | 2.5:1, channels at most 12 um | 765 x 306 um, channels at most 10.08 um | pcs_top 13 | c0910aa |
+| routing layers | M1-M5 (partition), M1-M7 (top), power on M8-M9 | no signal net above M5 (partition) or M7 (top), supplies only on the planned layers | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
+| scan chains | at most 1,500 flops each, every chain shifts | 53 chains of 1,124 to 1,500 flops, each shifted with its measured length and inversion | `make scan-shift-top` on run pcs_top 13 | c0910aa |
+| no control output unknown after reset | four-state run | passes (`make xprop`, CI rehearsal) | `make xprop` | c0910aa |
+| flat timing across the hierarchy | met | func setup -267.0 ps (slow), func hold -5.2 ps (slow) and -21.1 ps (fast), shift hold -348.9 ps (slow) and -287.2 ps (fast), with the partition's exceptions carried into every copy, missed (pending list) | `make flat-timing` | c0910aa |
+| cells | about 27,000 (partition), 16,000 (top) | 52,249 synthesized (partition); the top's own logic about 28,700; nothing padded or cut | pcs_lane 08 | c0910aa |
 
 Run names refer to [runs/README.rst](runs/README.rst), where each run that decided something has its
-record. The partition's figures come from its routed layout as built by commit dadf838 and unchanged
-since; the top's from the commit named beside them. Our own clock, offset and hold reports had timed
-the extracted layouts without wire delay until commit 5234883, so the figures of earlier runs in the
-records (pcs_lane 06, pcs_top 08) are optimistic where they concern clocks. The pictures in `doc/` are
-written by `make images` from the routed DEFs of runs pcs_lane 07 and pcs_top 09.
+record. The partition's layout was built by commit dadf838 and is unchanged since; its own clock,
+offset, hold and SLVT figures come from that layout (run pcs_lane 07), and run pcs_lane 08 is the
+sign-off command's run on it at commit c0910aa. The top's figures come from run pcs_top 13, built by
+`make` at commit c0910aa and judged by the sign-off command at commit 24a5452, which changes only
+documents and the pending list; later commits change only documents and records. The pictures in
+`doc/` are written by `make images` from the routed DEFs of runs pcs_lane 07 and pcs_top 13.
+`make signoff` from a clean checkout was not rehearsed whole: its parts were run one by one as the
+table says. CI was rehearsed on a clean clone of commit c0910aa (15 steps passed in 19 minutes 45
+seconds).
 
 ## Using the repository
 
