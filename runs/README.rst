@@ -205,6 +205,14 @@ estimate. The last column of routed runs is the sign-off command's verdict.
      - 8,541
      - 59,593
      - ``bench_mutants.rst``
+   * - pcs_lane 08r
+     - GDS of run 07, whole sign-off with the release bars (SIGNOFF PASS, 28 checks)
+     - +28.3 / 0
+     - +27.8 / +8.7 (func); +27.8 / +8.0 (shift)
+     - none; 0 router violations, 0 DRC
+     - 8,541
+     - 59,593
+     - ``bench_mutants.rst``
    * - pcs_top 13
      - GDS, whole sign-off (FAIL on sdc; open slack, electrical, ir)
      - +7.1 / 0

@@ -16,7 +16,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 `pcs_lane` is signed off: the sign-off command gives SIGNOFF PASS with all 27 checks passing on the
-routed partition (run pcs_lane 08), whose design bench is now its own testbench. `pcs_top` is not
+routed partition (run pcs_lane 08), whose design bench is now its own testbench, and passes the
+release bars as well (run pcs_lane 08r). `pcs_top` is not
 signed off. Its whole sign-off run stands in the table below with the checks that still fail, each of
 which is on the pending list ([signoff/pending](signoff/pending)) with its figure and cause. The RTL
 is frozen at commit 55b8277 (outlines in the plan's Status section). Figures of the top rest on the
@@ -24,7 +25,7 @@ partition's timing views and on the typical-only SRAM views, so they are estimat
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sign-off command, `pcs_lane` | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | pcs_lane 08 | c0910aa |
+| sign-off command, `pcs_lane` | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass; with the release bars (`--release`) SIGNOFF PASS, 28 checks pass | pcs_lane 08, pcs_lane 08r | c0910aa, dde3557 |
 | sign-off command, `pcs_top` | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, LVS, equivalence, levels, clocks, crossings, mutants, coverage, gatesim, routing, power and the rest); open (pending list): slack, electrical, ir; failed: sdc, on the shift-mode budget of the pma_tx_data outputs, now on the pending list | pcs_top 13 | 24a5452 |
 | setup at the slow corner with 5% OCV, `pcs_lane` (sign-off command, extracted) | met in every mode and corner | +28.3 ps (func, slow); shift +1,638 ps | pcs_lane 08 | c0910aa |
 | hold at the slow and fast corners, `pcs_lane` | met | +27.8 / +8.7 ps (func), +27.8 / +8.0 ps (shift) | pcs_lane 08 | c0910aa |
