@@ -183,6 +183,16 @@ the netlist) and judged by the sign-off command at commit 24a5452:
 - DRC found no marker beyond the stock block's on 478 of 2,387 windows, LVS passed, levels passed on
   run pcs_lane 08.
 
+Shift mode across the partition boundary
+----------------------------------------
+
+The partition's timing views are written in func mode. In the top's shift mode the timer therefore
+clocks the partitions' registers from their functional clock pins, which the top's domain muxes feed
+with scan_clk, while in silicon the partitions' own muxes take scan_clk from their scan_clk pin. Only
+flat timing sees the second: there the partitions' registers arrive some 250 ps before the top's core
+registers, whose delayed branch sets the mean, and shift hold misses by 348.9 ps. A delay of scan_clk
+ahead of the partitions' scan_clk pins would align them; it was not tried in these runs.
+
 What was not run: the whole sign-off of the final layout is recorded in ``runs/signoff.csv`` and
 the README. Runs 10, 11 and 12b were read only with our own extraction sessions. Their figures of
 hold and instances are not comparable to the sign-off command's.
