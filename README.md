@@ -58,8 +58,8 @@ sign-off command's run on it at commit c0910aa. The top's figures come from run 
 documents and the pending list; later commits change only documents and records. The pictures in
 `doc/` are written by `make images` from the routed DEFs of runs pcs_lane 07 and pcs_top 13.
 `make signoff` from a clean checkout was not rehearsed whole: its parts were run one by one as the
-table says. CI was rehearsed on a clean clone of commit c0910aa (15 steps passed in 19 minutes 45
-seconds).
+table says. CI was rehearsed on clean clones of commits c0910aa (15 steps passed in 19 minutes 45
+seconds) and 0b92631 (15 steps passed in 13 minutes 25 seconds).
 
 ## Using the repository
 
