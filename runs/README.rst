@@ -213,6 +213,14 @@ estimate. The last column of routed runs is the sign-off command's verdict.
      - 8,541
      - 59,593
      - ``bench_mutants.rst``
+   * - pcs_lane 09
+     - GDS with the output buffers at the pins, whole sign-off with --record (SIGNOFF PASS)
+     - +40.4 / 0
+     - +30.6 / +11.5 (func); +30.6 / +9.4 (shift)
+     - none; 0 router violations, 0 DRC
+     - 8,539
+     - 60,594
+     - ``pcs_lane_09_port_buffers.rst``
    * - pcs_top 13
      - GDS, whole sign-off (FAIL on sdc; open slack, electrical, ir)
      - +7.1 / 0

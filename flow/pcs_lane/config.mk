@@ -43,6 +43,10 @@ export SCAN_CHAINS = 6
 export SCAN_CHAIN_MAX = 1500
 
 # REPAIR
+# Output buffers far from their pins are moved to them before the first repair.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/lane_port_buffers.tcl
+export MAX_PORT_BUFFER_DISTANCE = 10
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 5
 export TNS_END_PERCENT = 100
