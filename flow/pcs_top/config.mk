@@ -98,6 +98,8 @@ export PARTITION_MASTER = pcs_lane
 export PARTITION_CLOCKS ?= $(LANE_VIEWS)/clocks_slow.txt
 export CLOCK_BALANCE_TCL = $(FLOW_SCRIPTS)/clock_balance.tcl
 export SHIFT_ALIGNED_CLOCKS = apb_clk
+# In shift the partitions' clock pins and their scan_clk pins are brought to one arrival.
+export SCAN_CLOCK = scan_clk
 export CLOCK_OFFSETS = $(PROJECT)/constraints/clock_offsets.csv
 export FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl

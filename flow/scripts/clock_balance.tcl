@@ -103,5 +103,78 @@ if {[info exists ::env(SHIFT_ALIGNED_CLOCKS)] && [dict exists $::clock_branches 
     unset ::delay_location
   }
 }
+
+# SCAN CLOCK AT THE PARTITIONS
+# In shift a partition's registers take scan_clk from its own scan_clk pin, through its domain
+# muxes, while its timing views (written in func mode) clock them from its core_clk, rx_clk and
+# tx_clk pins. Those pins carry scan_clk too in shift, through this level's domain muxes and trees,
+# and came 100 to 330 ps apart (run pcs_top 13): flat timing then missed shift hold by 349 ps. So
+# every partition clock pin, and the scan_clk pin, is brought in shift to the latest core_clk pin.
+# The receive and transmit clocks are delayed at their mux's scan input alone, which func mode does
+# not use, and the scan_clk pins on their own nets.
+if {[info exists ::env(PARTITION_MASTER)] && [info exists ::env(SCAN_CLOCK)]} {
+  set scan_clock $::env(SCAN_CLOCK)
+  set partitions [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER) ? $inst : [continue]} }]
+  set target [tcl::mathfunc::max {*}[lmap inst $partitions { clock_arrival [[$inst findITerm core_clk] getName] $scan_clock }]]
+  puts [format "%s: latest partition core_clk pin at %.1f ps" $scan_clock $target]
+
+  # Domain mux above a partition pin, through the tree's buffers
+  proc driving_mux {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+      set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? [$other getInst] : [continue]} }]
+      if {[llength $drivers] != 1} { error "no single driver on [$net getName]" }
+      set inst [lindex $drivers 0]
+      if {![string match BUF* [[$inst getMaster] getName]]} { return $inst }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+
+  set mux_pins {}
+  foreach inst $partitions {
+    foreach port {rx_clk tx_clk} {
+      set iterm [$inst findITerm $port]
+      dict lappend mux_pins [[driving_mux $iterm] getName] [$iterm getName]
+    }
+  }
+  dict for {mux_name pins} $mux_pins {
+    set mux [$block findInst $mux_name]
+    set scan_inputs {}
+    foreach iterm [$mux getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {![catch {clock_arrival [$iterm getName] $scan_clock}]} { lappend scan_inputs $iterm }
+    }
+    if {![llength $scan_inputs]} { error "$mux_name has no $scan_clock input" }
+    set tag [regsub -all {[^A-Za-z0-9]} $mux_name _]
+    set gather [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] clock_scan_$tag]
+    $gather setLocation {*}[$mux getLocation]
+    $gather setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_scan_${tag}_net]
+    $net setSigType CLOCK
+    [$gather findITerm A] connect [[lindex $scan_inputs 0] getNet]
+    foreach iterm $scan_inputs {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$gather findITerm Y] connect $net
+    estimate_parasitics -placement
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin $scan_clock }]]
+    puts [format "%s: %d partition pins up to %.1f ps" $mux_name [llength $pins] $latest]
+    if {$target - $latest >= $tolerance} {
+      set ::delay_location [$mux getLocation]
+      delay_pin [$gather findITerm A] $scan_clock [expr {$target - $latest}] $delay_master scan_$tag
+      unset ::delay_location
+    }
+  }
+
+  foreach inst $partitions {
+    set iterm [$inst findITerm $scan_clock]
+    set arrival [clock_arrival [$iterm getName] $scan_clock]
+    if {$target - $arrival < $tolerance} continue
+    set ::delay_location [list [[$iterm getBBox] xMin] [expr {[[$inst getBBox] yMax] + 300}]]
+    delay_pin $iterm $scan_clock [expr {$target - $arrival}] $delay_master [regsub -all {[^A-Za-z0-9]} [$inst getName] _]_scan
+    unset ::delay_location
+  }
+}
 detailed_placement
 estimate_parasitics -placement
