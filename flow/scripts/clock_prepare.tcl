@@ -178,6 +178,44 @@ if {[info exists ::env(PARTITION_MASTER)]} {
     }
   }
 
+  # SCAN CLOCK INTO THE CORE MUX
+  # The core clock's mux stands at the core_clk pin, near the scan_clk pin, but the builder's tree
+  # for scan_clk reached it after 300 ps at the slow corner, balanced with the far lanes' muxes and
+  # the partitions' scan_clk pins. That path adds to every core register's insertion in shift, and
+  # its early and late spread (5% each way, without common path credit at the port budgets'
+  # reference) closed the hold window of the client inputs in shift (run pcs_top 14). So the core
+  # mux's scan inputs get a branch of their own straight from the port, and the builder's tree
+  # serves the rest; the step after the tree delays the rest to the core clock's partition pins.
+  set ::scan_core_branch ""
+  if {[info exists ::env(SCAN_CLOCK)] && [dict exists $::clock_branches core_clk]} {
+    set scan_root [clock_branch_root [$block findBTerm $::env(SCAN_CLOCK)]]
+    set core_root [$block findNet [lindex [dict get $::clock_branches core_clk] 0]]
+    set core_mux [[lindex [lmap iterm [$core_root getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+    set core_loads {}
+    set other_loads {}
+    foreach iterm [$scan_root getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[$iterm getInst] eq $core_mux} { lappend core_loads $iterm } else { lappend other_loads $iterm }
+    }
+    if {![llength $core_loads] || ![llength $other_loads]} { error "$::env(SCAN_CLOCK) does not reach the core clock mux [$core_mux getName] and other sinks" }
+    set driver [[lindex [lmap iterm [$scan_root getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+    foreach {kind loads location} [list core $core_loads [$core_mux getLocation] rest $other_loads [$driver getLocation]] {
+      set buffer [odb::dbInst_create $block $branch_master clock_branch_$::env(SCAN_CLOCK)_$kind]
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clock_$::env(SCAN_CLOCK)_$kind]
+      $net setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $scan_root
+      [$buffer findITerm Y] connect $net
+    }
+    set ::scan_core_branch [$scan_root getName]
+    puts "$::env(SCAN_CLOCK) split: [llength $core_loads] pins of the core clock mux, [llength $other_loads] other sinks"
+  }
+
   # The builder is given the nets to build on. From the clock roots it would treat the two branch
   # buffers as sinks and delay the top branch by the partitions' insertion from their timing views,
   # about 200 ps before either branch starts.
@@ -187,6 +225,10 @@ if {[info exists ::env(PARTITION_MASTER)]} {
       set name [get_name $clock]
       if {[dict exists $::clock_branches $name]} {
         lappend tree_nets clock_${name}_partitions clock_${name}_level
+        continue
+      }
+      if {$::scan_core_branch ne "" && $name eq $::env(SCAN_CLOCK)} {
+        lappend tree_nets clock_${name}_rest
         continue
       }
       foreach source [get_property $clock sources] {
