@@ -99,6 +99,44 @@ if {$verdict eq "FAIL"} {
   fail "$held exceptions in the flat design, not $expected"
 }
 
+# DOMAIN MUXES IN SHIFT
+# In shift the top drives scan_clk into each copy's functional clock pins as well as into its scan_clk
+# pin. The copy's domain mux is an OA222 with Y = (A1 | A2) & (B1 | B2) & (C1 | C2), where A2 and C1
+# take scan_clk, B2 and C2 the functional clock, A1 the inverted test_mode and B1 test_mode. With
+# test_mode at 1 that is Y = A2 & (C1 | C2), and since A2 and C1 are one net, the functional clock
+# cannot change Y. The timer does not see that the two pins are one net and clocks the copy's
+# registers through both inputs, so the functional inputs' arcs are disabled, on every copy.
+if {$mode eq "shift"} {
+  set disabled 0
+  foreach partition $partitions {
+    set copy [string map {[ \\[ ] \\]} [get_full_name $partition]]
+    foreach port {core_clk rx_clk tx_clk} {
+      set buffer_net [get_nets -quiet $copy/${port}_buffered]
+      set muxes {}
+      foreach pin [get_pins -quiet -of_objects $buffer_net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match OA222* [get_property $cell ref_name]]} continue
+        set name [string map {[ \\[ ] \\]} [get_full_name $cell]]
+        set scan_a [get_full_name [get_nets -of_objects [get_pins $name/A2]]]
+        set scan_c [get_full_name [get_nets -of_objects [get_pins $name/C1]]]
+        set func_b [get_full_name [get_nets -of_objects [get_pins $name/B2]]]
+        set func_c [get_full_name [get_nets -of_objects [get_pins $name/C2]]]
+        if {$scan_a ne $scan_c || $func_b ne $func_c} continue
+        dict set muxes $name 1
+      }
+      if {[dict size $muxes] != 1} {
+        fail "[dict size $muxes] domain muxes behind $copy/$port, not 1"
+        continue
+      }
+      set mux [lindex [dict keys $muxes] 0]
+      set_disable_timing -from B2 -to Y [get_cells $mux]
+      set_disable_timing -from C2 -to Y [get_cells $mux]
+      incr disabled
+    }
+  }
+  puts "functional clock inputs disabled at $disabled domain muxes of [llength $partitions] copies"
+}
+
 # PARASITICS
 read_spef $top_out/parasitics/$extraction.spef
 source $::env(PARTITION_SPEF_READER)
