@@ -136,9 +136,17 @@ below as the block's own insertion.
 Each clock that reaches partition pins is split below its mux into a partition branch and a top
 branch. The top branch of ``core_clk`` is delayed at its root so that the top's registers arrive with
 the partitions' registers (partition pin plus the partition's own insertion), and ``apb_clk`` is
-delayed to the same point so that the APB port registers sit with the rest in shift. Estimates from
-the routed layout of run pcs_top 13 (commit c0910aa), read with extracted wires, late arrival with
-5% OCV; they rest on the partition's abstract and the typical-only register-file views.
+delayed to the same point so that the APB port registers sit with the rest in shift.
+
+In shift the core mux takes ``scan_clk`` on a short branch of its own from the pin. The other muxes
+and the partitions' ``scan_clk`` pins hang on a tree of their own, and chains at the receive and
+transmit muxes' scan inputs and at each partition's ``scan_clk`` pin bring every partition clock pin
+to the arrival of the latest partition ``core_clk`` pin. A partition's registers take ``scan_clk``
+from its own ``scan_clk`` pin in shift, while its timing views clock them from its functional clock
+pins, so both must arrive together. These chains do not act in functional mode.
+
+Estimates from the routed layout of run pcs_top 15 (commit ee3a493), read with extracted wires, late
+arrival with 5% OCV; they rest on the partition's abstract and the typical-only register-file views.
 
 .. list-table::
    :header-rows: 1
@@ -152,28 +160,28 @@ the routed layout of run pcs_top 13 (commit c0910aa), read with extracted wires,
      - skew fast, ps
    * - ``core_clk``
      - west, north-west corner
-     - 629 to 788
-     - 107
-     - 412 to 505
-     - 77
+     - 632 to 794
+     - 102
+     - 421 to 504
+     - 78
    * - ``rx_clk_N``
      - south, under lane N
-     - 287 to 425
-     - 15 to 48
-     - 179 to 291
-     - 18 to 53
+     - 315 to 380
+     - 23 to 64
+     - 201 to 262
+     - 13 to 45
    * - ``tx_clk_Q``
      - south, under lane 4Q
-     - 324 to 342
-     - 6 to 8
-     - 209 to 218
-     - 4
+     - 320 to 343
+     - 8 to 11
+     - 207 to 220
+     - 6 to 7
    * - ``apb_clk``
      - west
-     - 763 to 799
-     - 37
-     - 431 to 468
-     - 36
+     - 733 to 755
+     - 22
+     - 418 to 438
+     - 21
    * - ``scan_clk``
      - west
      - not reported
@@ -181,10 +189,10 @@ the routed layout of run pcs_top 13 (commit c0910aa), read with extracted wires,
      - not reported
      -
 
-Inside the partition, from its own pins, the insertion is 222 to 306 ps for ``core_clk``, 157 to 190 ps
-for ``rx_clk`` and 110 to 133 ps for ``tx_clk`` at the slow corner (run pcs_lane 07). The specification
+Inside the partition, from its own pins, the insertion is 213 to 288 ps for ``core_clk``, 205 to 217 ps
+for ``rx_clk`` and 125 to 133 ps for ``tx_clk`` at the slow corner (run pcs_lane 09). The specification
 limits insertion to 595 ps and skew outside the scheduled offsets to 100 ps: ``core_clk`` misses the
-insertion limit by 193 ps and the skew limit by 6.6 ps at the top, as the pending list says.
+insertion limit by 199 ps and the skew limit by 1.5 ps at the top, as the pending list says.
 
 Scheduled offsets
 -----------------
@@ -206,23 +214,23 @@ mean of the row's pins, the error that of its worst pin):
    * - ``pcs_lane``
      - solver broadcast registers (``u_decoder.u_kes.discrepancy``)
      - -60
-     - -67.3 (-9.9)
-     - -44.2 (16.3)
+     - -64.4 (-7.4)
+     - -40.8 (19.7)
    * - ``pcs_lane``
      - encoder input registers (``u_marker_insert.msg_data``)
      - -40
-     - -38.8 (18.3)
-     - -19.6 (28.7)
+     - -46.7 (-10.2)
+     - -25.6 (17.7)
    * - ``pcs_top``
      - delay-buffer register files, read and write clocks
      - -80
-     - -70.8 (18.2)
-     - -63.5 (26.8)
+     - -70.5 (19.7)
+     - -56.3 (31.5)
    * - ``pcs_top``
      - deskew register files, read clocks
      - -80
-     - -73.8 (20.2)
-     - -65.7 (23.8)
+     - -76.1 (18.1)
+     - -60.2 (29.5)
 
 A built offset shrinks at the fast corner, because it is built from cell and wire delays that all
 shrink. No offset reaches outside the block: the chip sees only the insertion above.

@@ -229,6 +229,22 @@ estimate. The last column of routed runs is the sign-off command's verdict.
      - 7,529 (top cells)
      - 61,532 placed cells
      - ``pcs_top_13_long_wires.rst``
+   * - pcs_top 14
+     - GDS, partition pins aligned in shift, whole sign-off (FAIL on electrical's stale pending row and record; open slack, sdc, ir)
+     - +2.8 / 0
+     - func met; shift -26.7 (fast), client inputs
+     - none; 0 router violations
+     - 8,442 (top cells)
+     - not read
+     - ``pcs_top_14_shift_clock.rst``
+   * - pcs_top 15
+     - GDS, scan_clk into the core mux on its own branch, whole sign-off with --record
+     - +1.7 / 0
+     - +23.6 (worst over both modes and corners)
+     - none; 0 router violations
+     - 8,255 (top cells)
+     - not read
+     - ``pcs_top_14_shift_clock.rst``
 
 Early sign-off
 --------------
