@@ -203,9 +203,19 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
      - None needed: the discrepancy and encoder input registers are internal to the partition and sit behind
        other registers.
      - none
+   * - C9
+     - In shift the partitions' registers take scan_clk at their own scan_clk pin, 250 to 330 ps before
+       the partitions' functional clock pins that their timing views use, so the top's shift timing and
+       flat timing disagree (flat shift hold -348.9 ps, run pcs_top 13).
+     - high
+     - Every partition clock pin and scan_clk pin is brought to one arrival in shift by chains that act in
+       shift only, and the core mux takes scan_clk on a short branch of its own
+       (``flow/scripts/clock_balance.tcl``, ``flow/scripts/clock_prepare.tcl``).
+     - flat timing in shift (+16.9 ps slow, -41.0 ps fast at client outputs), sign-off hold in shift
+       (+23.6 ps, run pcs_top 15)
 
-The clock plan's revision (C rows) was reviewed the same way as the plan, against the requirements and
-the plan alone.
+The clock plan's revision (C1 to C8) was reviewed the same way as the plan, against the requirements and
+the plan alone. C9 came from the runs pcs_top 13 to 15, not from that review.
 
 The review also recomputed these and found that they close: the 128GFC receive and transmit schedules with
 two codewords in flight, the deskew FIFO (about 65 of 128 words), the transmit FIFO (about 16 of 32), the

@@ -375,9 +375,9 @@ of at least 16 um, for the IR figure to hold. ``scripts/bump_sources.py`` writes
 top's sign-off configuration.
 
 The IR limit of 3% is shared as 1.0% inside the partition and 2.0% at the top. The partition meets its
-share (0.38%, run pcs_lane 07). The check draws 501.5 mW in all:
+share (0.39%, run pcs_lane 09). On run pcs_top 15 the check draws 506.3 mW in all:
 
-- each partition at the power of its own sign-off run (27.53 mW), drawn at its M5 supply pins
+- each partition at the power of its own sign-off run (29.29 mW, run pcs_lane 09), drawn at its M5 supply pins
 - each register file at its Liberty power plus the sign-off limits' 2.0 mW per 128x64 and 1.2 mW per
   64x64 file, because ``power.macro_mw`` adds to what Liberty states
 - the top's own cells at the workload's activity
@@ -388,7 +388,8 @@ leakage, so at the workload a 128x64 file draws 6.21 mW and a 64x64 file (writte
 the specification's assumption of 2.0 and 1.2 mW a file comes to 51.2 mW. The limit as read therefore
 counts the register files at about four and a half times the power that the requirement assumes.
 
-The top reads 4.60% on VDD and 4.63% on VSS (run pcs_top 09, power and IR only, pad feed model), worst
+The sign-off command reads 4.89% on VDD and 4.92% on VSS on run pcs_top 15. On the layout of run
+pcs_top 09 (power and IR only, pad feed model) it read 4.60% on VDD and 4.63% on VSS, worst
 at the supply pins of lanes 1 and 7. The solver attaches a partition's current at the middle of each
 supply pin shape, so the whole lane current (39 mA a rail) runs along the partition's own 0.12 um M5
 straps to mid-height. The top's own cells and register files read at most 16.0 mV (2.29%). Our own

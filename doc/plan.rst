@@ -557,6 +557,14 @@ In the layout flow ``scan_clk`` is also a clock through every domain mux, exclus
 functional clocks, so that repair pads hold on the shift paths between functional domains, which are
 one clock domain in shift.
 
+In shift a partition's registers take ``scan_clk`` from its own ``scan_clk`` pin, but its timing views,
+written in func mode, clock them from its ``core_clk``, ``rx_clk`` and ``tx_clk`` pins, which carry
+``scan_clk`` too in shift through the top's muxes and trees. So after the tree, at the slow corner,
+chains at the receive and transmit muxes' scan inputs and at each partition's ``scan_clk`` pin bring all
+of these pins to the arrival of the latest partition ``core_clk`` pin. They act in shift only. The core
+mux takes ``scan_clk`` on a short branch of its own from the pin, not through the tree that reaches
+the far lanes' muxes, so shift adds little to the core registers' insertion (run pcs_top 15).
+
 The scheduled offsets stand in a table in the constraints folder with their reasons. The clock-tree stage
 reads it and builds each row after the tree as above. A report checks each offset at both corners. Each offset is at most 120 ps and is met within
 20 ps.

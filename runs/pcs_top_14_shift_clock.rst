@@ -131,8 +131,8 @@ on run 14 (3.9 ps).
 
 Run 15 comes from ``make`` at commit ee3a493, built in a folder of its own at eight threads and then
 moved into ``build/``. The sign-off command's slack and electrical checks alone (``--only``) passed on
-it before the whole run, so their pending rows went. The whole run with ``--record`` (53 min 7 s, at
-commit c61ff1c) gives SIGNOFF OPEN: 27 checks pass, and only ir and sdc fail, both on the pending list.
+it before the whole run, so their pending rows went. The whole run with ``--record`` (53 min 7 s, with the
+pending list as committed in 8c4d77d) gives SIGNOFF OPEN: 27 checks pass, and only ir and sdc fail, both on the pending list.
 
 .. code-block:: text
 

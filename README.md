@@ -16,50 +16,53 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 `pcs_lane` is signed off: the sign-off command gives SIGNOFF PASS with all 27 checks passing on the
-routed partition (run pcs_lane 08), whose design bench is now its own testbench, and passes the
-release bars as well (run pcs_lane 08r). `pcs_top` is not
-signed off. Its whole sign-off run stands in the table below with the checks that still fail, each of
-which is on the pending list ([signoff/pending](signoff/pending)) with its figure and cause. The RTL
-is frozen at commit 55b8277 (outlines in the plan's Status section). Figures of the top rest on the
-partition's timing views and on the typical-only SRAM views, so they are estimates.
+routed partition (run pcs_lane 09), judged with its own testbench. Its release-bar run (`--release`,
+SIGNOFF PASS with 28 checks) was made on the earlier layout of run pcs_lane 08 and has not been
+repeated. `pcs_top` is not signed off. Its whole sign-off run gives SIGNOFF OPEN: 27 checks pass, and
+the two that fail, static IR drop and the shift-mode budget of the pma_tx_data outputs (sdc), stand on
+the pending list ([signoff/pending](signoff/pending)) with their figures and causes, as do the own
+checks that miss. The RTL is frozen at commit 55b8277 (outlines in the plan's Status section).
+Figures of the top rest on the partition's timing views and on the typical-only SRAM views, so they
+are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sign-off command, `pcs_lane` | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass; with the release bars (`--release`) SIGNOFF PASS, 28 checks pass | pcs_lane 08, pcs_lane 08r | c0910aa, dde3557 |
-| sign-off command, `pcs_top` | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, LVS, equivalence, levels, clocks, crossings, mutants, coverage, gatesim, routing, power and the rest); open (pending list): slack, electrical, ir; failed: sdc, on the shift-mode budget of the pma_tx_data outputs, now on the pending list | pcs_top 13 | 24a5452 |
-| setup at the slow corner with 5% OCV, `pcs_lane` (sign-off command, extracted) | met in every mode and corner | +28.3 ps (func, slow); shift +1,638 ps | pcs_lane 08 | c0910aa |
-| hold at the slow and fast corners, `pcs_lane` | met | +27.8 / +8.7 ps (func), +27.8 / +8.0 ps (shift) | pcs_lane 08 | c0910aa |
-| setup and hold, `pcs_top` (estimate on the partition's views and typical-only SRAMs) | met | setup +7.1 ps (func, slow) and met in every mode and corner; hold met in func at every corner; in shift hold -13.8 ps at the fast corner and -1.9 ps at the typical at the client_rx_ready inputs (76 and 2 endpoints), missed | pcs_top 13 | 24a5452 |
-| core_clk insertion at every flop and SRAM (late arrival with OCV, slow) | at most 595 ps | 305.7 ps inside the partition; 787.5 ps at the top's latest register, 629.1 ps at the earliest sink, missed | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
-| core_clk skew outside scheduled offsets (slow; fast reported) | at most 100 ps | partition 36.4 ps (fast 41.2); top 106.6 ps (fast 76.6), missed | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
-| lane clocks insertion and skew (slow) | 595 ps, 100 ps | partition rx 189.7 / 13.4 ps, tx 133.3 / 5.7 ps; top rx_clk_N up to 425.1 / 48.2 ps, tx_clk_Q up to 342.4 / 8.1 ps | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
-| scheduled offsets (slow; fast reported) | each at most 120 ps, met within 20 ps | partition -60 ps row off by 9.9 ps, -40 ps row by 18.3 ps (fast 16.3, 28.7); top SRAM rows built at -71 to -74 ps on average, worst pin off by 20.2 ps (fast 26.8), missed | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
-| hold-buffer area | under 8% (partition), 10% (top) | 2.3% (partition); 19.26% (top), missed | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
-| SLVT cells | at most 35% | 7.5% (partition), 9.2% (top) | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
-| static IR drop (sign-off command, bump pads of the integration notes) | 1.0% partition, 2.0% top | 0.38% (partition); top: 4.98% (VDD) and 5.01% (VSS) with each bump fed over its 16 um pad, missed; the limit as read adds the specification's SRAM power to the register files' own Liberty power (pending list) | pcs_lane 08, pcs_top 13 | c0910aa, 24a5452 |
-| DRC, LVS, router violations | none beyond a stock block's | partition: 0 DRC markers beyond the stock block's, LVS pass, 0 router violations; top: 0 DRC markers beyond the stock block's (326,048 stock markers, 478 of 2,387 windows), LVS pass, 0 router violations | pcs_lane 08, pcs_top 13 | c0910aa, 24a5452 |
+| sign-off command, `pcs_lane` | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (figures recorded) | pcs_lane 09 | 9341d06 |
+| sign-off command, `pcs_top` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (slack, electrical, clocks, DRC, LVS, equivalence, levels, crossings, mutants, coverage, gatesim, routing, power and the rest); open (pending list): ir, sdc | pcs_top 15 | 8c4d77d |
+| setup at the slow corner with 5% OCV, `pcs_lane` (sign-off command, extracted) | met in every mode and corner | +40.4 ps (func, slow); shift +1,697 ps | pcs_lane 09 | 9341d06 |
+| hold at the slow and fast corners, `pcs_lane` | met | +30.6 / +11.5 ps (func), +30.6 / +9.4 ps (shift) | pcs_lane 09 | 9341d06 |
+| setup and hold, `pcs_top` (estimate on the partition's views and typical-only SRAMs) | met | setup +1.7 ps (func, slow), hold +23.6 ps (shift, fast), met in every mode and corner | pcs_top 15 | 8c4d77d |
+| slew and capacitance | Liberty's and the constraints' limits | met at both levels; the partition's outputs drive their pins from a buffer beside them (worst view transition 53.8 ps, 279.7 ps before) | pcs_lane 09, pcs_top 15 | 9341d06, 8c4d77d |
+| core_clk insertion at every flop and SRAM (late arrival with OCV, slow) | at most 595 ps | 288.4 ps inside the partition; 794.0 ps at the top's latest register, 632.0 ps at the earliest sink, missed | pcs_lane 09, pcs_top 15 | 9341d06, ee3a493 |
+| core_clk skew outside scheduled offsets (slow; fast reported) | at most 100 ps | partition 20.7 ps (fast 29.3); top 101.5 ps (fast 77.9), missed (76.9 ps on run pcs_top 14) | pcs_lane 09, pcs_top 15 | 9341d06, ee3a493 |
+| lane clocks insertion and skew (slow) | 595 ps, 100 ps | partition rx 216.9 / 11.6 ps, tx 132.8 / 7.8 ps; top rx_clk_N up to 380.2 / 64.4 ps, tx_clk_Q up to 342.8 / 11.2 ps | pcs_lane 09, pcs_top 15 | 9341d06, ee3a493 |
+| scheduled offsets (slow; fast reported) | each at most 120 ps, met within 20 ps | partition -60 ps row off by 7.4 ps, -40 ps row by 10.2 ps (fast 19.7, 17.7); top SRAM rows built at -70.5 to -76.1 ps on average, worst pin off by 19.7 ps (fast 31.5) | pcs_lane 09, pcs_top 15 | 9341d06, ee3a493 |
+| hold-buffer area | under 8% (partition), 10% (top) | 2.6% (partition); 25.53% (top), missed | pcs_lane 09, pcs_top 15 | 9341d06, ee3a493 |
+| SLVT cells | at most 35% | 8.7% (partition), 8.6% (top) | pcs_lane 09, pcs_top 15 | 9341d06, ee3a493 |
+| static IR drop (sign-off command, bump pads of the integration notes) | 1.0% partition, 2.0% top | 0.39% (partition); top: 4.89% (VDD) and 4.92% (VSS) with each bump fed over its 16 um pad, missed; the limit as read adds the specification's SRAM power to the register files' own Liberty power (pending list) | pcs_lane 09, pcs_top 15 | 9341d06, 8c4d77d |
+| DRC, LVS, router violations | none beyond a stock block's | both levels: 0 DRC markers beyond the stock block's, LVS pass, 0 router violations | pcs_lane 09, pcs_top 15 | 9341d06, 8c4d77d |
 | decoder latency, last symbol in to first corrected symbol out | at most 101 cycles (16 slices) | 98 cycles | `make decoder-bench` | 9a2e8e5 |
-| core cycles per corrected codeword at the client port, worst lane | at most 106 | 105.89 | testbench workload run | c0910aa |
-| coverage of lines and branches, all runs | 90% | top 99.9% / 99.3%, partition 99.4% / 98.4% (its own bench alone) | pcs_lane 08, pcs_top 13 | c0910aa, 24a5452 |
-| mutants caught (main, control draws) | 26 of 30, 14 of 20 | partition 27 of 30, 20 of 20 (its own bench alone); top 26 of 30, 17 of 20 | pcs_lane 08, pcs_top 13 | c0910aa, 24a5452 |
-| `pcs_lane` outline and utilization | 1:2, 58% | 86.4 x 172.8 um, 60.2% routed | pcs_lane 08 | c0910aa |
-| `pcs_top` outline and channels | 2.5:1, channels at most 12 um | 765 x 306 um, channels at most 10.08 um | pcs_top 13 | c0910aa |
-| routing layers | M1-M5 (partition), M1-M7 (top), power on M8-M9 | no signal net above M5 (partition) or M7 (top), supplies only on the planned layers | pcs_lane 07, pcs_top 13 | dadf838, c0910aa |
-| scan chains | at most 1,500 flops each, every chain shifts | 53 chains of 1,124 to 1,500 flops, each shifted with its measured length and inversion | `make scan-shift-top` on run pcs_top 13 | c0910aa |
-| no control output unknown after reset | four-state run | passes (`make xprop`, CI rehearsal) | `make xprop` | c0910aa |
-| flat timing across the hierarchy | met | func setup -267.0 ps (slow), func hold -5.2 ps (slow) and -21.1 ps (fast), shift hold -348.9 ps (slow) and -287.2 ps (fast), with the partition's exceptions carried into every copy, missed (pending list) | `make flat-timing` | c0910aa |
-| cells | about 27,000 (partition), 16,000 (top) | 52,249 synthesized (partition); the top's own logic about 28,700; nothing padded or cut | pcs_lane 08 | c0910aa |
+| core cycles per corrected codeword at the client port, worst lane | at most 106 | 105.89 | testbench workload run | 8c4d77d |
+| coverage of lines and branches, all runs | 90% | top 99.9% / 99.3%, partition 99.4% / 98.4% (its own bench alone) | pcs_lane 09, pcs_top 15 | 9341d06, 8c4d77d |
+| mutants caught (main, control draws) | 26 of 30, 14 of 20 | partition 27 of 30, 20 of 20 (its own bench alone); top 26 of 30, 17 of 20 | pcs_lane 09, pcs_top 15 | 9341d06, 8c4d77d |
+| `pcs_lane` outline and utilization | 1:2, 58% | 86.4 x 172.8 um, 60.2% routed | pcs_lane 09 | 9341d06 |
+| `pcs_top` outline and channels | 2.5:1, channels at most 12 um | 765 x 306 um, channels at most 10.08 um | pcs_top 15 | ee3a493 |
+| routing layers | M1-M5 (partition), M1-M7 (top), power on M8-M9 | no signal net above M5 (partition) or M7 (top), supplies only on the planned layers | pcs_lane 09, pcs_top 15 | 9341d06, ee3a493 |
+| scan chains | at most 1,500 flops each, every chain shifts | 53 chains of 1,124 to 1,500 flops, each shifted with its measured length and inversion | `make scan-shift-top` on run pcs_top 15 | ee3a493 |
+| no control output unknown after reset | four-state run | passes (`make xprop`, CI rehearsal) | `make xprop` | 4786286 |
+| flat timing across the hierarchy | met | func setup -86.8 ps (slow), func hold -17.5 ps (fast), shift hold +16.9 ps (slow) and -41.0 ps (fast), with the partition's exceptions carried into every copy, missed (pending list) | `make flat-timing` on runs pcs_lane 09 and pcs_top 15 | c61ff1c |
+| cells | about 27,000 (partition), 16,000 (top) | 52,249 synthesized (partition); the top's own logic about 29,900 synthesized; nothing padded or cut | pcs_lane 09, pcs_top 15 | 9341d06, 8c4d77d |
 
 Run names refer to [runs/README.rst](runs/README.rst), where each run that decided something has its
-record. The partition's layout was built by commit dadf838 and is unchanged since; its own clock,
-offset, hold and SLVT figures come from that layout (run pcs_lane 07), and run pcs_lane 08 is the
-sign-off command's run on it at commit c0910aa. The top's figures come from run pcs_top 13, built by
-`make` at commit c0910aa and judged by the sign-off command at commit 24a5452, which changes only
-documents and the pending list; later commits change only documents and records. The pictures in
-`doc/` are written by `make images` from the routed DEFs of runs pcs_lane 07 and pcs_top 13.
-`make signoff` from a clean checkout was not rehearsed whole: its parts were run one by one as the
-table says. CI was rehearsed on clean clones of commits c0910aa (15 steps passed in 19 minutes 45
-seconds) and 0b92631 (15 steps passed in 13 minutes 25 seconds).
+record. The partition's layout is that of run pcs_lane 09, built by `make` and judged by the sign-off
+command at commit 9341d06. The top's layout is that of run pcs_top 15, built by `make` at commit
+ee3a493; the sign-off command judged it with the pending list of commit 8c4d77d, and the commits
+between change only the flat timing script, the pending list and documents. The own reports (clock,
+offsets, hold cells, SLVT, outline) were read on these layouts. The pictures in `doc/` are written by
+`make images` from the routed DEFs of runs pcs_lane 09 and pcs_top 15. CI was rehearsed on a clean
+clone of commit 4786286 (15 steps passed in 17 minutes 37 seconds, beside a whole sign-off run).
+`make signoff` from a clean checkout of commit 8c4d77d is reported in the run records when it has
+run; until then it has not been rehearsed whole.
 
 ## Using the repository
 
