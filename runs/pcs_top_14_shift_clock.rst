@@ -185,7 +185,8 @@ output with test_mode at 1):
      - -41.0
 
 The remaining misses are the flat design's own port reference (its mean takes in the copies'
-registers) at the client outputs, and a func setup path into lane 0's Chien-Forney registers. The scan
+registers) at the client outputs, and a func setup path from the top's ``cfg_mode_128[0]`` register into lane 0's Chien-Forney
+registers, a two-cycle path whose wire the top bounds only by the receive-clock readers' budget. The scan
 shift simulation (``make scan-shift-top``) passes through all 53 chains of run 15.
 
 Still open
