@@ -61,8 +61,10 @@ between change only the flat timing script, the pending list and documents. The 
 offsets, hold cells, SLVT, outline) were read on these layouts. The pictures in `doc/` are written by
 `make images` from the routed DEFs of runs pcs_lane 09 and pcs_top 15. CI was rehearsed on a clean
 clone of commit 4786286 (15 steps passed in 17 minutes 37 seconds, beside a whole sign-off run).
-`make signoff` from a clean checkout of commit 8c4d77d is reported in the run records when it has
-run; until then it has not been rehearsed whole.
+`make signoff` was rehearsed on a clean checkout of commit 8c4d77d (93 minutes): it rebuilt both
+levels with netlists identical to those of runs pcs_lane 09 and pcs_top 15 and reproduced every figure
+of this table that comes from them, and it ends with an error because the own checks marked missed here
+fail (runs/README.rst, Clean-checkout rehearsal).
 
 ## Using the repository
 
