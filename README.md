@@ -59,8 +59,9 @@ command at commit 9341d06. The top's layout is that of run pcs_top 15, built by 
 ee3a493; the sign-off command judged it with the pending list of commit 8c4d77d, and the commits
 between change only the flat timing script, the pending list and documents. The own reports (clock,
 offsets, hold cells, SLVT, outline) were read on these layouts. The pictures in `doc/` are written by
-`make images` from the routed DEFs of runs pcs_lane 09 and pcs_top 15. CI was rehearsed on a clean
-clone of commit 4786286 (15 steps passed in 17 minutes 37 seconds, beside a whole sign-off run).
+`make images` from the routed DEFs of runs pcs_lane 09 and pcs_top 15. CI was rehearsed on clean
+clones of commits 4786286 (15 steps passed in 17 minutes 37 seconds, beside a whole sign-off run) and
+5cee322 (15 steps passed in 12 minutes 50 seconds).
 `make signoff` was rehearsed on a clean checkout of commit 8c4d77d (93 minutes): it rebuilt both
 levels with netlists identical to those of runs pcs_lane 09 and pcs_top 15 and reproduced every figure
 of this table that comes from them, and it ends with an error because the own checks marked missed here
