@@ -11,6 +11,8 @@ PNR = $(OPENROAD_EXE) -exit -no_init
 export PNR_GLOBAL_ROUTE_TCL = $(CURDIR)/tools/pnr_global_route.tcl
 # Settings of this tool for the top's repairs from placement on (PRE_RESIZE_TCL).
 export PNR_TOP_SETTINGS_TCL = $(CURDIR)/tools/pnr_top_settings.tcl
+# Hold repair of the top's clock-tree stage (POST_CTS_TCL) before ends that miss the margin only.
+export PNR_HOLD_REPAIR_TCL = $(CURDIR)/tools/pnr_hold_repair.tcl
 # Repair of the routed top in the sign-off modes (PRE_FINAL_REPORT_TCL).
 export PNR_ROUTED_REPAIR_TCL = $(CURDIR)/tools/pnr_routed_repair.tcl
 
