@@ -82,6 +82,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PNR_GLOBAL_ROUTE_TCL)
 # that missed (13.1% of the area with those of the tree stage, run pcs_top 09b); the constraints
 # already carry 8 ps of hold uncertainty.
 export HOLD_SLACK_MARGIN = 4
+# Delay cells that the flow's don't-use list bars (as all *xp* cells), open to hold repair alone. A
+# HB4xp67 takes the area of a BUFx4 and adds several times its delay. Barred everywhere, hold took
+# 715 um2 of BUFx2 and BUFx4 cells (run pcs_top 21); open to every repair, setup repair after
+# placement had taken 7,300 HB1xp67 as plain buffers, 3,800 of them left at the end (run pcs_top 20).
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
@@ -111,5 +116,8 @@ export CLOCK_OFFSET_TCL = $(FLOW_SCRIPTS)/clock_offsets.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_trim.tcl
 
 # FINAL REPORT
-# The routed layout is repaired in both sign-off modes before the final database is written.
+# The routed layout is repaired in both sign-off modes before the final database is written. Hold
+# cells that the routed layout does not need are taken out first, as long as each path keeps this
+# much hold slack in both modes and at both corners (hold_trim.tcl); the repair's own margin is 4 ps.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_finish.tcl
+export HOLD_TRIM_KEEP = 15

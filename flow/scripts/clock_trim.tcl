@@ -1,10 +1,15 @@
 # CLOCK TRIM AFTER GLOBAL ROUTE
-# The branch balance and the SRAM offsets were built on placement estimates. Read with the global
-# routes' parasitics, the partition pins came about 35 ps later and the top's registers 30 ps sooner,
-# and the SRAM clocks up to 60 ps early (run pcs_top 09b). So both are measured again here, with the
-# global routes, and trimmed by adding buffers to, or taking them from, the chains at the top branch's
-# root and at the SRAM clock pins. Each change is sized with placement estimates, which see the
-# difference a buffer makes as well as the routes do. The changed nets are then routed again.
+# The SRAM offsets were built on placement estimates. Read with the global routes' parasitics, the
+# SRAM clocks came up to 60 ps early (run pcs_top 09b), so they are measured again here, with the
+# global routes, and trimmed by adding buffers to, or taking them from, the chains at the SRAM clock
+# pins. The branch balance (partition pins against the top's registers) is measured again too, but
+# with placement estimates: on run pcs_top 15 the global routes put the partition pins 45 to 52 ps
+# later than placement did and the top's registers 8 ps later, so the trim delayed the top's branch
+# by 64 ps; the extracted routed layout then had the top's registers 59 ps after the partitions'
+# (mean 769.6 ps against pins at 424.8 to 439.5 ps plus 280.3 ps inside), where placement
+# estimates had read the same branches 10 ps apart and both about 36 to 40 ps early. That trim
+# alone set core_clk's insertion (794.0 ps) and skew (101.5 ps) there. Each change is sized with
+# placement estimates. The changed nets are then routed again.
 source [file join [file dirname [info script]] clock_chains.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -55,25 +60,39 @@ proc register_arrivals {clock} {
   return $arrivals
 }
 
-# MEASURE WITH THE GLOBAL ROUTES
+# MEASURE
+# The branches with placement estimates, for the trim; with the global routes, for the mean arrival
+# that the SRAM clock pins are trimmed against, since those pins are measured with the global routes.
+proc measure_branches {} {
+  set measured {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clock_branch_(.+)_level$} [$inst getName] -> clock]} continue
+    set partition_buffer [[ord::get_db_block] findInst clock_branch_${clock}_partitions]
+    set pins [branch_partition_pins $partition_buffer]
+    if {![llength $pins]} { error "no partition pins below clock_branch_${clock}_partitions" }
+    set pin_arrivals [lmap iterm $pins { clock_arrival [$iterm getName] $clock }]
+    set levels [register_arrivals $clock]
+    dict set measured $clock [list $inst $pins $pin_arrivals [dict size $levels] [::clock_arrival::mean $levels]]
+  }
+  return $measured
+}
+estimate_parasitics -placement
+set placed [measure_branches]
 estimate_parasitics -global_routing
+set routed [measure_branches]
 set plans {}
-foreach inst [$block getInsts] {
-  if {![regexp {^clock_branch_(.+)_level$} [$inst getName] -> clock]} continue
-  set partition_buffer [$block findInst clock_branch_${clock}_partitions]
-  set pins [branch_partition_pins $partition_buffer]
-  if {![llength $pins]} { error "no partition pins below clock_branch_${clock}_partitions" }
-  set port [[lindex $pins 0] getMTerm]
-  set port [$port getName]
-  set pin_arrivals [lmap iterm $pins { clock_arrival [$iterm getName] $clock }]
-  set latest [tcl::mathfunc::max {*}$pin_arrivals]
+dict for {clock figures} $placed {
+  lassign $figures inst pins pin_arrivals level_count level_mean
+  set port [[[lindex $pins 0] getMTerm] getName]
   set inside [dict get $partition_insertion $port]
-  set levels [register_arrivals $clock]
-  set level_mean [::clock_arrival::mean $levels]
+  set latest [tcl::mathfunc::max {*}$pin_arrivals]
   set gap [expr {$level_mean - ($latest + $inside)}]
-  puts [format "%s: with global routes, top registers %.1f ps, partition pins %.1f to %.1f ps, partition registers %.1f ps after them, gap %.1f ps" \
+  lassign [dict get $routed $clock] - - routed_pins - routed_mean
+  puts [format "%s: with placement estimates, top registers %.1f ps, partition pins %.1f to %.1f ps, partition registers %.1f ps after them, gap %.1f ps" \
     $clock $level_mean [tcl::mathfunc::min {*}$pin_arrivals] $latest $inside $gap]
-  lappend plans [list $clock $inst $partition_buffer $gap $pins $pin_arrivals $inside [dict size $levels] $level_mean [dict get $partition_sinks $port]]
+  puts [format "%s: with global routes, top registers %.1f ps, partition pins %.1f to %.1f ps" \
+    $clock $routed_mean [tcl::mathfunc::min {*}$routed_pins] [tcl::mathfunc::max {*}$routed_pins]]
+  lappend plans [list $clock $inst $gap $pins $pin_arrivals $inside $level_count $routed_mean $routed_pins [dict get $partition_sinks $port]]
 }
 
 # SRAM offset pins, measured against the mean of every sink as the offset report takes it
@@ -96,17 +115,20 @@ global_route -start_incremental
 estimate_parasitics -placement
 set means {}
 foreach plan $plans {
-  lassign $plan clock level_buffer partition_buffer gap pins pin_arrivals inside level_count level_mean per_partition
-  # Partition pins to the latest of them, as the global routes give it
+  lassign $plan clock level_buffer gap pins pin_arrivals inside level_count routed_mean routed_pins per_partition
+  # Partition pins to the latest of them
   set latest [tcl::mathfunc::max {*}$pin_arrivals]
+  set added {}
   foreach iterm $pins arrival $pin_arrivals {
-    if {$latest - $arrival < $tolerance} continue
+    if {$latest - $arrival < $tolerance} {
+      lappend added 0.0
+      continue
+    }
     set pin_box [$iterm getBBox]
     set ::delay_location [list [$pin_box xMin] [expr {[[[$iterm getInst] getBBox] yMax] + 300}]]
-    delay_pin $iterm $clock [expr {$latest - $arrival}] $trim_master [regsub -all {[^A-Za-z0-9]} [$iterm getName] _]
+    lappend added [delay_pin $iterm $clock [expr {$latest - $arrival}] $trim_master [regsub -all {[^A-Za-z0-9]} [$iterm getName] _]]
     unset ::delay_location
   }
-  set pin_arrivals [lmap arrival $pin_arrivals { expr {$latest} }]
 
   set moved 0.0
   if {$gap < -$tolerance} {
@@ -116,10 +138,11 @@ foreach plan $plans {
   } elseif {$gap > $tolerance} {
     set moved [expr {-[undelay_pin [$level_buffer findITerm A] $clock $gap]}]
   }
-  set total [expr {$level_count * ($level_mean + $moved)}]
-  foreach arrival $pin_arrivals { set total [expr {$total + $per_partition * ($arrival + $inside)}] }
-  dict set means $clock [expr {$total / ($level_count + $per_partition * [llength $pin_arrivals])}]
-  puts [format "%s: top branch moved by %.1f ps, mean of every sink %.1f ps" $clock $moved [dict get $means $clock]]
+  # The mean of every sink as the global routes read it, with the moves made here
+  set total [expr {$level_count * ($routed_mean + $moved)}]
+  foreach arrival $routed_pins delay $added { set total [expr {$total + $per_partition * ($arrival + $delay + $inside)}] }
+  dict set means $clock [expr {$total / ($level_count + $per_partition * [llength $routed_pins])}]
+  puts [format "%s: top branch moved by %.1f ps, mean of every sink %.1f ps with global routes" $clock $moved [dict get $means $clock]]
 }
 
 # Each SRAM's pins of one target hang on a driver of its own, and its chain ends at the driver.
@@ -157,9 +180,9 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 foreach plan $plans {
-  lassign $plan clock level_buffer partition_buffer gap pins
+  lassign $plan clock level_buffer gap pins
   set levels [register_arrivals $clock]
   set pin_arrivals [lmap iterm $pins { clock_arrival [$iterm getName] $clock }]
-  puts [format "%s: after the trim, top registers %.1f ps, partition pins up to %.1f ps" \
+  puts [format "%s: after the trim, with global routes, top registers %.1f ps, partition pins up to %.1f ps" \
     $clock [::clock_arrival::mean $levels] [tcl::mathfunc::max {*}$pin_arrivals]]
 }

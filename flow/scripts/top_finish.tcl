@@ -20,6 +20,17 @@ set_input_delay {*}$scan -min -10 [get_ports {client_rx_ready_* client_tx_data_*
 set_mode func
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 
+# DON'T-USE CELLS
+# The flow bars its don't-use cells in its own stages, but not in this one, so the repairs below
+# would take weak cells as buffers. The delay cells stay open to them for hold (HOLD_DELAY_CELLS).
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+
+# HOLD CELLS TAKEN BACK
+# The earlier stages' hold cells that the routed layout does not need come out first
+# (hold_trim.tcl); the routed repair below mends any path that then misses.
+source [file join [file dirname [info script]] hold_trim.tcl]
+
 # ROUTED REPAIR
 # Setup, hold and slew are repaired on the extracted layout; each round is routed again and
 # places its own fillers.
