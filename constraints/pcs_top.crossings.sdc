@@ -39,8 +39,17 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk_*]
 
 # STATIC CONFIGURATION
 # Group mode and marker period change only inside a group reset, which holds every reader in the
-# partitions in reset for 64 core cycles. Two rx periods, as in the partition. lane_id is tied and
-# needs no bound.
-set_max_delay 2768 -ignore_clock_latency -to [get_pins {g_lane*/cfg_*}]
+# partitions in reset for 64 core cycles: top_regs writes cfg_mode_128 and cfg_marker_period of a
+# group only in a cycle where that group's grp_rst is 1, grp_rst is 1 from reset, and it falls only
+# after its 64-cycle count (Kamnik-PCS ports and registers, Resets). The partition allows these
+# pins two core cycles (its constraints), and its timing view gives each pin the setup of its
+# single-cycle core_clk paths, so the same two cycles stand here. A bound of two rx periods on the
+# wire alone, as before, let the top's wire take what the partition's paths behind the pin needed:
+# flat timing of runs pcs_lane 09 and pcs_top 15 missed by 86.8 ps from u_top_regs.cfg_mode_128
+# into lane 0's Chien-Forney registers. lane_id is tied and needs no bound.
+set_multicycle_path -setup 2 -to [get_pins {g_lane*/cfg_*}]
+# The partition's receive and transmit readers take the same bits through their clocks' own
+# synchronizing stages: two rx periods on the wire, as in the partition.
+set_max_delay 2768 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins {g_lane*/cfg_*}] -to [get_clocks {rx_clk_* tx_clk_*}]
 # The bits are stable long before the readers leave reset, so no hold relation exists.
 set_false_path -hold -to [get_pins {g_lane*/cfg_*}]
