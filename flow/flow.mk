@@ -170,7 +170,7 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
 # sign-off modes (top_finish.tcl), so its hooks and the constraints are inputs too.
 TOP_FINISH_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(LANE_RESULTS)/6_final.gds \
   $(LANE_ABSTRACT)/pcs_lane.lef $(TOP_SRAM_LEFS) $(CURDIR)/flow/scripts/top_layer_rc.tcl \
-  $(CURDIR)/flow/scripts/top_finish.tcl $(CURDIR)/flow/scripts/hold_trim.tcl $(CURDIR)/flow/pcs_top/config.mk $(PNR_ROUTED_REPAIR_TCL) \
+  $(CURDIR)/flow/scripts/top_finish.tcl $(CURDIR)/flow/scripts/hold_trim.tcl $(CURDIR)/flow/scripts/offset_trim.tcl $(CURDIR)/flow/scripts/clock_chains.tcl $(CURDIR)/constraints/clock_offsets.csv $(CURDIR)/flow/pcs_top/config.mk $(PNR_ROUTED_REPAIR_TCL) \
   $(wildcard $(CURDIR)/constraints/pcs_top.*.sdc $(CURDIR)/constraints/d*.sdc $(CURDIR)/constraints/s*.sdc)
 
 TOP_CHECK = RESULTS_DIR=$(TOP_RESULTS) STAGE=3_place EXTRA_LEFS="$(LANE_ABSTRACT)/pcs_lane.lef $(TOP_SRAM_LEFS)" \

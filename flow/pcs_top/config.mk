@@ -121,3 +121,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_trim.tcl
 # much hold slack in both modes and at both corners (hold_trim.tcl); the repair's own margin is 4 ps.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_finish.tcl
 export HOLD_TRIM_KEEP = 15
+# Margins of the routed repair. With 5 and 4 ps, run pcs_top 22 ended at 0.0 ps setup and +4.5 ps
+# hold by the router's reading and at -2.4 ps and -0.03 ps (one endpoint each) by the sign-off
+# command's; with 10 and 4 ps, run pcs_top 27 at +11.8 ps and +4.3 ps, and at met and -3.9 ps (two
+# partition cfg pins in shift).
+export ROUTED_SETUP_MARGIN ?= 10
+export ROUTED_HOLD_MARGIN ?= 8
+# The flow passes its fill cells to the routing stage alone; the final report's repairs fill the
+# gaps they leave with the same cells.
+export FINISH_FILL_CELLS = $(FILL_CELLS)

@@ -186,16 +186,32 @@ if {[info exists ::env(PARTITION_MASTER)]} {
   # reference) closed the hold window of the client inputs in shift (run pcs_top 14). So the core
   # mux's scan inputs get a branch of their own straight from the port, and the builder's tree
   # serves the rest; the step after the tree delays the rest to the core clock's partition pins.
+  # The muxes of the clocks aligned to the core clock's registers (SHIFT_ALIGNED_CLOCKS) take
+  # scan_clk from the same branch, since their alignment is built on their functional clocks: through
+  # the builder's tree the APB port registers came 343 ps after the mean scan arrival (limit 250 ps,
+  # run pcs_top 22).
   set ::scan_core_branch ""
   if {[info exists ::env(SCAN_CLOCK)] && [dict exists $::clock_branches core_clk]} {
     set scan_root [clock_branch_root [$block findBTerm $::env(SCAN_CLOCK)]]
     set core_root [$block findNet [lindex [dict get $::clock_branches core_clk] 0]]
     set core_mux [[lindex [lmap iterm [$core_root getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+    set short_muxes [list $core_mux]
+    if {[info exists ::env(SHIFT_ALIGNED_CLOCKS)]} {
+      foreach clock $::env(SHIFT_ALIGNED_CLOCKS) {
+        set source [lindex [get_property [get_clocks $clock] sources] 0]
+        set root [clock_branch_root [$block findBTerm [get_full_name $source]]]
+        set mux [[lindex [lmap iterm [$root getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+        if {[lsearch -exact [lmap iterm [$scan_root getITerms] { $iterm getInst }] $mux] < 0} {
+          error "$::env(SCAN_CLOCK) does not reach the mux [$mux getName] of $clock"
+        }
+        lappend short_muxes $mux
+      }
+    }
     set core_loads {}
     set other_loads {}
     foreach iterm [$scan_root getITerms] {
       if {![$iterm isInputSignal]} continue
-      if {[$iterm getInst] eq $core_mux} { lappend core_loads $iterm } else { lappend other_loads $iterm }
+      if {[$iterm getInst] in $short_muxes} { lappend core_loads $iterm } else { lappend other_loads $iterm }
     }
     if {![llength $core_loads] || ![llength $other_loads]} { error "$::env(SCAN_CLOCK) does not reach the core clock mux [$core_mux getName] and other sinks" }
     set driver [[lindex [lmap iterm [$scan_root getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
@@ -213,7 +229,7 @@ if {[info exists ::env(PARTITION_MASTER)]} {
       [$buffer findITerm Y] connect $net
     }
     set ::scan_core_branch [$scan_root getName]
-    puts "$::env(SCAN_CLOCK) split: [llength $core_loads] pins of the core clock mux, [llength $other_loads] other sinks"
+    puts "$::env(SCAN_CLOCK) split: [llength $core_loads] pins of the core clock mux and the aligned clocks' muxes, [llength $other_loads] other sinks"
   }
 
   # The builder is given the nets to build on. From the clock roots it would treat the two branch

@@ -156,11 +156,13 @@ foreach entry $offset_pins {
   if {$driver eq "" || ![string match clock_sram_* [$driver getName]]} { error "[$iterm getName] is not driven by its macro driver" }
   if {![dict exists $by_driver [$driver getName]]} { dict set by_driver [$driver getName] [list $driver $clock $offset $arrival] }
 }
+# The routed layout reads these pins again and trims them (offset_trim.tcl).
+set aim_early 0.0
 set errors {}
 dict for {name entry} $by_driver {
   lassign $entry driver clock offset arrival
   if {![dict exists $means $clock]} { error "no mean for $clock at $name" }
-  set error [expr {$arrival - ([dict get $means $clock] + $offset)}]
+  set error [expr {$arrival - ([dict get $means $clock] + $offset - $aim_early)}]
   set moved 0.0
   if {$error < -$tolerance} {
     set ::delay_location [$driver getLocation]

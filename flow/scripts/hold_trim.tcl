@@ -12,6 +12,9 @@
 # twice. The nets that changed are routed again, and the routed repair that follows mends what
 # misses.
 set keep $::env(HOLD_TRIM_KEEP)
+if {![info exists ::env(FINISH_FILL_CELLS)] || $::env(FINISH_FILL_CELLS) eq ""} {
+  error "hold_trim.tcl: FINISH_FILL_CELLS names no fill cells"
+}
 set block [ord::get_db_block]
 set ::hold_trim_scenes [lmap scene [sta::scenes] { $scene name }]
 
@@ -137,6 +140,5 @@ set kept [expr {[tcl::mathop::+ 0 {*}[lmap chain $chains {llength $chain}]] - $r
 puts "Hold trim: [llength $chains] chains, $removed cells taken out, $kept kept, $unread on no timed path (kept), at least $keep ps kept in hand"
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
-if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
-  filler_placement $::env(FILL_CELLS)
-}
+# The cells' places are filled again: a row with a gap breaks its n-well off the taps.
+filler_placement $::env(FINISH_FILL_CELLS)

@@ -26,6 +26,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 
+# SCHEDULED OFFSETS
+# The offset pins are trimmed on the routed layout by threshold voltage alone (offset_trim.tcl).
+source [file join [file dirname [info script]] offset_trim.tcl]
+
 # HOLD CELLS TAKEN BACK
 # The earlier stages' hold cells that the routed layout does not need come out first
 # (hold_trim.tcl); the routed repair below mends any path that then misses.
@@ -35,3 +39,8 @@ source [file join [file dirname [info script]] hold_trim.tcl]
 # Setup, hold and slew are repaired on the extracted layout; each round is routed again and
 # places its own fillers.
 source $::env(PNR_ROUTED_REPAIR_TCL)
+
+# FILL
+# The routed repair's rounds take cells out and put others in; every gap it leaves is filled, since a
+# row with a gap breaks its n-well off the taps (run pcs_top 22: 59 n-wells without a tap at LVS).
+filler_placement $::env(FINISH_FILL_CELLS)
