@@ -47,9 +47,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk_*]
 # wire alone, as before, let the top's wire take what the partition's paths behind the pin needed:
 # flat timing of runs pcs_lane 09 and pcs_top 15 missed by 86.8 ps from u_top_regs.cfg_mode_128
 # into lane 0's Chien-Forney registers. lane_id is tied and needs no bound.
-set_multicycle_path -setup 2 -to [get_pins {g_lane*/cfg_*}]
-# The partition's receive and transmit readers take the same bits through their clocks' own
-# synchronizing stages: two rx periods on the wire, as in the partition.
-set_max_delay 2768 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins {g_lane*/cfg_*}] -to [get_clocks {rx_clk_* tx_clk_*}]
+set_multicycle_path -setup 2 -from [get_cells {u_top_regs.cfg_*}] -to [get_pins {g_lane*/cfg_*}]
+# The receive and transmit readers of the same bits, in the partitions and at this level, are held
+# in reset with the group as well: two rx periods on the wire, as in the partition.
+set_max_delay 2768 -ignore_clock_latency -from [get_cells {u_top_regs.cfg_*}] -to [get_clocks {rx_clk_* tx_clk_*}]
 # The bits are stable long before the readers leave reset, so no hold relation exists.
 set_false_path -hold -to [get_pins {g_lane*/cfg_*}]
