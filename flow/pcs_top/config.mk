@@ -118,15 +118,19 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_trim.tcl
 # FINAL REPORT
 # The routed layout is repaired in both sign-off modes before the final database is written. Hold
 # cells that the routed layout does not need are taken out first, as long as each path keeps this
-# much hold slack in both modes and at both corners (hold_trim.tcl); the repair's own margin is 4 ps.
+# much hold slack in both modes and at both corners (hold_trim.tcl); the routed repair then aims at
+# the margins below.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_finish.tcl
 export HOLD_TRIM_KEEP = 15
 # Margins of the routed repair. With 5 and 4 ps, run pcs_top 22 ended at 0.0 ps setup and +4.5 ps
 # hold by the router's reading and at -2.4 ps and -0.03 ps (one endpoint each) by the sign-off
-# command's; with 10 and 4 ps, run pcs_top 27 at +11.8 ps and +4.3 ps, and at met and -3.9 ps (two
-# partition cfg pins in shift).
+# command's; with 10 and 8 ps, run pcs_top 29 at +12.6 ps and +8.0 ps, and at met and -2.8 ps (two
+# partition cfg pins in shift, fast corner). The sign-off command's extraction reads the long clock
+# wires to the partition pins slower than the router's (lane 3's core_clk pin 17.8 ps later, the top
+# register of the path 8.8 ps later, at the fast corner), which took 10.8 ps from that path; a hold
+# margin of 16 ps gave +6.7 ps at sign-off (run pcs_top 30).
 export ROUTED_SETUP_MARGIN ?= 10
-export ROUTED_HOLD_MARGIN ?= 8
+export ROUTED_HOLD_MARGIN ?= 16
 # The flow passes its fill cells to the routing stage alone; the final report's repairs fill the
 # gaps they leave with the same cells.
 export FINISH_FILL_CELLS = $(FILL_CELLS)
