@@ -108,7 +108,7 @@ signoff: handoff
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) scan-shift-lane scan-shift-top scan-shift-bad-input || status=1; \
 	$(MAKE) report-bad-inputs || status=1; \
-	$(MAKE) xprop decoder-bench || status=1; \
+	$(MAKE) xprop decoder-bench formal-cfg formal-cfg-bad-input || status=1; \
 	exit $$status
 
 # UNIT BENCHES
@@ -223,6 +223,35 @@ xprop-bad-input:
 	grep -q "XPROP FAIL" $(XPROP_WORK)/bad_input.log
 	grep "cycles checked" $(XPROP_WORK)/bad_input.log
 	echo "$(XPROP_BAD_CASE): rejected"
+
+# STATIC CONFIGURATION PROOF
+# The exceptions on the configuration bits (constraints of both levels, crossings: STATIC
+# CONFIGURATION) rest on a property of the top's register block, proved with every input free. The
+# bad input lets a register write change a group's bits without starting its reset; the target
+# passes only when the proof then fails on the property's assertion.
+FORMAL_WORK ?= $(FLOW_WORK)/formal
+FORMAL_CFG = tests/formal/top_regs_cfg_static.sby
+FORMAL_CFG_FILES = rtl/pcs_pkg.sv rtl/top_regs.sv tests/formal/top_regs_cfg_static.sv $(FORMAL_CFG)
+FORMAL_BAD_CASE = tests/cases/cfg_change_outside_reset.patch
+
+.PHONY: formal-cfg formal-cfg-bad-input
+formal-cfg:
+	mkdir -p $(FORMAL_WORK)
+	rm -rf $(FORMAL_WORK)/cfg
+	sby -f -d $(FORMAL_WORK)/cfg $(FORMAL_CFG) > $(FORMAL_WORK)/cfg.log 2>&1 || { tail -20 $(FORMAL_WORK)/cfg.log; exit 1; }
+	grep -q "DONE (PASS, rc=0)" $(FORMAL_WORK)/cfg.log
+	grep "summary: engine_0" $(FORMAL_WORK)/cfg.log | head -1
+
+formal-cfg-bad-input:
+	test -f $(FORMAL_BAD_CASE)
+	rm -rf $(FORMAL_WORK)/bad && mkdir -p $(FORMAL_WORK)/bad
+	tar cf - $(FORMAL_CFG_FILES) | tar xf - -C $(FORMAL_WORK)/bad
+	cd $(FORMAL_WORK)/bad && patch -p1 --quiet < $(CURDIR)/$(FORMAL_BAD_CASE)
+	cd $(FORMAL_WORK)/bad && sby -f -d run $(FORMAL_CFG) > ../bad_input.log 2>&1; \
+	  test $$? -ne 0 || { echo "$(FORMAL_BAD_CASE): passed the proof"; exit 1; }
+	grep -q "DONE (FAIL, rc=2)" $(FORMAL_WORK)/bad_input.log
+	grep -q "failed assertion top_regs_cfg_static" $(FORMAL_WORK)/bad_input.log
+	echo "$(FORMAL_BAD_CASE): rejected"
 
 # CONTINUOUS INTEGRATION
 ci:

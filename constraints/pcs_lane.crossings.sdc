@@ -27,6 +27,11 @@ set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
 # STATIC CONFIGURATION
 # cfg_mode_128 and cfg_marker_period change only inside a group reset, which holds every unit that
 # reads them in reset for 64 core cycles, and lane_id is tied at the top. Two core cycles are allowed.
+# Proof of the input side: the top's register block changes the bits only in a cycle after one with
+# grp_rst at 1, and keeps grp_rst at 1 for 60 cycles from it (tests/formal/top_regs_cfg_static.sv,
+# make formal-cfg). This level registers grp_rst once and resets its units with the registered copy
+# (unit_rst), so they are in reset from the cycle of a change on; that every reader of the pins
+# takes that reset is read from the RTL, not proven.
 set_multicycle_path -setup 2 -from [get_ports {cfg_mode_128 cfg_marker_period* lane_id*}]
 # Hold stays at the launching edge, as for any two-cycle path.
 set_multicycle_path -hold 1 -from [get_ports {cfg_mode_128 cfg_marker_period* lane_id*}]

@@ -46,7 +46,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk_*]
 # single-cycle core_clk paths, so the same two cycles stand here. A bound of two rx periods on the
 # wire alone, as before, let the top's wire take what the partition's paths behind the pin needed:
 # flat timing of runs pcs_lane 09 and pcs_top 15 missed by 86.8 ps from u_top_regs.cfg_mode_128
-# into lane 0's Chien-Forney registers. lane_id is tied and needs no bound.
+# into lane 0's Chien-Forney registers. lane_id is tied and needs no bound. Proof: with every input
+# of top_regs free, a group's bits change only in a cycle after one in which its grp_rst or the core
+# reset was 1, and its grp_rst stays 1 for 60 cycles from the change (tests/formal/top_regs_cfg_static.sv,
+# make formal-cfg; make formal-cfg-bad-input shows the proof fail on a copy whose register writes
+# change the bits outside a reset).
 set_multicycle_path -setup 2 -from [get_cells {u_top_regs.cfg_*}] -to [get_pins {g_lane*/cfg_*}]
 # The receive and transmit readers of the same bits, in the partitions and at this level, are held
 # in reset with the group as well: two rx periods on the wire, as in the partition.

@@ -60,6 +60,8 @@ bench_queue() {
   step decoder-latency make -s decoder-bench
   step xprop make -s xprop
   step xprop-bad-input make -s xprop-bad-input
+  step cfg-static-proof make -s formal-cfg
+  step cfg-static-proof-bad-input make -s formal-cfg-bad-input
   step floorplan-check-bad-input floorplan_check_rejects_bad_input
   step report-bad-inputs make -s hold-report-bad-input vt-report-bad-input layout-report-bad-input
   step signoff-bench-top make -s bench-top
