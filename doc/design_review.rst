@@ -214,8 +214,36 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
      - flat timing in shift (+16.9 ps slow, -41.0 ps fast at client outputs), sign-off hold in shift
        (+23.6 ps, run pcs_top 15)
 
+   * - C10
+     - The trim after global routing balanced the top's branch against the partition pins as the global
+       routes read them, 45 to 52 ps later than the routed layout had them; the top's registers ended
+       59 ps after the partitions' (core_clk skew 101.5 ps, insertion 794.0 ps, run pcs_top 15).
+     - high
+     - The balance is measured with placement estimates, which read the gap between the branches within
+       4 ps (``flow/scripts/clock_trim.tcl``).
+     - clock report of the top (skew 48.6 ps, insertion 723.3 ps, run pcs_top 22; 64.2 ps and 752.4 ps,
+       run pcs_top 30)
+   * - C11
+     - Hold cells took 25.53% of the top's cell area: the repair padded ends that already met, the
+       stages before routing read hold worse than the routed layout, and setup repair took delay cells
+       as buffers.
+     - high
+     - Hold repair pads misses only; a step on the routed layout takes back cells that paths do not
+       need (``flow/scripts/hold_trim.tcl``); the flow's don't-use list holds in every repair, with the
+       delay cells open to hold alone.
+     - hold-buffer report (6.51%, run pcs_top 22; 3.74%, run pcs_top 30), sign-off hold in both modes
+       (run pcs_top 30)
+   * - C12
+     - The router's extraction read the long clock wires to the partition pins faster than the sign-off
+       command's (lane 3's core_clk pin 17.8 ps, the top branch 8.8 ps at the fast corner), so its routed
+       repair left hold at two partition cfg pins 10.8 ps better than sign-off read them (-2.8 ps, run
+       pcs_top 29).
+     - high
+     - The routed repair aims at 16 ps of hold in place of 8 (``flow/pcs_top/config.mk``).
+     - sign-off slack in both modes and at both corners (run pcs_top 30)
+
 The clock plan's revision (C1 to C8) was reviewed the same way as the plan, against the requirements and
-the plan alone. C9 came from the runs pcs_top 13 to 15, not from that review.
+the plan alone. C9 to C12 came from the runs pcs_top 13 to 30, not from that review.
 
 The review also recomputed these and found that they close: the 128GFC receive and transmit schedules with
 two codewords in flight, the deskew FIFO (about 65 of 128 words), the transmit FIFO (about 16 of 32), the

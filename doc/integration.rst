@@ -145,7 +145,7 @@ to the arrival of the latest partition ``core_clk`` pin. A partition's registers
 from its own ``scan_clk`` pin in shift, while its timing views clock them from its functional clock
 pins, so both must arrive together. These chains do not act in functional mode.
 
-Estimates from the routed layout of run pcs_top 15 (commit ee3a493), read with extracted wires, late
+Estimates from the routed layout of run pcs_top 30 (commit 1dd4021), read with extracted wires, late
 arrival with 5% OCV; they rest on the partition's abstract and the typical-only register-file views.
 
 .. list-table::
@@ -160,28 +160,28 @@ arrival with 5% OCV; they rest on the partition's abstract and the typical-only 
      - skew fast, ps
    * - ``core_clk``
      - west, north-west corner
-     - 632 to 794
-     - 102
-     - 421 to 504
-     - 78
+     - 633 to 752
+     - 64
+     - 412 to 505
+     - 86
    * - ``rx_clk_N``
      - south, under lane N
-     - 315 to 380
-     - 23 to 64
-     - 201 to 262
-     - 13 to 45
+     - 311 to 365
+     - 15 to 38
+     - 200 to 231
+     - 11 to 20
    * - ``tx_clk_Q``
      - south, under lane 4Q
-     - 320 to 343
-     - 8 to 11
-     - 207 to 220
-     - 6 to 7
+     - 325 to 343
+     - 8 to 9
+     - 205 to 221
+     - 6 to 8
    * - ``apb_clk``
      - west
-     - 733 to 755
-     - 22
-     - 418 to 438
-     - 21
+     - 740 to 772
+     - 32
+     - 414 to 443
+     - 29
    * - ``scan_clk``
      - west
      - not reported
@@ -190,9 +190,9 @@ arrival with 5% OCV; they rest on the partition's abstract and the typical-only 
      -
 
 Inside the partition, from its own pins, the insertion is 213 to 288 ps for ``core_clk``, 205 to 217 ps
-for ``rx_clk`` and 125 to 133 ps for ``tx_clk`` at the slow corner (run pcs_lane 09). The specification
-limits insertion to 595 ps and skew outside the scheduled offsets to 100 ps: ``core_clk`` misses the
-insertion limit by 199 ps and the skew limit by 1.5 ps at the top, as the pending list says.
+for ``rx_clk`` and 125 to 133 ps for ``tx_clk`` at the slow corner (runs pcs_lane 09 and 10). The
+specification limits insertion to 595 ps and skew outside the scheduled offsets to 100 ps: ``core_clk``
+misses the insertion limit by 157 ps at the top, as the pending list says, and meets the skew limit.
 
 Scheduled offsets
 -----------------
@@ -222,15 +222,25 @@ mean of the row's pins, the error that of its worst pin):
      - -46.7 (-10.2)
      - -25.6 (17.7)
    * - ``pcs_top``
-     - delay-buffer register files, read and write clocks
+     - delay-buffer register files, read clocks
      - -80
-     - -70.5 (19.7)
-     - -56.3 (31.5)
+     - -80.6 (3.9)
+     - -62.6 (28.5)
+   * - ``pcs_top``
+     - delay-buffer register files, write clocks
+     - -80
+     - -80.5 (4.0)
+     - -62.5 (27.9)
    * - ``pcs_top``
      - deskew register files, read clocks
      - -80
-     - -76.1 (18.1)
-     - -60.2 (29.5)
+     - -80.9 (-4.0)
+     - -63.6 (22.2)
+   * - ``pcs_top``
+     - distributor ready registers (``u_distributor.enc_out_ready``)
+     - +30
+     - +31.6 (3.5)
+     - -8.1 (-42.2)
 
 A built offset shrinks at the fast corner, because it is built from cell and wire delays that all
 shrink. No offset reaches outside the block: the chip sees only the insertion above.
@@ -375,7 +385,8 @@ of at least 16 um, for the IR figure to hold. ``scripts/bump_sources.py`` writes
 top's sign-off configuration.
 
 The IR limit of 3% is shared as 1.0% inside the partition and 2.0% at the top. The partition meets its
-share (0.39%, run pcs_lane 09). On run pcs_top 15 the check draws 506.3 mW in all:
+share (0.39%, runs pcs_lane 09 and 10). On run pcs_top 15 the check drew 506.3 mW in all, on run
+pcs_top 30 503.1 mW:
 
 - each partition at the power of its own sign-off run (29.29 mW, run pcs_lane 09), drawn at its M5 supply pins
 - each register file at its Liberty power plus the sign-off limits' 2.0 mW per 128x64 and 1.2 mW per
@@ -388,7 +399,7 @@ leakage, so at the workload a 128x64 file draws 6.21 mW and a 64x64 file (writte
 the specification's assumption of 2.0 and 1.2 mW a file comes to 51.2 mW. The limit as read therefore
 counts the register files at about four and a half times the power that the requirement assumes.
 
-The sign-off command reads 4.89% on VDD and 4.92% on VSS on run pcs_top 15. On the layout of run
+The sign-off command reads 4.89% on VDD and 4.92% on VSS on runs pcs_top 15 and 30. On the layout of run
 pcs_top 09 (power and IR only, pad feed model) it read 4.60% on VDD and 4.63% on VSS, worst
 at the supply pins of lanes 1 and 7. The solver attaches a partition's current at the middle of each
 supply pin shape, so the whole lane current (39 mA a rail) runs along the partition's own 0.12 um M5

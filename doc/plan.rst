@@ -543,10 +543,20 @@ pins came within 3% of their estimate, while the top's registers spread from 544
 about 15,000 hold buffers (most at the SRAM write pins, whose clocks had been hung on loaded leaf nets)
 pushed registers away from their leaf buffers. Feeding the SRAMs from the partition pins took the worst
 hold at the fast corner from -209 to -67 ps and the total from -156 to -25 ns before repair. A step
-after global routing then measures the balance, the partition pins and the SRAM clocks again with the
-global routes and trims their chains; each SRAM's clock pins of one target hang on a driver of their
-own (each pin takes 25 fF). Routed, the skew outside offsets is 67 ps and the SRAM offsets are met
-within 18 ps at the slow corner (run pcs_top 09).
+after global routing then measures the balance and the partition pins again and trims their chains, and
+measures the SRAM clocks with the global routes and trims theirs; each SRAM's clock pins of one target
+hang on a driver of their own (each pin takes 25 fF). The balance is measured with placement estimates:
+the global routes read the partition pins 45 to 52 ps late, and a trim on them delayed the top's branch
+by 64 ps, which set the top's skew (101.5 ps) and insertion (794.0 ps) on run pcs_top 15 (C10). On the
+routed layout every offset driver's chain is read once more with the extracted wires and changes
+threshold voltage, cell by cell, until its pins lie within 4 ps of their target; nothing moves and no
+wire changes. Routed, the skew outside offsets is 64.2 ps and every offset row is met within 4.0 ps at
+the slow corner (run pcs_top 30).
+
+Hold is repaired only where it misses the margin, at the tree stage, on the global routes and on the
+routed layout, and hold cells that the routed layout does not need are taken out before the last
+repair, as long as each path keeps 15 ps in both modes and at both corners. Delay cells serve hold
+repair alone (C11).
 
 ``rx_clk_N`` and ``tx_clk_Q`` stay within 595 ps of insertion and 100 ps of skew with this structure.
 

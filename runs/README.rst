@@ -245,6 +245,59 @@ estimate. The last column of routed runs is the sign-off command's verdict.
      - 8,255 (top cells)
      - not read
      - ``pcs_top_14_shift_clock.rst``
+   * - pcs_top 16 to 21
+     - GDS in work folders of their own, from run 15's or 17's placement: branch trim on placement
+       estimates, hold repair of misses only, hold cells taken back on the routed layout; own reports
+     - -6.5 to met (router's reading)
+     - not judged by the sign-off command
+     - none; 0 router violations
+     - not kept
+     - not read
+     - ``pcs_top_16_hold_cells.rst``
+   * - pcs_top 22
+     - GDS, delay cells for hold alone, whole sign-off with --record (FAIL on drc, lvs, slack, clocks,
+       exceptions; open ir, sdc)
+     - -2.4 / -0.002
+     - -0.03 (fast, one SRAM read enable)
+     - none; 0 router violations; DRC: well width where hold cells had left gaps
+     - 6,551 (top cells)
+     - not read
+     - ``pcs_top_16_hold_cells.rst``
+   * - pcs_top 23 to 28
+     - GDS in work folders of their own: exceptions from the configuration registers, APB mux on the
+       short scan branch, gaps filled, enc_out_ready offset, offsets trimmed on the routed layout;
+       ``--only`` sign-off runs
+     - -13.3 to met
+     - -3.9 (shift, fast, run 27)
+     - none; 0 router violations
+     - not kept
+     - not read
+     - ``pcs_top_16_hold_cells.rst``
+   * - pcs_top 29
+     - GDS, ``make`` at commit ad204dc, whole sign-off with --record (FAIL on slack; open ir, sdc)
+     - +10.2 / 0
+     - -2.8 (shift, fast, two cfg pins of lane 3)
+     - none; 0 router violations, 0 DRC beyond stock
+     - 6,355 (top cells)
+     - not read
+     - ``pcs_top_16_hold_cells.rst``
+   * - pcs_lane 10
+     - ``make`` at commit 1dd4021 (constraint comments only since run 09), whole sign-off with --record
+     - +40.4 / 0
+     - +30.6 / +11.5 (func); +30.6 / +9.4 (shift), as run 09
+     - none; 0 router violations, 0 DRC
+     - 8,539
+     - 60,594
+     - ``pcs_lane_09_port_buffers.rst``
+   * - pcs_top 30
+     - GDS, ``make`` at commit 1dd4021, routed repair with 16 ps of hold margin, whole sign-off with
+       --record (SIGNOFF OPEN: 27 checks pass; open ir, sdc)
+     - +9.3 / 0
+     - +6.7 (func and shift, fast)
+     - none; 0 router violations
+     - 6,372 (top cells)
+     - not read
+     - ``pcs_top_16_hold_cells.rst``
 
 Early sign-off
 --------------
