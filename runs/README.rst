@@ -325,9 +325,10 @@ their reasons alone.
 Clean-checkout rehearsal
 ------------------------
 
-``make signoff`` ran on a fresh clone of commit 8c4d77d with an empty ``build/`` and an empty HOME, at
-eight threads, in 93 min 9 s. It rebuilt both levels from synthesis. Their final netlists are identical
-to those of runs pcs_lane 09 and pcs_top 15, and every figure below equals the one that those runs gave:
+``make signoff`` ran on a fresh clone of commit 4197904 with an empty ``build/`` and an empty HOME, at
+eight threads, in 86 min 21 s. It rebuilt both levels from synthesis. Their final netlists and DEFs are
+identical to the last byte to those of runs pcs_lane 10 and pcs_top 30 (commit 1dd4021; the commits
+between change documents only), and every figure below equals the one that those runs gave:
 
 .. list-table::
    :header-rows: 1
@@ -335,22 +336,24 @@ to those of runs pcs_lane 09 and pcs_top 15, and every figure below equals the o
    * - step
      - result on the clean checkout
    * - sign-off command, ``pcs_lane``
-     - SIGNOFF PASS, 27 checks pass, record compared and met (setup +40.4 ps, hold +9.4 ps, 29.29 mW)
+     - SIGNOFF PASS, 27 checks pass (setup +40.4 ps, hold +9.4 ps, 29.29 mW)
    * - sign-off command, ``pcs_top``
-     - SIGNOFF OPEN, 27 checks pass, open: ir, sdc (setup +1.7 ps, hold +23.6 ps, 506.3 mW)
+     - SIGNOFF OPEN, 27 checks pass, open: ir, sdc (setup +9.3 ps, hold +6.7 ps, 503.1 mW)
    * - own reports, ``pcs_lane``
      - all pass
    * - own reports, ``pcs_top``
-     - offsets, SLVT, outline and layers pass; core_clk insertion 794.0 ps and skew 101.5 ps, hold
-       cells 25.53%, missed
+     - skew, offsets, hold cells, SLVT, outline and layers pass; core_clk insertion 752.4 ps, missed
    * - flat timing
-     - func setup -86.8 ps (slow), func hold -17.5 ps (fast), shift hold +16.9 ps (slow) and -41.0 ps
-       (fast), missed
-   * - scan shift, four-state reset check, decoder latency
-     - 6 and 53 chains shift, no unknown control output in 2,249 cycles, 98 cycles
-   * - bad inputs of the own checks, hand-off load check and its bad inputs
-     - all rejected as they must be; the load check passes
+     - setup met in both modes and corners; hold met at the slow corner, missed at the fast corner
+       (func -38.6 ps, shift -65.0 ps, client_tx_ready outputs)
+   * - scan shift, four-state reset check, decoder latency, static configuration proof
+     - 6 and 53 chains shift, no unknown control output in 2,249 cycles, 98 cycles, proof passes
+   * - bad inputs of the own checks and of the proof
+     - all rejected as they must be; the hand-off load check passes
 
 ``make signoff`` ends with an error, because the own checks above miss. The sign-off command's lock
 check had nothing to compare in the clone, which stands apart from the specification's lock folder,
-and says so (not applicable); in the working copy it passes.
+and says so (not applicable); in the working copy it passes. The hand-off load check's bad inputs
+(``make handoff-bad-input``, not part of ``make signoff``) were run in the working copy on the same
+hand-off views and rejected both cases. The earlier rehearsal, at commit 8c4d77d (93 minutes), gave
+the figures of runs pcs_lane 09 and pcs_top 15.

@@ -1,21 +1,22 @@
-Acceptance reports and hand-off load check, runs pcs_lane 09 and pcs_top 15
+Acceptance reports and hand-off load check, runs pcs_lane 10 and pcs_top 30
 =============================================================================
 
 The specification asks for reports of the clock offsets, the hold-buffer area and the decoder latency
 beside the databases. ``make handoff`` writes them into the hand-off folder together with the clock
 insertion and skew that the offsets count from, and then loads every view once as chip integration
-would. The figures below come from ``make signoff`` on a clean checkout of commit 8c4d77d, whose
-layouts are the same as those of runs pcs_lane 09 and pcs_top 15 (their final netlists are identical
-to the last byte). This is not a release run: the top is not signed off.
+would. The figures below come from ``make signoff`` on a clean checkout of commit 4197904, whose
+final netlists and DEFs are identical to the last byte to those of runs pcs_lane 10 and pcs_top 30
+(commit 1dd4021; the commits between change documents only). This is not a release run: the top is
+not signed off.
 
 Reports
 -------
 
-The reports were written and failed, as they must while limits are missed::
+The reports were written, and the clock report failed, as it must while a limit is missed::
 
    ACCEPTANCE clocks.rpt: FAIL, 1 missed
    ACCEPTANCE clock_offsets.rpt: PASS
-   ACCEPTANCE hold_buffers.rpt: FAIL, 1 missed
+   ACCEPTANCE hold_buffers.rpt: PASS
    ACCEPTANCE decoder_latency.rpt: PASS
 
 From ``clocks.rpt`` (first block the partition, then the top)::
@@ -23,32 +24,34 @@ From ``clocks.rpt`` (first block the partition, then the top)::
    clock      corner  sinks  min_ps  max_ps  limit skew_ps  limit  verdict
    core_clk   slow     7359   212.9   288.4    595    20.7    100  PASS
    core_clk   fast     7359   140.0   189.2    595    29.3    100  REPORTED
-   core_clk   slow    65343   632.0   794.0    595   101.5    100  FAIL
-   core_clk   fast    65343   421.2   504.3    595    77.9    100  REPORTED
-   rx_clk_7   slow      494   316.7   344.1    595    27.4    100  PASS
-   tx_clk_0   slow      720   334.9   342.8    595     7.9    100  PASS
+   core_clk   slow    65343   633.2   752.4    595    64.2    100  FAIL
+   core_clk   fast    65343   411.5   504.5    595    86.1    100  REPORTED
+   rx_clk_7   slow      494   312.6   331.7    595    19.1    100  PASS
+   tx_clk_0   slow      720   325.4   334.9    595     9.4    100  PASS
 
-From ``clock_offsets.rpt`` (in ps, error of the worst pin)::
+From ``clock_offsets.rpt`` (in ps, error of the worst pin; lines 6 and 7 are the partition's)::
 
    line clock     target  slow reference arrival  built  error  fast reference arrival  built  error  verdict
-   5    core_clk     -60           280.3   216.0  -64.4   -7.4           182.7   141.9  -40.8   19.7  PASS
-   6    core_clk     -40           280.3   233.7  -46.7  -10.2           182.7   157.1  -25.6   17.7  PASS
-   2    core_clk     -80           718.8   648.3  -70.5   19.6           488.6   432.3  -56.3   31.4  PASS
-   3    core_clk     -80           718.8   648.3  -70.5   19.7           488.6   432.3  -56.3   31.5  PASS
-   4    core_clk     -80           718.8   642.7  -76.1   18.1           488.6   428.3  -60.2   29.5  PASS
+   6    core_clk     -60           280.3   216.0  -64.4   -7.4           182.7   141.9  -40.8   19.7  PASS
+   7    core_clk     -40           280.3   233.7  -46.7  -10.2           182.7   157.1  -25.6   17.7  PASS
+   2    core_clk     -80           718.9   638.3  -80.6    3.9           485.2   422.6  -62.6   28.5  PASS
+   3    core_clk     -80           718.9   638.4  -80.5    4.0           485.2   422.7  -62.5   27.9  PASS
+   4    core_clk     -80           718.9   638.0  -80.9   -4.0           485.2   421.5  -63.6   22.2  PASS
+   5    core_clk      30           718.9   750.5   31.6    3.5           485.2   477.1   -8.1  -42.2  PASS
 
 From ``hold_buffers.rpt`` and ``decoder_latency.rpt``::
 
    level      cells  hold_named delay_other  hold_area  cell_area   share   limit  verdict
    pcs_lane    2949       176.4        41.8      218.2     8538.6   2.56%   8.00%  PASS
-   pcs_top    29181      1881.9       225.9     2107.8     8254.6  25.53%  10.00%  FAIL
+   pcs_top     2857       237.7         0.8      238.5     6372.3   3.74%  10.00%  PASS
 
    codewords checked 101: corrected 69, beyond t detected 32, beyond t decoded to another codeword 0
    level     slices   min   max limit  bench  verdict
    pcs_lane      16    50    98   101  pass   PASS
 
-The misses are the top's core_clk insertion and skew (1.5 ps over at the slow corner) and the top's
-hold-buffer share, each on the pending list. The SRAM offsets are now met at the slow corner.
+The one miss is the top's core_clk insertion, on the pending list. The offsets are met at the slow
+corner, where they are judged; at the fast corner the SRAM rows come 22 to 28.5 ps off and the
+distributor row -42.2 ps, which the report gives without a verdict.
 
 Load check
 ----------
@@ -57,12 +60,12 @@ The load check passed on the full hand-off folder. From ``LOAD.txt``::
 
    pcs_lane/pcs_lane.gds: outline equal to the LEF abstract's SIZE, which has 909 pins
    pcs_lane/pcs_lane.gds: no shapes above M5
-   pcs_top/pcs_top.gds: top cell pcs_top, 765.00 x 306.00 um, 364 cells, database unit 0.00025 um
+   pcs_top/pcs_top.gds: top cell pcs_top, 765.00 x 306.00 um, 347 cells, database unit 0.00025 um
    pcs_top/pcs_top.gds: 8 instances of pcs_lane, cell 86.40 x 172.80 um
    pcs_top/pcs_top.gds: its pcs_lane cell has the shapes and instances of pcs_lane/pcs_lane.gds
    pcs_top/pcs_top.gds: 16 instances of fakeregfile_64x64, empty, for the chip's own memory
-   timer pcs_top func fast: linked pcs_top: 73306 instances, 80952 nets; annotation 0 connected drivers
-     without parasitics, 126 outputs that drive nothing; checks pcs_top func fast: 21652 timing endpoints
+   timer pcs_top func fast: linked pcs_top: 49728 instances, 57432 nets; annotation 0 connected drivers
+     without parasitics, 170 outputs that drive nothing; checks pcs_top func fast: 21696 timing endpoints
    RESULT: PASS
 
 Every expected file was loaded except the offset table and the four reports, which are listed as

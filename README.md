@@ -63,10 +63,11 @@ hold margin had changed. Both levels were judged there by the sign-off command w
 ([runs/signoff.csv](runs/signoff.csv)); the commits after 1dd4021 change documents only. The own
 reports (clock, offsets, hold cells, SLVT, outline, flat timing, scan shift) were read on the same
 layouts. The pictures in `doc/` are written by `make images` from the routed DEFs of runs pcs_lane 10
-and pcs_top 30. CI was rehearsed on a clean clone of commit ad204dc with an empty HOME (15 steps passed
-in 14 minutes; the static configuration proof and its bad input joined CI after it). `make signoff`
-was last rehearsed whole on a clean checkout of commit 8c4d77d (93 minutes; runs/README.rst,
-Clean-checkout rehearsal), not on commit 1dd4021.
+and pcs_top 30. CI was rehearsed on a clean clone of commit 4197904 with an empty HOME: 17 steps passed in 12 minutes
+22 seconds. `make signoff` was rehearsed on a clean checkout of the same commit (86 minutes): it
+rebuilt both levels with final netlists and DEFs identical to those of runs pcs_lane 10 and pcs_top 30,
+reproduced every figure of this table that comes from them, and ends with an error because the own
+checks marked missed here fail (runs/README.rst, Clean-checkout rehearsal).
 
 ## Using the repository
 
