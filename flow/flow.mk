@@ -29,6 +29,13 @@ finish_stage = $(1) route && stamp=$$($(call content_stamp,$(3))) && \
     rm -f $(2)/6_* && $(1) finish && echo $$stamp > $(2)/6_final.stamp; \
   fi
 
+# $(call restart_on_change,RESULTS,STAMP,RESULTS_TO_REMOVE,INPUTS): when the content of INPUTS
+# differs from RESULTS/STAMP, the named results are removed, so that ORFS runs their stages again.
+restart_on_change = stamp=$$($(call content_stamp,$(4))) && \
+  if [ "$$(cat $(1)/$(2) 2>/dev/null)" != "$$stamp" ]; then \
+    echo "$(2): inputs changed, $(3) removed"; cd $(1) && rm -f $(3) && cd - > /dev/null && echo $$stamp > $(1)/$(2); \
+  fi
+
 # PARTITION
 LANE_RTL ?= $(call design_files,designs/pcs_lane.json)
 LANE_WORK = $(abspath $(FLOW_WORK))/pcs_lane
@@ -163,7 +170,21 @@ pcs_top-grt: $(TOP_RESULTS)/1_2_yosys.v
 pcs_top-route: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) route
 pcs_top-finish: $(TOP_RESULTS)/1_2_yosys.v | $(LANE_RESULTS)/6_final.gds
+	$(TOP_FLOW) place
+	$(call restart_on_change,$(TOP_RESULTS),cts.stamp,4_* 5_* 6_*,$(TOP_CTS_INPUTS))
+	$(TOP_FLOW) cts
+	$(call restart_on_change,$(TOP_RESULTS),grt.stamp,5_* 6_*,$(TOP_GRT_INPUTS))
 	$(call finish_stage,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_FINISH_INPUTS))
+# The top's clock-tree and global-route stages run the project's hooks, which ORFS does not count
+# among a stage's inputs. A stamp of each stage's database, hooks, settings and constraints
+# restarts the stage, and the stages after it, when their content changes.
+TOP_CONSTRAINTS = $(addprefix $(CURDIR)/constraints/,pcs_top.flow.sdc pcs_top.clocks.sdc pcs_top.ports.sdc \
+  pcs_top.crossings.sdc drivers.sdc derates.sdc sram_derates.sdc clock_offsets.csv)
+TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(LANE_CLOCKS) $(CURDIR)/flow/pcs_top/config.mk $(TOP_CONSTRAINTS) \
+  $(addprefix $(CURDIR)/flow/scripts/,clock_prepare.tcl clock_chains.tcl clock_balance.tcl clock_offsets.tcl \
+  clock_repair.tcl top_clock_repair.tcl top_wire_rc.tcl) $(PNR_HOLD_REPAIR_TCL)
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(CURDIR)/flow/pcs_top/config.mk $(TOP_CONSTRAINTS) \
+  $(addprefix $(CURDIR)/flow/scripts/,clock_trim.tcl clock_chains.tcl) $(PNR_GLOBAL_ROUTE_TCL)
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds: | pcs_top-finish
 	test -f $@
 # The partition's GDS is merged into the top's. The final report repairs the routed layout in the

@@ -102,6 +102,9 @@ export SKIP_REPORT_METRICS = 1
 export PARTITION_MASTER = pcs_lane
 export PARTITION_CLOCKS ?= $(LANE_VIEWS)/clocks_slow.txt
 export CLOCK_BALANCE_TCL = $(FLOW_SCRIPTS)/clock_balance.tcl
+# The core clock's level branch hangs on the partition tree rather than on a chain at the root, so
+# that both sets of registers arrive together at the fast corner too (clock_balance.tcl).
+export CLOCK_BRANCH_TAPS = core_clk
 export SHIFT_ALIGNED_CLOCKS = apb_clk
 # In shift the partitions' clock pins and their scan_clk pins are brought to one arrival.
 export SCAN_CLOCK = scan_clk

@@ -7,6 +7,10 @@
 # it is read at the slow corner, where the specification's clock targets stand.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+# A tapped level branch's chain is short, and SLVT loses less than RVT between the corners
+# (BUFx4f at a light load: 0.61 of the slow corner's delay at the fast one, against 0.53).
+set level_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set tap_reserve 40.0
 set tolerance 4.0
 estimate_parasitics -placement
 
@@ -35,6 +39,70 @@ dict for {clock branch} $::clock_branches {
   puts [format "%s: level registers %d at %.1f ps mean, partition pins %.1f to %.1f ps, partition registers %.1f ps after their pin" \
     $clock [dict size $level_arrivals] $level_mean [tcl::mathfunc::min {*}[dict values $pin_arrivals]] $latest $inside]
 
+  # LEVEL BRANCH HUNG ON THE PARTITION TREE
+  # For a clock in CLOCK_BRANCH_TAPS whose level branch is the earlier one, the level branch's buffer
+  # is moved from the branch root to the partition tree's net that arrives latest while still leaving
+  # the level branch early by TAP_RESERVE, and placed at that net's driver. The chain at its input
+  # then makes up only the rest. With the whole difference in a chain of RVT buffers at the root
+  # (run pcs_top 30), the branches agreed at the slow corner, but at the fast corner the chain lost
+  # more than the wire-heavy partition tree did, and the top's registers came about 100 ps before the
+  # partitions' (core_clk skew 86.1 ps fast, flat hold misses at the client outputs). The shared
+  # part of the tree scales alike at both corners.
+  set level_inst [$block findInst $level_buffer]
+  if {$clock in [expr {[info exists ::env(CLOCK_BRANCH_TAPS)] ? $::env(CLOCK_BRANCH_TAPS) : {}}] && \
+      $level_mean < $latest + $inside - $tolerance} {
+    set level_pin [$level_inst findITerm A]
+    set level_tree [expr {$level_mean - [clock_arrival [$level_pin getName] $clock]}]
+    set aim [expr {$latest + $inside - $level_tree - $tap_reserve}]
+    # Buffers of the partition tree that the builder made, from the branch buffer down to the
+    # leaves; pads and the SRAM drivers hung on it later are not taps.
+    set candidates {}
+    set pending [list [$block findInst $partition_buffer]]
+    while {[llength $pending]} {
+      set inst [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set arrival [clock_arrival [$inst getName]/Y $clock]
+      if {$arrival <= $aim} { lappend candidates [list $arrival $inst] }
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^(clkbuf_|clock_branch_)} [$load getName]] && [string match BUF* [[$load getMaster] getName]]} {
+          lappend pending $load
+        }
+      }
+    }
+    set root_net [$level_pin getNet]
+    set tapped 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate arrival inst
+      set location [$level_inst getLocation]
+      $level_pin disconnect
+      $level_pin connect [[$inst findITerm Y] getNet]
+      $level_inst setLocation {*}[$inst getLocation]
+      estimate_parasitics -placement
+      set level_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] [[lindex [sta::scenes] 0] name]]]
+      dict for {name -} $pin_arrivals { dict set pin_arrivals $name [clock_arrival $name $clock] }
+      set latest [tcl::mathfunc::max {*}[dict values $pin_arrivals]]
+      if {$level_mean <= $latest + $inside - $tap_reserve / 2} {
+        puts [format "%s: level branch hung on %s (%.1f ps), level registers now at %.1f ps mean, partition pins up to %.1f ps" \
+          $clock [$inst getName] $arrival $level_mean $latest]
+        set tapped 1
+        break
+      }
+      # The wire to this tap made the level branch late: back to the root, and the next candidate.
+      $level_pin disconnect
+      $level_pin connect $root_net
+      $level_inst setLocation {*}$location
+      estimate_parasitics -placement
+    }
+    if {!$tapped} {
+      set level_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] [[lindex [sta::scenes] 0] name]]]
+      dict for {name -} $pin_arrivals { dict set pin_arrivals $name [clock_arrival $name $clock] }
+      set latest [tcl::mathfunc::max {*}[dict values $pin_arrivals]]
+      puts "$clock: no tap on the partition tree leaves the level branch early; it stays at the root"
+    }
+  }
+
   # Partition pins to the latest of them
   dict for {name arrival} $pin_arrivals {
     if {$latest - $arrival < $tolerance} continue
@@ -51,7 +119,8 @@ dict for {clock branch} $::clock_branches {
   if {abs($gap) >= $tolerance} {
     set buffer [$block findInst [expr {$gap > 0 ? $partition_buffer : $level_buffer}]]
     set ::delay_location [$buffer getLocation]
-    delay_pin [$buffer findITerm A] $clock [expr {abs($gap)}] $delay_master ${clock}_[expr {$gap > 0 ? "partitions" : "level"}]
+    set master [expr {$gap < 0 && [[$buffer findITerm A] getNet] ne [$block findNet $root] ? $level_master : $delay_master}]
+    delay_pin [$buffer findITerm A] $clock [expr {abs($gap)}] $master ${clock}_[expr {$gap > 0 ? "partitions" : "level"}]
     unset ::delay_location
   }
 

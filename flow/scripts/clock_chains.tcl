@@ -77,6 +77,7 @@ proc undelay_pin {iterm clock excess} {
     if {[llength [$net getITerms]] != 2} break
     set upstream [[$driver findITerm A] getNet]
     set location [$driver getLocation]
+    set master [$driver getMaster]
     $iterm disconnect
     $iterm connect $upstream
     odb::dbInst_destroy $driver
@@ -87,7 +88,7 @@ proc undelay_pin {iterm clock excess} {
     if {$now >= $excess - 4 || $now - $excess > $excess - $removed} {
       if {$now - $excess > $excess - $removed} {
         # The last buffer taken out goes back in where it stood.
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] [unique_name clock_delay_trim]]
+        set buffer [odb::dbInst_create $block $master [unique_name clock_delay_trim]]
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
         set back [odb::dbNet_create $block [$buffer getName]_net]

@@ -133,7 +133,10 @@ foreach plan $plans {
   set moved 0.0
   if {$gap < -$tolerance} {
     set ::delay_location [$level_buffer getLocation]
-    set moved [delay_pin [$level_buffer findITerm A] $clock [expr {-$gap}] $delay_master ${clock}_level]
+    # A level branch hung on the partition tree (CLOCK_BRANCH_TAPS) keeps its chain in SLVT.
+    set taps [expr {[info exists ::env(CLOCK_BRANCH_TAPS)] ? $::env(CLOCK_BRANCH_TAPS) : {}}]
+    set master [expr {$clock in $taps ? $trim_master : $delay_master}]
+    set moved [delay_pin [$level_buffer findITerm A] $clock [expr {-$gap}] $master ${clock}_level]
     unset ::delay_location
   } elseif {$gap > $tolerance} {
     set moved [expr {-[undelay_pin [$level_buffer findITerm A] $clock $gap]}]
