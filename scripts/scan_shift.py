@@ -159,7 +159,9 @@ def read_netlist(path):
 def cell_kind(cell):
     if re.match(r"(BUF|HB)", cell):
         return "buffer"
-    if cell.startswith("INV"):
+    # CKINVDC cells are inverters too; the routed repair of run pcs_top 31 put a pair of them on a
+    # partition's scan output.
+    if cell.startswith(("INV", "CKINV")):
         return "inverter"
     if cell.startswith("SDF"):
         return "flop"
