@@ -222,7 +222,7 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
      - The balance is measured with placement estimates, which read the gap between the branches within
        4 ps (``flow/scripts/clock_trim.tcl``).
      - clock report of the top (skew 48.6 ps, insertion 723.3 ps, run pcs_top 22; 64.2 ps and 752.4 ps,
-       run pcs_top 30)
+       run pcs_top 30; 48.7 ps and 744.5 ps, run pcs_top 31)
    * - C11
      - Hold cells took 25.53% of the top's cell area: the repair padded ends that already met, the
        stages before routing read hold worse than the routed layout, and setup repair took delay cells
@@ -231,8 +231,8 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
      - Hold repair pads misses only; a step on the routed layout takes back cells that paths do not
        need (``flow/scripts/hold_trim.tcl``); the flow's don't-use list holds in every repair, with the
        delay cells open to hold alone.
-     - hold-buffer report (6.51%, run pcs_top 22; 3.74%, run pcs_top 30), sign-off hold in both modes
-       (run pcs_top 30)
+     - hold-buffer report (6.51%, run pcs_top 22; 3.74%, run pcs_top 30; 4.13%, run pcs_top 31),
+       sign-off hold in both modes (runs pcs_top 30 and 31)
    * - C12
      - The router's extraction read the long clock wires to the partition pins faster than the sign-off
        command's (lane 3's core_clk pin 17.8 ps, the top branch 8.8 ps at the fast corner), so its routed
@@ -240,10 +240,23 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
        pcs_top 29).
      - high
      - The routed repair aims at 16 ps of hold in place of 8 (``flow/pcs_top/config.mk``).
-     - sign-off slack in both modes and at both corners (run pcs_top 30)
+     - sign-off slack in both modes and at both corners (runs pcs_top 30 and 31)
+   * - C13
+     - The balance at the slow corner delayed the top's core_clk branch by a chain of 13 RVT buffers,
+       which keep 0.51 of their delay at the fast corner where the partition tree's wires keep about
+       0.75. At the fast corner the top's registers came about 100 ps before the partitions', and flat
+       timing, whose port budgets count from the mean of every register, missed hold at the client
+       outputs (func -38.6 ps, shift -65.0 ps, run pcs_top 30).
+     - high
+     - The top's core_clk branch hangs on the partition tree's trunk, with a short SLVT chain
+       (``flow/scripts/clock_balance.tcl``, ``CLOCK_BRANCH_TAPS``). In shift the copies' registers,
+       clocked through their own scan_clk pins, stay 26 ps after the top's at the slow corner, and
+       flat shift hold still misses (pending list).
+     - flat timing (func hold +20.7 ps slow, +10.5 ps fast, run pcs_top 31a); clock report; sign-off
+       slack and clocks (run pcs_top 31)
 
 The clock plan's revision (C1 to C8) was reviewed the same way as the plan, against the requirements and
-the plan alone. C9 to C12 came from the runs pcs_top 13 to 30, not from that review.
+the plan alone. C9 to C13 came from the runs pcs_top 13 to 31, not from that review.
 
 The review also recomputed these and found that they close: the 128GFC receive and transmit schedules with
 two codewords in flight, the deskew FIFO (about 65 of 128 words), the transmit FIFO (about 16 of 32), the

@@ -145,7 +145,7 @@ to the arrival of the latest partition ``core_clk`` pin. A partition's registers
 from its own ``scan_clk`` pin in shift, while its timing views clock them from its functional clock
 pins, so both must arrive together. These chains do not act in functional mode.
 
-Estimates from the routed layout of run pcs_top 30 (commit 1dd4021), read with extracted wires, late
+Estimates from the routed layout of run pcs_top 31 (commit bbe0c9e), read with extracted wires, late
 arrival with 5% OCV; they rest on the partition's abstract and the typical-only register-file views.
 
 .. list-table::
@@ -160,16 +160,16 @@ arrival with 5% OCV; they rest on the partition's abstract and the typical-only 
      - skew fast, ps
    * - ``core_clk``
      - west, north-west corner
-     - 633 to 752
-     - 64
-     - 412 to 505
-     - 86
+     - 627 to 745
+     - 49
+     - 410 to 503
+     - 80
    * - ``rx_clk_N``
      - south, under lane N
      - 311 to 365
      - 15 to 38
-     - 200 to 231
-     - 11 to 20
+     - 200 to 232
+     - 11 to 21
    * - ``tx_clk_Q``
      - south, under lane 4Q
      - 325 to 343
@@ -178,10 +178,10 @@ arrival with 5% OCV; they rest on the partition's abstract and the typical-only 
      - 6 to 8
    * - ``apb_clk``
      - west
-     - 740 to 772
-     - 32
-     - 414 to 443
-     - 29
+     - 743 to 776
+     - 33
+     - 416 to 445
+     - 30
    * - ``scan_clk``
      - west
      - not reported
@@ -192,7 +192,7 @@ arrival with 5% OCV; they rest on the partition's abstract and the typical-only 
 Inside the partition, from its own pins, the insertion is 213 to 288 ps for ``core_clk``, 205 to 217 ps
 for ``rx_clk`` and 125 to 133 ps for ``tx_clk`` at the slow corner (runs pcs_lane 09 and 10). The
 specification limits insertion to 595 ps and skew outside the scheduled offsets to 100 ps: ``core_clk``
-misses the insertion limit by 157 ps at the top, as the pending list says, and meets the skew limit.
+misses the insertion limit by 150 ps at the top, as the pending list says, and meets the skew limit.
 
 Scheduled offsets
 -----------------
@@ -224,23 +224,23 @@ mean of the row's pins, the error that of its worst pin):
    * - ``pcs_top``
      - delay-buffer register files, read clocks
      - -80
-     - -80.6 (3.9)
-     - -62.6 (28.5)
+     - -80.0 (3.9)
+     - -67.4 (24.7)
    * - ``pcs_top``
      - delay-buffer register files, write clocks
      - -80
-     - -80.5 (4.0)
-     - -62.5 (27.9)
+     - -79.9 (4.0)
+     - -67.3 (24.8)
    * - ``pcs_top``
      - deskew register files, read clocks
      - -80
-     - -80.9 (-4.0)
-     - -63.6 (22.2)
+     - -80.0 (-3.8)
+     - -68.4 (23.6)
    * - ``pcs_top``
      - distributor ready registers (``u_distributor.enc_out_ready``)
      - +30
-     - +31.6 (3.5)
-     - -8.1 (-42.2)
+     - +31.0 (3.4)
+     - -12.7 (-51.0)
 
 A built offset shrinks at the fast corner, because it is built from cell and wire delays that all
 shrink. No offset reaches outside the block: the chip sees only the insertion above.
@@ -386,7 +386,7 @@ top's sign-off configuration.
 
 The IR limit of 3% is shared as 1.0% inside the partition and 2.0% at the top. The partition meets its
 share (0.39%, runs pcs_lane 09 and 10). On run pcs_top 15 the check drew 506.3 mW in all, on run
-pcs_top 30 503.1 mW:
+pcs_top 30 503.1 mW, on run pcs_top 31 503.0 mW:
 
 - each partition at the power of its own sign-off run (29.29 mW, run pcs_lane 09), drawn at its M5 supply pins
 - each register file at its Liberty power plus the sign-off limits' 2.0 mW per 128x64 and 1.2 mW per

@@ -500,6 +500,13 @@ passed them. The revised clock plan is:
   the mean arrival of the top's registers equals the latest pin arrival plus the partition's own mean
   insertion, or the partition branch is delayed if it is the earlier one. The partition's insertion
   is read from the routed partition by the clock report (``clocks_slow.txt`` beside its views).
+- For ``core_clk`` the top branch is not delayed at the root: its buffer is moved onto the partition
+  tree, to the net that arrives latest while still leaving the top branch 40 ps early, and a short
+  chain of SLVT buffers makes up the rest. A chain of RVT buffers loses about half its delay at the
+  fast corner, and the wire-heavy partition tree about a quarter, so a balance built at the slow
+  corner from a long chain put the top's registers about 100 ps before the partitions' at the fast
+  corner (run pcs_top 30). With the trunk shared, the two sets of registers arrive within 13 ps of
+  each other at both corners (run pcs_top 31a, C13).
 - Offset pins (the SRAM clock pins at the top, the solver and encoder registers in the partition) are
   taken off the tree before it is built and fed after the balance. The target is the mean arrival of all
   the clock's sinks plus the offset, and at the top that mean counts the partitions' registers, as the
@@ -537,8 +544,8 @@ own scan clock in test mode, so the mux in front of its pin does nothing there),
 but changes the top's RTL, and a shallower partition tree.
 
 The top's registers then arrive at the same mean as the partition registers, so the top's own tree
-takes about 690 ps, about 430 ps of it in the builder's tree and the rest in the delay chain at its
-root. The balance is done on placement estimates. On the routed layout of run pcs_top 09a the partition
+takes about 690 ps: it leaves the partition tree's trunk at about 200 ps, takes about 140 ps in the
+SLVT chain and the rest in the builder's tree of the top branch (run pcs_top 31). The balance is done on placement estimates. On the routed layout of run pcs_top 09a the partition
 pins came within 3% of their estimate, while the top's registers spread from 544 to 780 ps, because
 about 15,000 hold buffers (most at the SRAM write pins, whose clocks had been hung on loaded leaf nets)
 pushed registers away from their leaf buffers. Feeding the SRAMs from the partition pins took the worst
@@ -550,8 +557,8 @@ the global routes read the partition pins 45 to 52 ps late, and a trim on them d
 by 64 ps, which set the top's skew (101.5 ps) and insertion (794.0 ps) on run pcs_top 15 (C10). On the
 routed layout every offset driver's chain is read once more with the extracted wires and changes
 threshold voltage, cell by cell, until its pins lie within 4 ps of their target; nothing moves and no
-wire changes. Routed, the skew outside offsets is 64.2 ps and every offset row is met within 4.0 ps at
-the slow corner (run pcs_top 30).
+wire changes. Routed, the skew outside offsets is 48.7 ps and every offset row is met within 4.0 ps at
+the slow corner (run pcs_top 31).
 
 Hold is repaired only where it misses the margin, at the tree stage, on the global routes and on the
 routed layout, and hold cells that the routed layout does not need are taken out before the last

@@ -289,6 +289,15 @@ estimate. The last column of routed runs is the sign-off command's verdict.
      - 8,539
      - 60,594
      - ``pcs_lane_09_port_buffers.rst``
+   * - pcs_lane 10r
+     - run 10's layout, kept by ``make`` at commit bbe0c9e; sign-off with ``--release`` at commit
+       77f4301 (SIGNOFF PASS, 28 checks)
+     - +40.4 / 0
+     - +9.4 (shift, fast)
+     - as run 10
+     - 8,539
+     - 60,594
+     - ``pcs_lane_09_port_buffers.rst``
    * - pcs_top 30
      - GDS, ``make`` at commit 1dd4021, routed repair with 16 ps of hold margin, whole sign-off with
        --record (SIGNOFF OPEN: 27 checks pass; open ir, sdc)
@@ -298,6 +307,26 @@ estimate. The last column of routed runs is the sign-off command's verdict.
      - 6,372 (top cells)
      - not read
      - ``pcs_top_16_hold_cells.rst``
+   * - pcs_top 31a to 31c
+     - GDS in work folders of their own from run 30's placement: the top's core_clk branch hung on
+       the partition tree (31a), its buffer started at the middle of its sinks (31b, stopped at the
+       tree), shift hold margins at the PMA inputs and client outputs (31c, taken back);
+       ``--only`` sign-off runs and flat timing
+     - +13.9 / 0 (31a)
+     - +7.7 (31a)
+     - global routes left 516 tracks over on 511 gcell edges; 0 router violations
+     - not kept
+     - not read
+     - ``pcs_top_31_level_branch_tap.rst``
+   * - pcs_top 31
+     - GDS, ``make`` at commit bbe0c9e (identical to 31a), whole sign-off with --record (SIGNOFF
+       OPEN: 27 checks pass; open ir, sdc)
+     - +13.9 / 0
+     - +7.7 (shift, fast); +14.9 (func, fast)
+     - as 31a
+     - 6,391 (top cells)
+     - not read
+     - ``pcs_top_31_level_branch_tap.rst``
 
 Early sign-off
 --------------
