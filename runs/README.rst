@@ -354,10 +354,11 @@ their reasons alone.
 Clean-checkout rehearsal
 ------------------------
 
-``make signoff`` ran on a fresh clone of commit 4197904 with an empty ``build/`` and an empty HOME, at
-eight threads, in 86 min 21 s. It rebuilt both levels from synthesis. Their final netlists and DEFs are
-identical to the last byte to those of runs pcs_lane 10 and pcs_top 30 (commit 1dd4021; the commits
-between change documents only), and every figure below equals the one that those runs gave:
+``make signoff`` ran on a fresh clone of commit 8f24520 with an empty ``build/`` and an empty HOME, at
+eight threads, in 63 min 1 s. It rebuilt both levels from the RTL. Their synthesized netlists, final
+netlists and DEFs are identical to the last byte to those of runs pcs_lane 10 and pcs_top 31, the
+acceptance reports equal the working copy's line for line but for the checkout and date lines, and
+every figure below equals the one that those runs gave:
 
 .. list-table::
    :header-rows: 1
@@ -367,14 +368,14 @@ between change documents only), and every figure below equals the one that those
    * - sign-off command, ``pcs_lane``
      - SIGNOFF PASS, 27 checks pass (setup +40.4 ps, hold +9.4 ps, 29.29 mW)
    * - sign-off command, ``pcs_top``
-     - SIGNOFF OPEN, 27 checks pass, open: ir, sdc (setup +9.3 ps, hold +6.7 ps, 503.1 mW)
+     - SIGNOFF OPEN, 27 checks pass, open: ir, sdc (setup +13.9 ps, hold +7.7 ps, 503.0 mW)
    * - own reports, ``pcs_lane``
      - all pass
    * - own reports, ``pcs_top``
-     - skew, offsets, hold cells, SLVT, outline and layers pass; core_clk insertion 752.4 ps, missed
+     - skew, offsets, hold cells, SLVT, outline and layers pass; core_clk insertion 744.5 ps, missed
    * - flat timing
-     - setup met in both modes and corners; hold met at the slow corner, missed at the fast corner
-       (func -38.6 ps, shift -65.0 ps, client_tx_ready outputs)
+     - setup met in both modes and corners, func hold met at both corners (+20.7 ps slow, +10.5 ps
+       fast); shift hold missed (-8.7 ps slow, -30.7 ps fast)
    * - scan shift, four-state reset check, decoder latency, static configuration proof
      - 6 and 53 chains shift, no unknown control output in 2,249 cycles, 98 cycles, proof passes
    * - bad inputs of the own checks and of the proof
@@ -384,5 +385,6 @@ between change documents only), and every figure below equals the one that those
 check had nothing to compare in the clone, which stands apart from the specification's lock folder,
 and says so (not applicable); in the working copy it passes. The hand-off load check's bad inputs
 (``make handoff-bad-input``, not part of ``make signoff``) were run in the working copy on the same
-hand-off views and rejected both cases. The earlier rehearsal, at commit 8c4d77d (93 minutes), gave
-the figures of runs pcs_lane 09 and pcs_top 15.
+hand-off views and rejected both cases. The earlier rehearsals, at commits 4197904 (86 minutes) and
+8c4d77d (93 minutes), gave the figures of runs pcs_lane 10 and pcs_top 30, and pcs_lane 09 and
+pcs_top 15.

@@ -66,8 +66,28 @@ from synthesis with the same netlist, and the sign-off command judged it with `-
 SLVT, outline, flat timing, scan shift) were read on the same layouts; the scan shift check's trace
 was corrected at commit 77f4301 (it stopped at a clock inverter cell that the routed repair had used).
 The pictures in `doc/` are written by `make images` from the routed DEFs of runs pcs_lane 10 and
-pcs_top 31. `make signoff` and CI are rehearsed on a clean checkout of the release candidate before
-the tag (runs/README.rst, Clean-checkout rehearsal).
+pcs_top 31. `make signoff` was rehearsed on a clean checkout of commit 8f24520 with an empty HOME
+(63 minutes): it rebuilt both levels from the RTL with synthesized and final netlists and DEFs
+identical to those of runs pcs_lane 10 and pcs_top 31, reproduced every figure of this table that
+comes from them, and ends with an error because the own checks marked missed here fail
+(runs/README.rst, Clean-checkout rehearsal). CI was rehearsed on a clean clone of the same commit
+with an empty HOME: 17 steps passed in 10 minutes 27 seconds.
+
+## Release 1.0
+
+Release 1.0 is the commit that the tag `v1.0` names on main. It holds the design, constraints and flow
+of commit bbe0c9e, the scan shift check of commit 77f4301, and the records of runs pcs_lane 10r and
+pcs_top 31; the commits after 77f4301 change documents, run records and the pending list's text
+only. `make` at the tag builds the
+hand-off views (`build/handoff`: GDS of both levels with the partition merged into the top, the
+partition's LEF and Liberty per corner, Verilog netlists, SPEF per corner, the SDC of each mode and
+level) and the acceptance reports of clock insertion and skew, scheduled offsets, hold-buffer area and
+decoder latency; [runs/acceptance_reports.rst](runs/acceptance_reports.rst) gives their excerpts and
+the load check. The release is not signed off: `pcs_top` stands at SIGNOFF OPEN, and four of its
+targets are open on the pending list with their best figures and causes (static IR drop, the
+pma_tx_data shift budget, core_clk insertion, flat timing in shift). The partition passes the release
+bars (run pcs_lane 10r); the top's release-bar run was not made, since those bars allow nothing on the
+pending list.
 
 ## Using the repository
 
