@@ -280,7 +280,8 @@ every output as loaded with 5 fF.
      - ``core_clk``
      -
      - 300 ps
-     - as the client ports. Both are static while the SerDes uses them
+     - as the client ports. ``serdes_rate_N`` is static while the SerDes uses it. ``serdes_eq_N``
+       changes on a ``LANE_CTRL`` write, so the SerDes must capture it as one word and not bit by bit
    * - ``apb_*``
      - ``apb_clk``
      - 4.5 ns

@@ -97,9 +97,9 @@ Minimum delays are 0 ps. Every input is driven by BUFx4_ASAP7_75t_R and every ou
    * - ``serdes_eq_N``
      - out
      - 6
-     - core_clk, static
+     - core_clk
      - south, at lane N
-     - equalizer setting from ``LANE_CTRL[5:0]``
+     - equalizer setting. Follows ``LANE_CTRL[5:0]`` one cycle after the write, all six bits on one edge
    * - ``serdes_sig_det_N``, ``serdes_adapt_done_N``
      - in
      - 1
@@ -607,7 +607,8 @@ Receive
 -------
 
 A block passes when ``client_rx_valid_N`` and ``client_rx_ready_N`` are both high in a cycle at the pins.
-``client_rx_last_N`` is valid with ``client_rx_valid_N``. Each codeword delivered at a port gives its client
+``client_rx_last_N`` is valid with ``client_rx_valid_N``. While ``client_rx_valid_N`` is high and ready is
+low, valid, data and last hold until the block passes, unless a reset closes the port. Each codeword delivered at a port gives its client
 blocks in order, 80 of them or 76 for a marker codeword (the marker block is removed), with
 ``client_rx_last_N`` on the last. A port delivers at most one block a cycle.
 
@@ -774,7 +775,7 @@ Lane N has a block at 0x1000 + 0x100·N (N = 0..7), and ``paddr[7:0]`` is the of
      - ``CW_CORRECTED``
      - RC
      - 0
-     - correctable codewords with at least one symbol corrected
+     - correctable codewords with at least one symbol corrected, parity symbols included
    * - 0x0C
      - ``CW_UNCORRECTABLE``
      - RC
@@ -789,14 +790,15 @@ Lane N has a block at 0x1000 + 0x100·N (N = 0..7), and ``paddr[7:0]`` is the of
      - ``SYM_CORRECTED``
      - RC
      - 0
-     - symbols corrected, summed over correctable codewords
+     - symbols corrected, parity symbols included, summed over correctable codewords
    * - 0x18
      - ``LOCK_LOSS``
      - RC
      - 0
      - losses of marker lock (three bad markers in a row), not counting resets of the lane
 
-RC is read-only and cleared by a read. The lane counters are 32 bits and saturate at 0xFFFF_FFFF.
+RC is read-only and cleared by a read. The lane counters are 32 bits and saturate at 0xFFFF_FFFF. At
+128GFC a codeword counts in the lane whose decoder and client port took it.
 ``GROUP_STATUS`` and ``LANE_STATUS`` show the state of the moment. While a group reset is high, the
 group's in-reset bit is 1 and its aligned bit 0, and each of its lanes reads [0] = 0, [2:1] = 2'b11 and
 [7:4] = 0, with [3] following the lane's signal detect. Both group resets are high during a core reset
@@ -815,7 +817,7 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
   counters), which does not clear a counter
 - a write to ``GROUPn_CTRL`` with M = 0, or with mode 1 and M < 5, which starts no group reset
 - any access while the apb or core side is in reset or flushing, and any access pending when a flush
-  starts
+  starts, unless the core's answer reached the APB side before the flush did (Requests that meet)
 
 
 Resets
@@ -833,8 +835,10 @@ transfer.
 - ``pma_rx_data_N`` is ignored.
 
 A flush ends within 16 cycles of the slower of the two clocks after the reset pin rises, provided both
-clocks run. A crossing whose far clock has stopped stays closed until that clock returns. The first
-access after a port reopens is served normally.
+clocks run. A crossing whose far clock has stopped stays closed until that clock returns. While a lane's
+rx clock is stopped, ``LANE_STATUS[0]`` and its group's aligned bit keep their last values. A stopped tx
+clock leaves its last word on ``pma_tx_data`` until its first edge. The first access after a port reopens
+is served normally.
 
 .. list-table::
    :header-rows: 1
@@ -897,6 +901,8 @@ capture cycles of a scan test. In that state:
   no group in reset. Rx lock follows the marker rules, so a lane that was locked stays locked for at
   least two marker periods whatever its PMA input.
 - ``serdes_eq_N`` and ``serdes_rate_N`` keep their values.
+- A ``GROUPn_CTRL`` write, a retrain or a ``LANE_CTRL`` write acts as in functional mode, on ``scan_clk``.
+  The lines above hold while no such write is made.
 - The client and PMA ports are not defined, because the lane rates do not hold with every domain on one
   clock.
 
@@ -937,9 +943,11 @@ Registers and APB
        end with pslverr or the right ``ID``); ``ctl_regs_tb`` (pslverr or the reset value, never a
        replayed write)
    * - APB access pending when a flush starts (a core or apb reset during the access)
-     - Ends with pslverr. A write may or may not have been applied. After a core reset the registers are
-       at their reset values in either case, and after an apb reset alone the write must be repeated to be
-       sure. A read of an RC register may have cleared it.
+     - After a core reset it ends with pslverr, unless the core's answer reached the APB side before the
+       flush did. The access then ends as answered, and a write was applied before the reset. After an apb
+       reset it ends with pslverr. A write may or may not have been applied. After a core reset the
+       registers are at their reset values in either case, and after an apb reset alone the write must be
+       repeated to be sure. A read of an RC register may have cleared it.
      - core_reset (a write cut by a core reset after an odd number of accesses); ``ctl_regs_tb`` (writes
        and reads cut by either reset, and the model's counterexamples F1 to F5)
    * - access to a lane's registers while the lane's rx domain is in reset

@@ -237,6 +237,8 @@ pattern.
 - Once locked, a marker is good when at most two of its six symbols differ from the pattern. Three bad
   markers in a row lose lock and restart the search. Random errors that the decoder corrects can then hit
   marker symbols without unlocking the lane.
+- A receiver locks on the first two exact markers one period apart after its release, and the first
+  codeword delivered is the marker codeword of the second.
 - Codeword lock follows from the marker position.
 
 At 128GFC the aligner takes one marker from each of the four lanes and accepts the set only when all four
@@ -384,6 +386,7 @@ After the group reset falls, each lane's ``link_sequencer`` releases its lanes i
 - The lane's rx domain is held until its own synchronized ``serdes_sig_det`` and ``serdes_adapt_done`` are
   both 1, separately for each lane at both rates. An uncabled lane holds only its own receiver.
 - A loss of signal detect lasting 16 core cycles puts only that lane's rx domain back in reset.
+- ``serdes_adapt_done`` is read only in ``WAIT_SIGNAL``. A fall while the lane is up changes nothing.
 
 Software runs speed negotiation through the group's control register. The sequencer carries out each rate
 change and drives ``serdes_rate`` and ``serdes_eq``.
