@@ -640,7 +640,9 @@ Backpressure
 The client may hold ``client_rx_ready_N`` low at any time. The receive output buffer absorbs a short stall.
 It holds two 257-bit blocks (eight client blocks). While a codeword streams in, blocks arrive at 4 every
 4.28 cycles, so a stall of one or two cycles in each codeword never cuts it, and a client that keeps ready
-high for fewer than about 94% of the cycles of a codeword will see cuts.
+high for fewer than about 94% of the cycles of a codeword will see cuts. After ready falls, up to 11 more
+blocks can leave (the output buffer's eight, the partition's output register, the port's skid register and
+the pin register).
 
 - A stall that outlasts the buffer cuts the current codeword. The blocks before the cut are delivered, the
   rest of the codeword is dropped, and one error block with ``client_rx_last_N`` follows in a reserved slot
