@@ -289,8 +289,150 @@ module rx_frontend_tb;
                mode_128, period, lane, start, start_bit, cycles, words_seen);
   endtask
 
+  // MARKER AFTER P0
+  // Every codeword ahead of a marker codeword ends in P0, so five P0 symbols lead the 64GFC marker
+  // and its four P0 prefix also appears 10 bits early. Only the six-symbol pattern is exact there.
+  localparam int TAIL_PERIODS = 8;
+  localparam int TAIL_RESET_MARKER = 4;   // rx reset half a codeword after this marker
+
+  task automatic build_tail_stream(int phase);
+    int period;
+    int marker_start;
+    period = int'(cfg_marker_period);
+    stream.delete();
+    for (int i = 0; i < (TAIL_PERIODS + 1) * period * cw_symbols; i++)
+      stream.push_back(10'($urandom));
+    for (int m = 0; m < TAIL_PERIODS; m++) begin
+      marker_start = m * period * cw_symbols;
+      place_marker(marker_start, 0);
+      if (m > 0)
+        stream[marker_start - 1] = MARKER_PREFIX[0];
+    end
+    start_bit = 80 * longint'($urandom_range(period * cw_symbols / 8 - 2, 1)) + longint'((80 - phase) % 80);
+  endtask
+
+  // Returns 1 when both locks came on the first two exact markers, after the start and after the reset.
+  task automatic run_tail_case(int period, int phase, output bit on_time);
+    longint bit_position;
+    longint period_bits;
+    bit     was_locked;
+    int     cycles;
+    int     reset_cycle;
+    int     expected_marker;
+    int     lock_marker;
+    cfg_mode_128 = 1'b0;
+    cfg_marker_period = 8'(period);
+    lane_id = 2'($urandom_range(3, 0));
+    cw_symbols = N_544;
+    cw_words = WORDS_544;
+    build_tail_stream(phase);
+    period_bits = 10 * longint'(period) * cw_symbols;
+    on_time = 1'b1;
+
+    rst = 1'b1;
+    repeat (4) begin
+      @(negedge rx_clk);
+      pma_rx_data = {16'($urandom), $urandom, $urandom};
+    end
+    rst = 1'b0;
+
+    streaming = 1'b0;
+    was_locked = 1'b0;
+    bit_position = start_bit;
+    cycles = 0;
+    expected_marker = 2;
+    reset_cycle = int'(((TAIL_RESET_MARKER * period * cw_symbols + cw_symbols / 2) * 10 - start_bit) / 80);
+    while (bit_position + 80 <= longint'(stream.size()) * 10 - 10 * cw_symbols) begin
+      pma_rx_data = stream_word(bit_position);
+      bit_position += 80;
+      rst = cycles == reset_cycle;
+      @(negedge rx_clk);
+      if (rst) begin
+        if (!was_locked) begin
+          $error("M %0d offset %0d: not locked when the rx reset came, after marker %0d", period, phase,
+                 TAIL_RESET_MARKER);
+          errors++;
+          on_time = 1'b0;
+        end
+        if (dsk_valid != 2'b00 || dsk_locked || !dsk_rst || lock_loss) begin
+          $error("M %0d offset %0d: outputs active in reset", period, phase);
+          errors++;
+        end
+        streaming = 1'b0;
+        expected_marker = TAIL_RESET_MARKER + 2;
+        rst = 1'b0;
+      end else begin
+        if ($isunknown({dsk_valid, dsk_locked, lock_loss}) || dsk_valid == 2'b10 || dsk_locked != dsk_valid[0]) begin
+          $error("M %0d offset %0d: valid %b with lock %b", period, phase, dsk_valid, dsk_locked);
+          errors++;
+        end
+        if (lock_loss) begin
+          $error("M %0d offset %0d: lock lost on exact markers", period, phase);
+          errors++;
+        end
+
+        // The lock rises within a few words of its marker, far inside that marker's period.
+        if (dsk_locked && !was_locked) begin
+          streaming = 1'b0;
+          lock_marker = int'(bit_position / period_bits);
+          if (lock_marker != expected_marker) begin
+            $error("M %0d offset %0d: locked on marker %0d, expected marker %0d", period, phase, lock_marker,
+                   expected_marker);
+            errors++;
+            on_time = 1'b0;
+          end
+          lock_codeword = lock_marker * period;
+        end
+        if (dsk_valid[0])
+          check_word(dsk_data0);
+        if (dsk_valid[1])
+          check_word(dsk_data1);
+      end
+      was_locked = dsk_locked;
+      cycles++;
+    end
+
+    if (!was_locked) begin
+      $error("M %0d offset %0d: not locked by marker %0d", period, phase, TAIL_PERIODS - 1);
+      errors++;
+      on_time = 1'b0;
+    end
+  endtask
+
+  task automatic sweep_tail(int period);
+    int  late [$];
+    bit  on_time;
+    string offsets;
+    for (int phase = 0; phase < 80; phase++) begin
+      run_tail_case(period, phase, on_time);
+      if (!on_time)
+        late.push_back(phase);
+    end
+    if (late.size() != 0) begin
+      offsets = "";
+      foreach (late[i])
+        offsets = {offsets, $sformatf(" %0d", late[i])};
+      $error("M %0d: lock late or missing at %0d of 80 offsets:%s", period, late.size(), offsets);
+    end
+    $display("marker after P0, M=%0d: %0d of 80 offsets locked on time", period, 80 - late.size());
+  endtask
+
   initial begin
+    int p0_before_marker;
     errors = 0;
+    p0_before_marker = 0;
+    void'($value$plusargs("p0_before_marker=%d", p0_before_marker));
+    if (p0_before_marker != 0) begin
+      sweep_tail(2);
+      sweep_tail(1);
+      sweep_tail(3);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+
     for (int start = START_CLEAN; start <= START_RESET; start++) begin
       run_case(1'b0, 1, $urandom_range(7, 0), start, -1);
       run_case(1'b0, 2, $urandom_range(7, 0), start, -1);
