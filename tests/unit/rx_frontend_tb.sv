@@ -311,8 +311,43 @@ module rx_frontend_tb;
     start_bit = 80 * longint'($urandom_range(period * cw_symbols / 8 - 2, 1)) + longint'((80 - phase) % 80);
   endtask
 
+  // PREFIX AHEAD OF MARKER
+  // The codeword ahead of every marker codeword carries P0 P1 P2 P3 in its data, ending gap bits
+  // before the marker. The symbol after the copy is kept off LANE_PAT[L][0] so that only the marker
+  // has the whole six-symbol pattern.
+  localparam int PREFIX_GAPS [4] = '{70, 50, 30, 90};
+
+  task automatic build_prefix_stream(int phase, int gap);
+    int period;
+    int marker_start;
+    int copy_start;
+    int words;
+    period = int'(cfg_marker_period);
+    stream.delete();
+    for (int i = 0; i < (TAIL_PERIODS + 1) * period * cw_symbols; i++)
+      stream.push_back(10'($urandom));
+    for (int m = 0; m < TAIL_PERIODS; m++) begin
+      marker_start = m * period * cw_symbols;
+      place_marker(marker_start, 0);
+      if (m > 0) begin
+        copy_start = marker_start - gap / 10 - 4;
+        place_symbols(copy_start, lane_pattern(1'b1, int'(lane_id)), 4);
+        if (stream[copy_start + 4] == MARKER_LANE_A[lane_id])
+          stream[copy_start + 4] ^= 10'h001;
+      end
+    end
+
+    // Marker 1 starts at bit phase of a PMA word. With odd M the 128GFC period is not a whole
+    // number of words, so the start is counted back from marker 1, leaving the copy ahead of it
+    // at least four words into the stream.
+    words = $urandom_range((10 * period * cw_symbols - 160) / 80, 6);
+    start_bit = 10 * longint'(period) * cw_symbols - longint'(phase) - 80 * longint'(words);
+  endtask
+
   // Returns 1 when both locks came on the first two exact markers, after the start and after the reset.
-  task automatic run_tail_case(int period, int phase, output bit on_time);
+  // A negative gap gives the P0 stream at 64GFC, any other the prefix copy stream at 128GFC.
+  task automatic run_tail_case(int period, int phase, int gap, output bit on_time);
+    string  name;
     longint bit_position;
     longint period_bits;
     bit     was_locked;
@@ -320,12 +355,18 @@ module rx_frontend_tb;
     int     reset_cycle;
     int     expected_marker;
     int     lock_marker;
-    cfg_mode_128 = 1'b0;
+    cfg_mode_128 = gap >= 0;
     cfg_marker_period = 8'(period);
     lane_id = 2'($urandom_range(3, 0));
-    cw_symbols = N_544;
-    cw_words = WORDS_544;
-    build_tail_stream(phase);
+    cw_symbols = cfg_mode_128 ? 6 * SLICE_WORDS : N_544;
+    cw_words = cfg_mode_128 ? SLICE_WORDS : WORDS_544;
+    if (gap < 0) begin
+      name = $sformatf("M %0d offset %0d", period, phase);
+      build_tail_stream(phase);
+    end else begin
+      name = $sformatf("M %0d gap %0d offset %0d", period, gap, phase);
+      build_prefix_stream(phase, gap);
+    end
     period_bits = 10 * longint'(period) * cw_symbols;
     on_time = 1'b1;
 
@@ -349,13 +390,12 @@ module rx_frontend_tb;
       @(negedge rx_clk);
       if (rst) begin
         if (!was_locked) begin
-          $error("M %0d offset %0d: not locked when the rx reset came, after marker %0d", period, phase,
-                 TAIL_RESET_MARKER);
+          $error("%s: not locked when the rx reset came, after marker %0d", name, TAIL_RESET_MARKER);
           errors++;
           on_time = 1'b0;
         end
         if (dsk_valid != 2'b00 || dsk_locked || !dsk_rst || lock_loss) begin
-          $error("M %0d offset %0d: outputs active in reset", period, phase);
+          $error("%s: outputs active in reset", name);
           errors++;
         end
         streaming = 1'b0;
@@ -363,11 +403,11 @@ module rx_frontend_tb;
         rst = 1'b0;
       end else begin
         if ($isunknown({dsk_valid, dsk_locked, lock_loss}) || dsk_valid == 2'b10 || dsk_locked != dsk_valid[0]) begin
-          $error("M %0d offset %0d: valid %b with lock %b", period, phase, dsk_valid, dsk_locked);
+          $error("%s: valid %b with lock %b", name, dsk_valid, dsk_locked);
           errors++;
         end
         if (lock_loss) begin
-          $error("M %0d offset %0d: lock lost on exact markers", period, phase);
+          $error("%s: lock lost on exact markers", name);
           errors++;
         end
 
@@ -376,8 +416,7 @@ module rx_frontend_tb;
           streaming = 1'b0;
           lock_marker = int'(bit_position / period_bits);
           if (lock_marker != expected_marker) begin
-            $error("M %0d offset %0d: locked on marker %0d, expected marker %0d", period, phase, lock_marker,
-                   expected_marker);
+            $error("%s: locked on marker %0d, expected marker %0d", name, lock_marker, expected_marker);
             errors++;
             on_time = 1'b0;
           end
@@ -393,7 +432,7 @@ module rx_frontend_tb;
     end
 
     if (!was_locked) begin
-      $error("M %0d offset %0d: not locked by marker %0d", period, phase, TAIL_PERIODS - 1);
+      $error("%s: not locked by marker %0d", name, TAIL_PERIODS - 1);
       errors++;
       on_time = 1'b0;
     end
@@ -404,7 +443,7 @@ module rx_frontend_tb;
     bit  on_time;
     string offsets;
     for (int phase = 0; phase < 80; phase++) begin
-      run_tail_case(period, phase, on_time);
+      run_tail_case(period, phase, -1, on_time);
       if (!on_time)
         late.push_back(phase);
     end
@@ -417,15 +456,68 @@ module rx_frontend_tb;
     $display("marker after P0, M=%0d: %0d of 80 offsets locked on time", period, 80 - late.size());
   endtask
 
+  // Offsets in ascending order, runs of three or more as ranges
+  function automatic string offset_ranges(int offsets [$]);
+    string text;
+    int    first;
+    int    last;
+    text = "";
+    for (int i = 0; i < offsets.size(); i = last + 1) begin
+      first = i;
+      last = i;
+      while (last + 1 < offsets.size() && offsets[last + 1] == offsets[last] + 1)
+        last++;
+      if (last - first >= 2)
+        text = {text, $sformatf(" %0d-%0d", offsets[first], offsets[last])};
+      else
+        for (int j = first; j <= last; j++)
+          text = {text, $sformatf(" %0d", offsets[j])};
+    end
+    return text;
+  endfunction
+
+  task automatic sweep_prefix(int period, int gap);
+    int late [$];
+    bit on_time;
+    for (int phase = 0; phase < 80; phase++) begin
+      run_tail_case(period, phase, gap, on_time);
+      if (!on_time)
+        late.push_back(phase);
+    end
+    if (late.size() != 0)
+      $error("M %0d, prefix copy %0d bits ahead of the marker: lock late or missing at %0d of 80 offsets:%s",
+             period, gap, late.size(), offset_ranges(late));
+    $display("prefix copy before marker, M=%0d gap=%0d: %0d of 80 offsets locked on time", period, gap,
+             80 - late.size());
+  endtask
+
   initial begin
     int p0_before_marker;
+    int prefix_before_marker;
     errors = 0;
     p0_before_marker = 0;
+    prefix_before_marker = 0;
     void'($value$plusargs("p0_before_marker=%d", p0_before_marker));
+    void'($value$plusargs("prefix_before_marker=%d", prefix_before_marker));
     if (p0_before_marker != 0) begin
       sweep_tail(2);
       sweep_tail(1);
       sweep_tail(3);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+
+    // A gap runs from the last bit of the copy to the first bit of the marker, so the copy lies in
+    // the last 7 to 13 symbols of the lane slice. At gap 30 its P3 falls on a parity symbol on lanes
+    // 2 and 3, which a suitable payload produces as well. M = 5 moves the marker by 40 bits a period.
+    if (prefix_before_marker != 0) begin
+      foreach (PREFIX_GAPS[g]) begin
+        sweep_prefix(5, PREFIX_GAPS[g]);
+        sweep_prefix(6, PREFIX_GAPS[g]);
+      end
       if (errors == 0)
         $display("BENCH PASS");
       else
