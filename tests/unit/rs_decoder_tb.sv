@@ -10,6 +10,10 @@ module rs_decoder_tb;
   localparam int MAX_SYMS = WORDS_544 * WORD_SYMS;
   localparam int LATENCY_LIMIT = (SLICES >= 23) ? 71 : 101;
   localparam int STATUS_WINDOW = 8;
+  localparam int EARLY_BITS = 19 * 257;                   // message bits ahead of the last 257-bit block
+  localparam int EARLY_WORDS = EARLY_BITS / WORD_W;
+  localparam int EARLY_TAIL = EARLY_BITS % WORD_W;
+  localparam int CHANGE_REPORTS = 5;
 
   // CLOCK AND DUT
   logic        core_clk = 1'b0;
@@ -88,6 +92,13 @@ module rs_decoder_tb;
   int over_miscorrected = 0;
   int latency_max = 0;
   int latency_min = 1000000;
+  bit check_as_received = 1'b0;
+  int uncorrectable_seen [2] = '{0, 0};       // by rate, 128GFC at index 1
+  int uncorrectable_over [2] = '{0, 0};       // locator degree above t
+  int uncorrectable_rootless [2] = '{0, 0};   // degree at most t, no root inside the codeword
+  int uncorrectable_partial [2] = '{0, 0};    // degree at most t, some roots but fewer than the degree
+  int uncorrectable_changed [2] = '{0, 0};
+  int changed_total = 0;
 
   always @(posedge core_clk)
     cycle <= cycle + 1;
@@ -111,6 +122,10 @@ module rs_decoder_tb;
 
   function automatic int gf_pow(input int exponent);
     return gf_exp[((exponent % 1023) + 1023) % 1023];
+  endfunction
+
+  function automatic int gf_inv(input int a);
+    return gf_exp[1023 - gf_log[a]];
   endfunction
 
   task automatic build_tables();
@@ -150,6 +165,12 @@ module rs_decoder_tb;
   int          cw_n [RING];
   int          cw_words [RING];
   int          cw_last_cycle [RING];
+  int          cw_locator_length [RING];      // L of the reference Berlekamp-Massey run
+  int          cw_locator_degree [RING];
+  int          cw_locator_roots [RING];       // roots at positions 0 to n-1
+  int          cw_early_changed [RING];       // output words changed ahead of the last 257-bit block
+  int          cw_first_changed [RING];
+  logic [63:0] cw_changed_got [RING];
   int          next_codeword = 0;
 
   // ENCODER
@@ -214,6 +235,85 @@ module rs_decoder_tb;
     end
   endtask
 
+  // REFERENCE LOCATOR
+  // Plain Berlekamp-Massey on the received symbols, then a search over the n positions of the codeword.
+  task automatic find_locator(input int slot);
+    int t;
+    int n;
+    int syndromes [30];
+    int locator [31];
+    int previous [31];
+    int next [31];
+    int length;
+    int shift;
+    int previous_discrepancy;
+    int discrepancy;
+    int scale;
+    int value;
+
+    t = cw_t[slot];
+    n = cw_n[slot];
+    for (int i = 0; i < 2 * t; i++) begin
+      syndromes[i] = 0;
+      for (int j = 0; j < n; j++)
+        syndromes[i] = gf_mul(syndromes[i], gf_pow(i)) ^ cw_received[slot][j];
+    end
+
+    for (int i = 0; i < 31; i++) begin
+      locator[i] = int'(i == 0);
+      previous[i] = int'(i == 0);
+    end
+    length = 0;
+    shift = 1;
+    previous_discrepancy = 1;
+    for (int r = 0; r < 2 * t; r++) begin
+      discrepancy = syndromes[r];
+      for (int i = 1; i <= length && i <= r; i++)
+        discrepancy = discrepancy ^ gf_mul(locator[i], syndromes[r-i]);
+      if (discrepancy == 0) begin
+        shift++;
+      end else begin
+        scale = gf_mul(discrepancy, gf_inv(previous_discrepancy));
+        next = locator;
+        for (int i = shift; i < 31; i++)
+          next[i] = next[i] ^ gf_mul(scale, previous[i-shift]);
+        if (2 * length <= r) begin
+          previous = locator;
+          length = r + 1 - length;
+          previous_discrepancy = discrepancy;
+          shift = 1;
+        end else begin
+          shift++;
+        end
+        locator = next;
+      end
+    end
+
+    cw_locator_length[slot] = length;
+    cw_locator_degree[slot] = 0;
+    for (int i = 1; i < 31; i++)
+      if (locator[i] != 0)
+        cw_locator_degree[slot] = i;
+
+    // position j is a root when Lambda(alpha^-(n-1-j)) = 0
+    cw_locator_roots[slot] = 0;
+    for (int j = 0; j < n; j++) begin
+      value = 0;
+      for (int i = 0; i <= cw_locator_degree[slot]; i++)
+        value = value ^ gf_mul(locator[i], gf_pow(-i * (n - 1 - j)));
+      if (value == 0)
+        cw_locator_roots[slot]++;
+    end
+  endtask
+
+  function automatic bit degree_over_t(input int slot);
+    return cw_locator_length[slot] > cw_t[slot] || cw_locator_degree[slot] != cw_locator_length[slot];
+  endfunction
+
+  function automatic bit reference_uncorrectable(input int slot);
+    return degree_over_t(slot) || cw_locator_roots[slot] != cw_locator_degree[slot];
+  endfunction
+
   function automatic logic [63:0] word_of(input int slot, input int w, input bit received);
     logic [63:0] word;
     word[63:60] = cw_flags[slot][w];
@@ -236,6 +336,8 @@ module rs_decoder_tb;
 
     slot = next_codeword % RING;
     make_codeword(slot, mode_128, error_count, burst);
+    if (check_as_received)
+      find_locator(slot);
     words = cw_words[slot];
     for (int c = 0; c < span; c++)
       busy_cycle[c] = (c < words);
@@ -301,6 +403,33 @@ module rs_decoder_tb;
     return 1'b1;
   endfunction
 
+  // Kamnik-PCS ports and registers, Uncorrectable codewords: every block ahead of the last 257-bit block leaves as
+  // received, which is every bit of the message before bit 19 x 257.
+  task automatic check_uncorrectable(input int slot);
+    int rate;
+    rate = int'(cw_t[slot] == T_528);
+    uncorrectable_seen[rate]++;
+    if (!reference_uncorrectable(slot))
+      fail_now($sformatf("codeword %0d with %0d errors marked uncorrectable, but its locator (degree %0d) has all its roots",
+                         out_codeword, cw_errors[slot], cw_locator_degree[slot]));
+    if (degree_over_t(slot))
+      uncorrectable_over[rate]++;
+    else if (cw_locator_roots[slot] == 0)
+      uncorrectable_rootless[rate]++;
+    else
+      uncorrectable_partial[rate]++;
+    if (cw_early_changed[slot] > 0) begin
+      uncorrectable_changed[rate]++;
+      changed_total++;
+      if (changed_total <= CHANGE_REPORTS)
+        fail_now({$sformatf("uncorrectable codeword %0d (%0d errors, locator degree %0d with %0d roots): ",
+                            out_codeword, cw_errors[slot], cw_locator_degree[slot], cw_locator_roots[slot]),
+                  $sformatf("%0d words changed ahead of the last 257-bit block, first word %0d out %016h received %016h",
+                            cw_early_changed[slot], cw_first_changed[slot], cw_changed_got[slot],
+                            word_of(slot, cw_first_changed[slot], 1'b1))});
+    end
+  endtask
+
   task automatic check_status(input int slot);
     int changed;
     if (cw_errors[slot] <= cw_t[slot]) begin
@@ -311,6 +440,8 @@ module rs_decoder_tb;
         corrected_ok++;
     end else if (corr_status_fail) begin
       over_detected++;
+      if (check_as_received)
+        check_uncorrectable(slot);
     end else begin
       // A codeword accepted beyond t must be another codeword within t symbols of the received one.
       changed = 0;
@@ -354,6 +485,22 @@ module rs_decoder_tb;
           end
           if (corr_data[63:60] != cw_flags[slot][out_word])
             fail_now($sformatf("codeword %0d word %0d flags", out_codeword, out_word));
+
+          // words ahead of the last 257-bit block against the received ones
+          if (out_word == 0)
+            cw_early_changed[slot] = 0;
+          if (out_word <= EARLY_WORDS) begin
+            logic [63:0] early_mask;
+            early_mask = (out_word < EARLY_WORDS) ? (64'd1 << WORD_W) - 64'd1 : (64'd1 << EARLY_TAIL) - 64'd1;
+            if (((corr_data ^ word_of(slot, out_word, 1'b1)) & early_mask) != '0) begin
+              if (cw_early_changed[slot] == 0) begin
+                cw_first_changed[slot] = out_word;
+                cw_changed_got[slot] = corr_data;
+              end
+              cw_early_changed[slot]++;
+            end
+          end
+
           for (int k = 0; k < WORD_SYMS; k++) begin
             out_symbols[WORD_SYMS*out_word+k] = int'(corr_data[SYM_W*k +: SYM_W]);
             if (WORD_SYMS * out_word + k >= cw_n[slot]) begin
@@ -396,6 +543,7 @@ module rs_decoder_tb;
   // SEQUENCE
   int seed = 1;
   int over_percent = 30;
+  string case_name = "latency";
 
   task automatic reset_decoder(input bit mode_128);
     rst <= 1'b1;
@@ -421,19 +569,7 @@ module rs_decoder_tb;
       fail_now("output stopped");
   endtask
 
-  initial begin
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("over=%d", over_percent));
-    void'($urandom(seed));
-    build_tables();
-    build_generator(T_544, generator_15);
-    begin
-      int coeff [31];
-      build_generator(T_528, coeff);
-      for (int j = 0; j < 15; j++)
-        generator_7[j] = coeff[j];
-    end
-
+  task automatic run_latency();
     // 64GFC, one codeword every 106 cycles
     reset_decoder(1'b0);
     send_codeword(1'b0, 0, 1'b0, WORDS_544);
@@ -460,6 +596,58 @@ module rs_decoder_tb;
     for (int i = 0; i < 10; i++)
       send_random(1'b0, 106, over_percent);
     drain();
+  endtask
+
+  // Every other codeword has t + 1 to t + 4 errors at random places, the rest up to t.
+  task automatic run_uncorrectable_as_received();
+    check_as_received = 1'b1;
+
+    reset_decoder(1'b0);
+    for (int i = 0; i < 160; i++)
+      send_codeword(1'b0, (i % 2 == 1) ? $urandom_range(T_544 + 4, T_544 + 1) : $urandom_range(T_544, 0), 1'b0, 106);
+    drain();
+
+    reset_decoder(1'b1);
+    for (int i = 0; i < 120; i++)
+      send_codeword(1'b1, (i % 2 == 1) ? $urandom_range(T_528 + 4, T_528 + 1) : $urandom_range(T_528, 0), 1'b0,
+                    WORDS_528);
+    drain();
+
+    for (int rate = 0; rate < 2; rate++) begin
+      $display("%s uncorrectable codewords %0d: locator degree above t %0d, no root %0d, fewer roots than its degree %0d",
+               (rate == 1) ? "128GFC" : "64GFC", uncorrectable_seen[rate], uncorrectable_over[rate],
+               uncorrectable_rootless[rate], uncorrectable_partial[rate]);
+      $display("%s uncorrectable codewords with words changed ahead of the last 257-bit block %0d",
+               (rate == 1) ? "128GFC" : "64GFC", uncorrectable_changed[rate]);
+      if (uncorrectable_seen[rate] < 40 || uncorrectable_partial[rate] == 0)
+        fail_now($sformatf("too few uncorrectable codewords to judge at %s (%0d, %0d with some roots)",
+                           (rate == 1) ? "128GFC" : "64GFC", uncorrectable_seen[rate], uncorrectable_partial[rate]));
+    end
+    if (changed_total > 0)
+      fail_now($sformatf("%0d of %0d uncorrectable codewords left with corrections ahead of their last 257-bit block",
+                         changed_total, uncorrectable_seen[0] + uncorrectable_seen[1]));
+  endtask
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("over=%d", over_percent));
+    void'($value$plusargs("case=%s", case_name));
+    void'($urandom(seed));
+    build_tables();
+    build_generator(T_544, generator_15);
+    begin
+      int coeff [31];
+      build_generator(T_528, coeff);
+      for (int j = 0; j < 15; j++)
+        generator_7[j] = coeff[j];
+    end
+
+    if (case_name == "latency")
+      run_latency();
+    else if (case_name == "uncorrectable_as_received")
+      run_uncorrectable_as_received();
+    else
+      fail_now({"unknown case ", case_name});
 
     $display("codewords checked %0d: corrected %0d, beyond t detected %0d, beyond t decoded to another codeword %0d",
              codewords_checked, corrected_ok, over_detected, over_miscorrected);
