@@ -14,11 +14,18 @@ module top_lane_aligner_tb;
   int          gear_phase [4] = '{0, 1, 2, 0};
   int          first_codeword [4] = '{0, 0, 0, 0};
   int          flush_lane = -1;
+  int          flush_lane_2 = -1;       // flushed together with flush_lane
   int          flush_ns = 0;
+  int          flush_word = -1;         // flush as flush_lane sends this word of a marker slice
+  int          flush_count = 1;
+  int          flush_span = 1;          // flush i falls at word flush_word + i mod flush_span
+  int          loss_lane = -1;          // front end that loses marker lock
+  int          loss_ns = 0;             // bad markers from the first marker after this time
   int          expect_aligned = 1;
   int          expect_fail_min = 0;
   int          expect_fail_max = 0;
   int          expect_lost_max = 0;
+  int          expect_zero_markers_min = 0;
   int          codewords_wanted = 40;
   int          run_ns = 30000;
   realtime     rx_half;
@@ -38,11 +45,18 @@ module top_lane_aligner_tb;
     void'($value$plusargs("gear3=%d", gear_phase[3]));
     void'($value$plusargs("first2=%d", first_codeword[2]));
     void'($value$plusargs("flush_lane=%d", flush_lane));
+    void'($value$plusargs("flush_lane2=%d", flush_lane_2));
     void'($value$plusargs("flush_ns=%d", flush_ns));
+    void'($value$plusargs("flush_word=%d", flush_word));
+    void'($value$plusargs("flush_count=%d", flush_count));
+    void'($value$plusargs("flush_span=%d", flush_span));
+    void'($value$plusargs("loss_lane=%d", loss_lane));
+    void'($value$plusargs("loss_ns=%d", loss_ns));
     void'($value$plusargs("aligned=%d", expect_aligned));
     void'($value$plusargs("fail_min=%d", expect_fail_min));
     void'($value$plusargs("fail_max=%d", expect_fail_max));
     void'($value$plusargs("lost_max=%d", expect_lost_max));
+    void'($value$plusargs("zero_markers_min=%d", expect_zero_markers_min));
     void'($value$plusargs("codewords=%d", codewords_wanted));
     void'($value$plusargs("run_ns=%d", run_ns));
     rx_half = rx_period_ps / 2000.0;
@@ -125,6 +139,12 @@ module top_lane_aligner_tb;
     return bin;
   endfunction
 
+  // LOCK LOSS AND FLUSH EVENTS
+  int   stop_codeword [4] = '{-1, -1, -1, -1};     // lock falls at the first word of this codeword
+  int   resume_codeword [4] = '{-1, -1, -1, -1};   // and returns with this one
+  int   flushes_done = 0;
+  event flush_event;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     deskew_fifo u_fifo (
       .rx_clk     (rx_clk[lane]),
@@ -186,7 +206,7 @@ module top_lane_aligner_tb;
 
     always @(posedge rx_clk[lane]) begin
       assert (!u_fifo.flush_start_q || rx_rst[lane] || dsk_rst[lane] || u_fifo.locked_q)
-        else $error("lane %0d deskew FIFO overflowed", lane);
+        else $error("lane %0d deskew FIFO started a flush with no reset after its lock fell", lane);
     end
 
     // LANE SOURCE
@@ -196,6 +216,7 @@ module top_lane_aligner_tb;
     int word;
     int cycle;
     int slice_words;
+    int steady_markers;
 
     function automatic logic [63:0] lane_word(int n, int w);
       logic [63:0] value = '0;
@@ -218,6 +239,25 @@ module top_lane_aligner_tb;
       return value;
     endfunction
 
+    // An unlocked front end sends nothing, and lock rises and falls only at the first word of a
+    // marker codeword. A stream that restarts on word 1 has that word moved to word 0.
+    function automatic bit sent(int n);
+      return stop_codeword[lane] < 0 || n < stop_codeword[lane] || n >= resume_codeword[lane];
+    endfunction
+
+    task automatic start_codeword(int n);
+      // Markers n, n + M and n + 2M are bad. Lock falls at the third, and the search locks
+      // again on the second good marker after it.
+      if (lane == loss_lane && stop_codeword[lane] < 0 && n % marker_period == 0
+          && $realtime >= loss_ns) begin
+        stop_codeword[lane] = n + 2 * marker_period;
+        resume_codeword[lane] = n + 4 * marker_period;
+      end
+      if (lane == flush_lane && n % marker_period == 0) begin
+        steady_markers = aligned ? steady_markers + 1 : 0;
+      end
+    endtask
+
     initial begin
       dsk_valid[lane] = '0;
       dsk_data0[lane] = '0;
@@ -233,26 +273,40 @@ module top_lane_aligner_tb;
       codeword = first_codeword[lane];
       word = 0;
       cycle = gear_phase[lane];
+      steady_markers = 0;
       dsk_locked[lane] <= 1'b1;
       forever begin
         automatic int count = sparse != 0 ? (cycle % 3 == 0 ? 0 : 1) : (cycle % 3 == 2 ? 2 : 1);
-        dsk_valid[lane] <= count == 2 ? 2'b11 : count == 1 ? 2'b01 : 2'b00;
-        if (count >= 1) begin
-          dsk_data0[lane] <= lane_word(codeword, word);
+        automatic int taken = 0;
+        automatic logic [63:0] slot [2];
+        for (int i = 0; i < count; i++) begin
+          if (word == 0) start_codeword(codeword);
+
+          // A flush waits for two marker slices with the group aligned, so that the marker
+          // codeword is the second one in flight. Successive flushes step through the span
+          // to cover the short time between its dispatch and its first row read.
+          if (lane == flush_lane && flush_word >= 0 && codeword % marker_period == 0
+              && word == flush_word + flushes_done % flush_span && steady_markers >= 2
+              && flushes_done < flush_count && $realtime >= flush_ns) begin
+            flushes_done++;
+            steady_markers = 0;
+            -> flush_event;
+          end
+
+          if (sent(codeword)) begin
+            slot[taken] = lane_word(codeword, word);
+            taken++;
+          end
           word++;
           if (word == slice_words) begin
             word = 0;
             codeword++;
           end
         end
-        if (count == 2) begin
-          dsk_data1[lane] <= lane_word(codeword, word);
-          word++;
-          if (word == slice_words) begin
-            word = 0;
-            codeword++;
-          end
-        end
+        dsk_valid[lane] <= taken == 2 ? 2'b11 : taken == 1 ? 2'b01 : 2'b00;
+        if (taken >= 1) dsk_data0[lane] <= slot[0];
+        if (taken == 2) dsk_data1[lane] <= slot[1];
+        if (lane == loss_lane && count != 0) dsk_locked[lane] <= taken != 0;
         cycle++;
         @(posedge rx_clk[lane]);
       end
@@ -260,15 +314,21 @@ module top_lane_aligner_tb;
 
     // A flush of the lane's front end: the words go on, the FIFO drops them meanwhile.
     initial begin
-      if (flush_lane == lane) begin
-        #(flush_ns);
-        @(posedge rx_clk[lane]);
-        dsk_rst[lane] <= 1'b1;
-        dsk_locked[lane] <= 1'b0;
-        repeat (20) @(posedge rx_clk[lane]);
-        dsk_rst[lane] <= 1'b0;
-        repeat (30) @(posedge rx_clk[lane]);
-        dsk_locked[lane] <= 1'b1;
+      if (flush_lane == lane || flush_lane_2 == lane) begin
+        repeat (flush_count) begin
+          if (flush_word < 0) begin
+            #(flush_ns);
+          end else begin
+            @(flush_event);
+          end
+          @(posedge rx_clk[lane]);
+          dsk_rst[lane] <= 1'b1;
+          dsk_locked[lane] <= 1'b0;
+          repeat (20) @(posedge rx_clk[lane]);
+          dsk_rst[lane] <= 1'b0;
+          repeat (30) @(posedge rx_clk[lane]);
+          dsk_locked[lane] <= 1'b1;
+        end
       end
     end
   end
@@ -276,9 +336,11 @@ module top_lane_aligner_tb;
   // CHECKER
   // Decoder t collects its codeword. Codewords are dealt to decoders 0, 1, 2, 3 in turn at
   // 128GFC. A codeword must be whole, and hold either the next transmitted codeword or,
-  // after a flush, zeros.
+  // after a flush, zeros. A zero-completed codeword keeps the marker flag of the codeword
+  // dealt in its place, and a lock loss cuts no codeword that was received before it.
   int cw_words;
   int lost;
+  int zero_markers;
   int checked;
   int fails;
   int errors;
@@ -289,15 +351,23 @@ module top_lane_aligner_tb;
   logic [63:0] words [4][WORDS_544];
   int previous_codeword;
   bit previous_real;
+  bit realigned;
+  bit was_aligned;
+  int completed_codeword;                 // last codeword out of the aligner, zeros included
+  bit completed_known;
 
   initial begin
     cw_words = mode_128 != 0 ? WORDS_528 : WORDS_544;
     lost = 0;
+    zero_markers = 0;
     checked = 0;
     fails = 0;
     errors = 0;
     deal_next = 0;
     previous_real = 0;
+    realigned = 0;
+    was_aligned = 0;
+    completed_known = 0;
     for (int t = 0; t < 4; t++) begin
       count[t] = 0;
       last_real[t] = 0;
@@ -310,14 +380,36 @@ module top_lane_aligner_tb;
     return (base * 753) % 1024;
   endfunction
 
+  // First codeword that a lock loss may cut on decoder t, or -1.
+  function automatic int lock_lost_at(int t);
+    if (loss_lane < 0) return -1;
+    if (mode_128 != 0) return stop_codeword[loss_lane];
+    return t == loss_lane ? stop_codeword[t] : -1;
+  endfunction
+
+  // At 64GFC the lane that lost lock resumes with the codeword at which it locked again.
+  function automatic bit resumed(int t, int n);
+    return t == loss_lane && stop_codeword[t] >= 0 && n == resume_codeword[t] % 1024
+           && last_codeword[t] == (stop_codeword[t] - 1) % 1024;
+  endfunction
+
   task automatic check_codeword(int t);
     bit zero = 0;
     bit good = 1;
     int n;
+    int number;
     int cut = -1;
     int errors_before = errors;
     n = codeword_of(words[t][0][9:0], t);
     if (words[t][0][59:0] == '0) n = -1;
+
+    // An all-zero codeword at 128GFC is the one dealt after the previous codeword.
+    number = n;
+    if (n < 0 && mode_128 != 0 && completed_known) number = (completed_codeword + 1) % 1024;
+    if (mode_128 != 0) begin
+      completed_codeword = number;
+      completed_known = number >= 0;
+    end
     for (int w = 0; w < cw_words; w++) begin
       for (int k = 0; k < 6; k++) begin
         automatic int index = 6 * w + k;
@@ -345,6 +437,26 @@ module top_lane_aligner_tb;
     if (zero) begin
       lost++;
       if (mode_128 != 0) previous_real = 0; else last_real[t] = 0;
+
+      if (n < 0 && number >= 0) begin
+        automatic bit marker = number % marker_period == 0;
+        automatic int flagged = 0;
+        for (int w = 0; w < cw_words; w++) begin
+          if (words[t][w][FLAG_MARKER]) flagged++;
+        end
+        if (marker) zero_markers++;
+        if (flagged != (marker ? cw_words : 0)) begin
+          $error("decoder %0d zero-completed codeword %0d has the marker flag on %0d of %0d words, expected %0s",
+                 t, number, flagged, cw_words, marker ? "every word (marker codeword)" : "none");
+          errors++;
+        end
+      end
+
+      if (lock_lost_at(t) >= 0 && number >= 0 && number < lock_lost_at(t)) begin
+        $error("decoder %0d codeword %0d zero from word %0d, expected whole: every word of it was received before lane %0d lost lock at codeword %0d",
+               t, number, cut, loss_lane, lock_lost_at(t));
+        errors++;
+      end
     end else if (!good) begin
       for (int w = 0; w < cw_words; w++) begin
         for (int k = 0; k < 6; k++) begin
@@ -361,14 +473,19 @@ module top_lane_aligner_tb;
       errors++;
     end else begin
       if (mode_128 != 0) begin
-        if (previous_real && n != (previous_codeword + 1) % 1024) begin
+        // Codewords never received while the group was out of alignment take no turn.
+        if (previous_real && realigned && (n - previous_codeword + 1024) % 1024 >= 512) begin
+          $error("codeword %0d after realignment, earlier than %0d", n, previous_codeword);
+          errors++;
+        end else if (previous_real && !realigned && n != (previous_codeword + 1) % 1024) begin
           $error("codeword %0d follows %0d", n, previous_codeword);
           errors++;
         end
         previous_codeword = n;
         previous_real = 1;
+        realigned = 0;
       end else begin
-        if (last_real[t] && n != (last_codeword[t] + 1) % 1024) begin
+        if (last_real[t] && n != (last_codeword[t] + 1) % 1024 && !resumed(t, n)) begin
           $error("lane %0d codeword %0d follows %0d", t, n, last_codeword[t]);
           errors++;
         end
@@ -382,6 +499,8 @@ module top_lane_aligner_tb;
   always @(posedge core_clk) begin
     if (!core_rst) begin
       if (align_fail) fails++;
+      if (aligned && !was_aligned) realigned = 1;
+      was_aligned = aligned;
       for (int t = 0; t < 4; t++) begin
         if (dec_in_valid[t]) begin
           if (dec_in_data[t][FLAG_FIRST]) begin
@@ -417,8 +536,8 @@ module top_lane_aligner_tb;
   // END OF RUN
   initial begin
     #(run_ns);
-    $display("checked %0d codewords, %0d lost, %0d rejected marker sets, aligned %0d",
-             checked, lost, fails, aligned);
+    $display("checked %0d codewords, %0d lost, %0d zero-completed marker codewords, %0d rejected marker sets, aligned %0d",
+             checked, lost, zero_markers, fails, aligned);
     if (expect_aligned != 0 && checked < codewords_wanted) begin
       $error("only %0d codewords checked", checked);
       errors++;
@@ -437,6 +556,14 @@ module top_lane_aligner_tb;
     end
     if (lost > expect_lost_max) begin
       $error("%0d lost codewords, at most %0d expected", lost, expect_lost_max);
+      errors++;
+    end
+    if (zero_markers < expect_zero_markers_min) begin
+      $error("%0d zero-completed marker codewords, at least %0d expected", zero_markers, expect_zero_markers_min);
+      errors++;
+    end
+    if (loss_lane >= 0 && stop_codeword[loss_lane] < 0) begin
+      $error("lane %0d never lost lock", loss_lane);
       errors++;
     end
     if (errors == 0) begin
