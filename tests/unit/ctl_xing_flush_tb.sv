@@ -196,7 +196,194 @@ module ctl_xing_flush_tb;
     end
   endtask
 
-  initial begin
+  // POWER-UP
+  // Flops without a reset come up at random. Each trial pulls both reset pins low, loads every
+  // flop of the handshake with an arbitrary value, holds the pins for 20 to 40 cycles of the
+  // slower clock and releases them in a random order up to six cycles apart. Every side must then
+  // leave hold exactly once, within the flush time, and stay out of it while no reset is applied.
+  logic watching = 1'b0;
+  logic a_watch_last = 1'b1;
+  logic b_watch_last = 1'b1;
+  int a_drops;
+  int b_drops;
+  int a_rises;
+  int b_rises;
+  realtime a_drop_time;
+  realtime b_drop_time;
+  realtime a_rise_time;
+  realtime b_rise_time;
+
+  always @(posedge clk_a) begin
+    #0.01;
+    if (watching && a_watch_last === 1'b1 && hold_a === 1'b0) begin
+      if (a_drops == 0) begin
+        a_drop_time = $realtime;
+      end
+      a_drops++;
+    end
+    if (watching && a_watch_last === 1'b0 && hold_a !== 1'b0) begin
+      if (a_rises == 0) begin
+        a_rise_time = $realtime;
+      end
+      a_rises++;
+    end
+    a_watch_last = hold_a;
+  end
+
+  always @(posedge clk_b) begin
+    #0.01;
+    if (watching && b_watch_last === 1'b1 && hold_b === 1'b0) begin
+      if (b_drops == 0) begin
+        b_drop_time = $realtime;
+      end
+      b_drops++;
+    end
+    if (watching && b_watch_last === 1'b0 && hold_b !== 1'b0) begin
+      if (b_rises == 0) begin
+        b_rise_time = $realtime;
+      end
+      b_rises++;
+    end
+    b_watch_last = hold_b;
+  end
+
+  // The synchronizer stages are loaded too, so a stale request or acknowledgement can be in
+  // flight at power-up. Each flop is forced for a moment and released, and keeps the value.
+  logic [13:0] power_up_state;
+
+  task automatic load_random_state();
+    power_up_state = 14'($urandom);
+    force dut.a_req_q = power_up_state[0];
+    force dut.a_owed_q = power_up_state[1];
+    force dut.a_ack_q = power_up_state[2];
+    force dut.b_req_q = power_up_state[3];
+    force dut.b_owed_q = power_up_state[4];
+    force dut.b_ack_q = power_up_state[5];
+    force dut.u_a_ack_sync.stage_q[0] = power_up_state[6];
+    force dut.u_a_ack_sync.stage_q[1] = power_up_state[7];
+    force dut.u_a_req_sync.stage_q[0] = power_up_state[8];
+    force dut.u_a_req_sync.stage_q[1] = power_up_state[9];
+    force dut.u_b_ack_sync.stage_q[0] = power_up_state[10];
+    force dut.u_b_ack_sync.stage_q[1] = power_up_state[11];
+    force dut.u_b_req_sync.stage_q[0] = power_up_state[12];
+    force dut.u_b_req_sync.stage_q[1] = power_up_state[13];
+    #0.001;
+    release dut.a_req_q;
+    release dut.a_owed_q;
+    release dut.a_ack_q;
+    release dut.b_req_q;
+    release dut.b_owed_q;
+    release dut.b_ack_q;
+    release dut.u_a_ack_sync.stage_q[0];
+    release dut.u_a_ack_sync.stage_q[1];
+    release dut.u_a_req_sync.stage_q[0];
+    release dut.u_a_req_sync.stage_q[1];
+    release dut.u_b_ack_sync.stage_q[0];
+    release dut.u_b_ack_sync.stage_q[1];
+    release dut.u_b_req_sync.stage_q[0];
+    release dut.u_b_req_sync.stage_q[1];
+
+    // The safety monitor takes the loaded values as its last samples, so that it sees no edge here.
+    a_req_last = dut.a_req_q;
+    b_req_last = dut.b_req_q;
+    a_ack_last = dut.a_ack_q;
+    b_ack_last = dut.b_ack_q;
+    a_req_rise = $realtime;
+    b_req_rise = $realtime;
+  endtask
+
+  task automatic check_one_flush(input string side, input int drops, input int rises,
+                                 input realtime drop_time, input realtime rise_time,
+                                 input logic hold, input realtime release_time,
+                                 input realtime flush_limit, input string trial);
+    if (rises != 0) begin
+      $error("%s: hold_%s rose again %0.3f ns after its flush ended, expected exactly one flush per side after the release",
+             trial, side, rise_time - drop_time);
+      errors++;
+    end else if (drops != 1 || hold !== 1'b0) begin
+      $error("%s: hold_%s left hold %0d times and ends at %b, expected exactly one flush per side after the release",
+             trial, side, drops, hold);
+      errors++;
+    end else if (drop_time - release_time > flush_limit) begin
+      $error("%s: hold_%s fell %0.3f ns after the later pin release, expected within 16 cycles of the slower clock (%0.3f ns)",
+             trial, side, drop_time - release_time, flush_limit);
+      errors++;
+    end
+  endtask
+
+  task automatic power_up_trial(input int trial);
+    realtime slow_period;
+    realtime release_time;
+    int width;
+    int gap;
+    logic a_first;
+    string name;
+
+    slow_period = 2.0 * (a_half > b_half ? a_half : b_half);
+    width = 20 + $urandom % 21;
+    gap = $urandom % 7;
+    a_first = 1'($urandom);
+
+    arst_a_n = 1'b0;
+    arst_b_n = 1'b0;
+    #0.01;
+    load_random_state();
+    name = $sformatf("power-up %0d (req/owed a %b%b b %b%b, %s released %0d cycles before the other)",
+                     trial, dut.a_req_q, dut.a_owed_q, dut.b_req_q, dut.b_owed_q,
+                     a_first ? "a" : "b", gap);
+
+    #(width * slow_period + 0.001 * ($urandom % 1000));
+    a_drops = 0;
+    b_drops = 0;
+    a_rises = 0;
+    b_rises = 0;
+    watching = 1'b1;
+
+    // A request cannot fall while its side is in reset, so every request that is high now rose
+    // with both sides in reset, and the far side was cleared after it. An acknowledgement that is
+    // high now counts as its answer, although it may have been high since power-up.
+    if (dut.a_ack_q === 1'b1) begin
+      a_ack_rise = $realtime;
+    end
+    if (dut.b_ack_q === 1'b1) begin
+      b_ack_rise = $realtime;
+    end
+
+    if (a_first) begin
+      arst_a_n = 1'b1;
+    end else begin
+      arst_b_n = 1'b1;
+    end
+    #(gap * slow_period + 0.001 * ($urandom % 1000));
+    arst_a_n = 1'b1;
+    arst_b_n = 1'b1;
+    release_time = $realtime;
+    #(48 * slow_period);
+    watching = 1'b0;
+
+    check_one_flush("a", a_drops, a_rises, a_drop_time, a_rise_time, hold_a, release_time,
+                    16 * slow_period, name);
+    check_one_flush("b", b_drops, b_rises, b_drop_time, b_rise_time, hold_b, release_time,
+                    16 * slow_period, name);
+  endtask
+
+  task automatic power_up_sweep(input int seed);
+    void'($urandom(seed));
+    #1;
+    rst_a_direct = 1'b0;
+    rst_b_direct = 1'b0;
+    for (int trial = 0; trial < 100; trial++) begin
+      power_up_trial(trial);
+    end
+    a_half = 5.0;
+    for (int trial = 100; trial < 160; trial++) begin
+      power_up_trial(trial);
+    end
+    a_half = 0.692;
+  endtask
+
+  // RESETS OF A RUNNING HANDSHAKE
+  task automatic reset_sequence();
     #10;
     rst_a_direct = 1'b0;
     rst_b_direct = 1'b0;
@@ -297,6 +484,23 @@ module ctl_xing_flush_tb;
       errors++;
     end
     $display("flushes completed: a %0d, b %0d", a_flushes, b_flushes);
+  endtask
+
+  string test = "resets";
+  int seed = 1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    if (test == "power_up") begin
+      power_up_sweep(seed);
+    end else if (test == "resets") begin
+      reset_sequence();
+    end else begin
+      $error("unknown test %s", test);
+      errors++;
+    end
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
