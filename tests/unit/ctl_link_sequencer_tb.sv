@@ -77,6 +77,63 @@ module ctl_link_sequencer_tb;
     end
   end
 
+  // GROUP RESET GENERATOR
+  // Group 0 of the top's register block with two lanes of its own, wired as in the top: each lane
+  // retimes the group reset before its sequencer, and the sequencers' requests restart the count.
+  logic        reg_req = 1'b0;
+  logic        reg_wr = 1'b0;
+  logic [7:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic        reg_err;
+  logic [31:0] reg_rdata;
+  logic [1:0]  group_reset;
+  logic [1:0]  group_mode_128;
+  logic [1:0][7:0] group_marker_period;
+  logic [1:0]  group_retrain = '0;
+  logic [1:0]  group_overflow = '0;
+  logic [1:0]  group_reset_req;
+  logic [1:0]  group_reset_q;           // the lane's retimed copy
+
+  top_regs u_regs (
+    .clk, .rst,
+    .reg_req, .reg_wr, .reg_addr, .reg_wdata, .reg_ack, .reg_err, .reg_rdata,
+    .grp_aligned       (2'b00),
+    .grp_align_fail    (2'b00),
+    .lane_grp_rst_req  ({6'd0, group_reset_req}),
+    .grp_rst           (group_reset),
+    .cfg_mode_128      (group_mode_128),
+    .cfg_marker_period (group_marker_period)
+  );
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_group_lane
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_reset_q[lane] <= 1'b1;
+      end else begin
+        group_reset_q[lane] <= group_reset[0];
+      end
+    end
+
+    link_sequencer u_sequencer (
+      .clk, .rst,
+      .grp_rst           (group_reset_q[lane]),
+      .cfg_mode_128      (group_mode_128[0]),
+      .grp_rst_req       (group_reset_req[lane]),
+      .serdes_rate       (),
+      .serdes_eq         (),
+      .serdes_sig_det    (1'b0),
+      .serdes_adapt_done (1'b0),
+      .eq_setting,
+      .retrain           (group_retrain[lane]),
+      .owed_overflow     (group_overflow[lane]),
+      .rx_rst_req        (),
+      .tx_rst_req        (),
+      .signal_detect     (),
+      .state             ()
+    );
+  end
+
   // TASKS
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -100,7 +157,89 @@ module ctl_link_sequencer_tb;
     end
   endtask
 
-  initial begin
+  // RETRAIN DURING A GROUP RESET
+  // The group reset stays high for 64 cycles after the last event that raised it, so a retrain
+  // that comes while it is high restarts the count. Each case raises the group reset of group 0
+  // from an owed-turn overflow or a retrain of lane 0, or from a GROUP0_CTRL write, and retrains
+  // lane 0 or lane 1 a number of cycles after the group reset rose. The retrain input is the
+  // one-cycle pulse that a LANE_CTRL write with [8] = 1 gives.
+  task automatic raise_group_event(input int source);
+    @(posedge clk);
+    #0.1;
+    case (source)
+      0: group_overflow[0] = 1'b1;
+      1: begin
+        reg_req = 1'b1;
+        reg_wr = 1'b1;
+        reg_addr = 8'h10;
+        reg_wdata = 32'h0000_0500;       // 64GFC, M = 5
+      end
+      default: group_retrain[0] = 1'b1;
+    endcase
+    @(posedge clk);
+    #0.1;
+    group_overflow[0] = 1'b0;
+    group_retrain[0] = 1'b0;
+    reg_req = 1'b0;
+    reg_wr = 1'b0;
+    check(reg_err !== 1'b1, "GROUP0_CTRL write refused");
+  endtask
+
+  task automatic retrain_case(input int source, input int delay, input int lane);
+    string what;
+    int high_cycles;
+
+    what = $sformatf("retrain of lane %0d %0d cycles after the group reset from %s rose", lane, delay,
+                     source == 0 ? "an owed-turn overflow" : source == 1 ? "a GROUP0_CTRL write" : "a retrain");
+    wait_cycles(20);
+    check(group_reset[0] === 1'b0 && group_reset_req === 2'b00, {what, ": group 0 not idle before the case"});
+
+    raise_group_event(source);
+    while (group_reset[0] !== 1'b1) begin
+      wait_cycles(1);
+    end
+    wait_cycles(delay - 1);
+    group_retrain[lane] = 1'b1;
+    wait_cycles(1);
+    group_retrain[lane] = 1'b0;
+
+    // count from the edge that took the retrain
+    high_cycles = 0;
+    while (group_reset[0] === 1'b1 && high_cycles < 200) begin
+      wait_cycles(1);
+      high_cycles++;
+    end
+    if (high_cycles < GROUP_RESET_CYCLES) begin
+      $error("cycle %0d: %s: group reset fell %0d cycles after the retrain, expected high for %0d cycles after it",
+             cycle, what, high_cycles, GROUP_RESET_CYCLES);
+      errors++;
+    end else if (high_cycles > GROUP_RESET_CYCLES + 8) begin
+      $error("cycle %0d: %s: group reset still high %0d cycles after the retrain, expected it to end %0d cycles after it",
+             cycle, what, high_cycles, GROUP_RESET_CYCLES);
+      errors++;
+    end
+
+    wait_cycles(100);
+    check(group_reset[0] === 1'b0, {what, ": a second group reset followed"});
+  endtask
+
+  task automatic retrain_sweep();
+    int delays [9] = '{1, 2, 3, 5, 8, 10, 20, 40, 62};
+
+    wait_cycles(5);
+    rst = 1'b0;
+    while (group_reset[0] !== 1'b0) begin
+      wait_cycles(1);
+    end
+    for (int source = 0; source < 3; source++) begin
+      foreach (delays[index]) begin
+        retrain_case(source, delays[index], index % 2);
+      end
+    end
+  endtask
+
+  // BRING-UP
+  task automatic bring_up_sequence();
     int cycles;
 
     wait_cycles(5);
@@ -173,6 +312,20 @@ module ctl_link_sequencer_tb;
     check(cycles >= TX_SETTLE_CYCLES && cycles <= TX_SETTLE_CYCLES + 4, "tx release time after core reset");
     wait_cycles(LINK_DELAY + ADAPT_DELAY + 20);
     check(rx_rst_req === 3'b100, "link did not come up after core reset");
+  endtask
+
+  string test = "bring_up";
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    if (test == "retrain_in_group_reset") begin
+      retrain_sweep();
+    end else if (test == "bring_up") begin
+      bring_up_sequence();
+    end else begin
+      $error("unknown test %s", test);
+      errors++;
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");
