@@ -188,7 +188,8 @@
       "+test=relock +seed=8",
       "+test=backpressure +seed=9",
       "+test=registers +seed=10",
-      "+test=capture +seed=11"
+      "+test=capture +seed=11",
+      "+test=tx_reset +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -284,6 +284,13 @@ module pcs_top_tb;
       $display("ERROR %0d ns: %s", $time, message);
   endfunction
 
+  // Also printed past the display limit, so that the outcome of every reset in a run shows.
+  function automatic void fail_shown(string message);
+    fail(message);
+    if (errors > 40)
+      $display("ERROR %0d ns: %s", $time, message);
+  endfunction
+
   function automatic void note(string message);
     $display("%0d ns: %s", $time, message);
   endfunction
@@ -919,6 +926,32 @@ module pcs_top_tb;
   int tx_invalid_percent;
   bit tx_frame_state [8];
 
+  // TRANSMIT RESET WATCH
+  longint tx_slots [8];         // slots offered since time 0
+  bit tx_closed [2];            // the quad's ports must offer no slot
+  int tx_closed_slots [8];
+  realtime tx_closed_last [8];
+  bit tx_first_turn [8];        // the next turn to close is the first after a reset
+  int tx_first_slots [8];
+  bit tx_valid_hold [8];        // valid stays high until the port's first slot after a reset
+
+  // Turn k of a 128GFC group opens on port 4g + k, so a port's first turn after a reset is turn
+  // port % 4 there, and turn 0 at 64GFC.
+  function automatic int first_turn(int port);
+    return dut_mode_128[port / 4] ? port % 4 : 0;
+  endfunction
+
+  function automatic int first_turn_slots(int port);
+    return (first_turn(port) % dut_period[port / 4] == 0) ? MARKER_CLIENT_BLOCKS : CLIENT_BLOCKS;
+  endfunction
+
+  // Transmit streams of a quad: its four lanes at 64GFC, the group stream at 128GFC.
+  function automatic bit quad_stream(int quad, int stream);
+    if (dut_mode_128[quad])
+      return stream == 8 + quad;
+    return stream >= 4 * quad && stream < 4 * quad + 4;
+  endfunction
+
   function automatic block_t invalid_block();
     if (rand_range(0, 1) == 0)
       return {rand32(), rand32(), 2'(rand_range(0, 1) * 3)};
@@ -937,6 +970,12 @@ module pcs_top_tb;
       taken = 0;
       if (core_low_cycles >= 1 && core_rst_n === 1'b0 && client_tx_ready[n] === 1'b1)
         fail($sformatf("client_tx_ready_%0d during core reset", n));
+      if (client_tx_ready[n] === 1'b1)
+        tx_slots[n]++;
+      if (tx_closed[n / 4] && (client_tx_ready[n] === 1'b1 || client_tx_last[n] === 1'b1)) begin
+        tx_closed_slots[n]++;
+        tx_closed_last[n] = $realtime;
+      end
       if (core_rst_n === 1'b1 && test_mode === 1'b0 && client_tx_ready[n] === 1'b1) begin
         if (client_tx_valid[n] === 1'b1) begin
           tx_partial[slot(n)].items.push_back(sanitize(client_tx_data[n]));
@@ -948,6 +987,10 @@ module pcs_top_tb;
           turn_record turn;
           if (tx_partial[slot(n)].items.size() != CLIENT_BLOCKS && tx_partial[slot(n)].items.size() != MARKER_CLIENT_BLOCKS)
             fail($sformatf("client_tx_last_%0d closed a turn of %0d slots", n, tx_partial[slot(n)].items.size()));
+          if (tx_first_turn[n]) begin
+            tx_first_turn[n] = 0;
+            tx_first_slots[n] = tx_partial[slot(n)].items.size();
+          end
           turn = new();
           turn.cycle = core_cycle;
           turn.blocks = tx_partial[slot(n)].items;
@@ -956,6 +999,7 @@ module pcs_top_tb;
         end
       end
       if (taken) begin
+        tx_valid_hold[n] = 0;
         if (rand_range(0, 999) < tx_invalid_percent * 10)
           tx_next[n] = invalid_block();
         else
@@ -963,7 +1007,7 @@ module pcs_top_tb;
       end
       if (rand_range(0, 99) < 4)
         tx_frame_state[n] = !tx_frame_state[n];
-      valid = (rand_range(0, 99) >= tx_gap_percent[n]);
+      valid = (rand_range(0, 99) >= tx_gap_percent[n]) || tx_valid_hold[n];
       client_tx_valid[n] <= valid;
       client_tx_data[n] <= valid ? tx_next[n] : {rand32(), rand32(), 2'(rand32())};
       client_tx_frame[n] <= tx_frame_state[n];
@@ -991,6 +1035,9 @@ module pcs_top_tb;
   int tx_next_port [2];
   bit tx_in_reset_check [2];
   int tx_break [2];             // 1 a break is expected, 2 seen and not yet resynchronized
+  int tx_restart [8];           // after a tx reset: 1 waits for an idle word, 2 for the first busy one
+  bit tx_first_codeword [10];   // the stream's next codeword is its first after a tx reset
+  string tx_restart_verdict [10];
 
   function automatic void tx_resync_lane(int lane);
     tx_framed[lane] = 0;
@@ -1031,6 +1078,50 @@ module pcs_top_tb;
     return 1;
   endfunction
 
+  // The first codeword after a tx reset must be turn 0: a marker codeword that carries the first
+  // turn closed on port 4g (port N at 64GFC) after the reset. The turns that follow on each port
+  // are then taken in order.
+  function automatic void tx_first_after_reset(int stream, symbol_q_t codeword);
+    int group;
+    bit mode;
+    int port;
+    bit marker;
+    block_q_t blocks;
+
+    group = stream >= 8 ? stream - 8 : stream / 4;
+    mode = stream >= 8;
+    port = mode ? 4 * group : stream;
+    tx_first_codeword[stream] = 0;
+    if (!rs_is_codeword(codeword, code_t(mode))) begin
+      tx_restart_verdict[stream] = "not a codeword";
+      if (mode)
+        tx_resync_group(group);
+      else
+        tx_resync_lane(stream);
+      return;
+    end
+    marker = has_marker(codeword);
+    blocks = codeword_blocks(codeword, marker);
+    if (!marker)
+      tx_restart_verdict[stream] = "a codeword without marker";
+    else if (!take_turn(port, blocks, 0))
+      tx_restart_verdict[stream] = $sformatf("a marker codeword that is not the first turn of port %0d", port);
+    else
+      tx_restart_verdict[stream] = "ok";
+    tx_count[stream] = 1;
+    tx_codewords[port]++;
+    tx_unmatched[stream] = 0;
+    if (mode) begin
+      tx_group_synced[group] = 1;
+      tx_next_port[group] = 1;
+      for (int p = 4 * group; p < 4 * group + 4; p++)
+        tx_port_synced[p] = 1;
+    end else begin
+      tx_port_synced[port] = 1;
+    end
+    tx_serial[stream]++;
+  endfunction
+
   function automatic void tx_codeword(int stream, symbol_q_t codeword);
     int group;
     bit mode;
@@ -1043,6 +1134,10 @@ module pcs_top_tb;
 
     group = stream >= 8 ? stream - 8 : stream / 4;
     mode = stream >= 8;
+    if (tx_first_codeword[stream]) begin
+      tx_first_after_reset(stream, codeword);
+      return;
+    end
     if (!rs_is_codeword(codeword, code_t(mode))) begin
       if (tx_break[group] != 0) begin
         tx_break[group] = 2;
@@ -1146,17 +1241,46 @@ module pcs_top_tb;
     end
   endfunction
 
+  // The first bit set after a tx reset must open the lane's marker pattern. Returns 0, with the
+  // lanes that start otherwise in the verdict.
+  function automatic bit tx_restart_pattern(int stream, int first, int count);
+    string seen;
+    seen = "";
+    for (int lane = first; lane < first + count; lane++) begin
+      logic [59:0] start;
+      logic [59:0] pattern;
+      pattern = marker_pattern(dut_mode_128[lane / 4], lane);
+      for (int k = 0; k < 6; k++)
+        start[10 * k +: 10] = tx_slices[slot(lane)].items[0][k];
+      if (start !== pattern)
+        seen = {seen, $sformatf(" lane %0d starts %h, not the marker pattern %h,", lane, start, pattern)};
+    end
+    if (seen == "")
+      return 1;
+    tx_restart_verdict[stream] = seen.substr(1, seen.len() - 2);
+    tx_first_codeword[stream] = 0;
+    return 0;
+  endfunction
+
   function automatic void tx_take_slices(int group);
     if (!dut_mode_128[group]) begin
-      for (int lane = 4 * group; lane < 4 * group + 4; lane++)
+      for (int lane = 4 * group; lane < 4 * group + 4; lane++) begin
+        if (tx_first_codeword[lane] && tx_slices[slot(lane)].items.size() > 0 && !tx_restart_pattern(lane, lane, 1))
+          tx_resync_lane(lane);
         while (tx_slices[slot(lane)].items.size() > 0)
           tx_codeword(lane, tx_slices[slot(lane)].items.pop_front());
+      end
       return;
     end
     while (tx_slices[slot(4 * group)].items.size() > 0 && tx_slices[slot(4 * group + 1)].items.size() > 0 &&
-           tx_slices[slot(4 * group + 2)].items.size() > 0 && tx_slices[slot(4 * group + 3)].items.size() > 0)
+           tx_slices[slot(4 * group + 2)].items.size() > 0 && tx_slices[slot(4 * group + 3)].items.size() > 0) begin
+      if (tx_first_codeword[8 + group] && !tx_restart_pattern(8 + group, 4 * group, 4)) begin
+        tx_resync_group(group);
+        return;
+      end
       tx_codeword(8 + group, interleave_lanes(tx_slices[slot(4 * group)].items.pop_front(), tx_slices[slot(4 * group + 1)].items.pop_front(),
                                               tx_slices[slot(4 * group + 2)].items.pop_front(), tx_slices[slot(4 * group + 3)].items.pop_front()));
+    end
   endfunction
 
   event slice_ready;
@@ -1169,12 +1293,31 @@ module pcs_top_tb;
   end
 
   // Runs for every PMA word, so it only collects bits after the first marker.
+  // After a tx reset the lane waits for an idle word and then frames at the first bit set.
   function automatic void tx_lane_bits(int lane, logic [79:0] word);
     logic [59:0] pattern;
+    int first;
     pattern = marker_pattern(dut_mode_128[lane / 4], lane);
+    first = 0;
+    if (tx_restart[lane] == 1 && word == 80'h0)
+      tx_restart[lane] = 2;
+    if (tx_restart[lane] == 2 && word != 80'h0) begin
+      while (!word[first])
+        first++;
+      tx_restart[lane] = 0;
+      tx_framed[lane] = 1;
+      tx_slice_start[lane] = tx_bit_count[lane] + first;
+      if (!dut_mode_128[lane / 4])
+        tx_count[lane] = 0;
+      else if (lane % 4 == 0)
+        tx_count[8 + lane / 4] = 0;
+    end
     for (int i = 0; i < 80; i++) begin
       tx_bit_count[lane]++;
-      if (!tx_framed[lane]) begin
+      if (tx_framed[lane]) begin
+        if (i >= first)
+          tx_stream_bits[slot(lane)].items.push_back(word[i]);
+      end else if (tx_restart[lane] == 0) begin
         tx_shift[lane] = {word[i], tx_shift[lane][59:1]};
         if (tx_shift[lane] == pattern) begin
           tx_framed[lane] = 1;
@@ -1186,8 +1329,6 @@ module pcs_top_tb;
           else if (lane % 4 == 0)
             tx_count[8 + lane / 4] = 0;
         end
-      end else begin
-        tx_stream_bits[slot(lane)].items.push_back(word[i]);
       end
     end
     if (tx_stream_bits[slot(lane)].items.size() >= lane_codeword_bits(dut_mode_128[lane / 4]))
@@ -1722,6 +1863,10 @@ module pcs_top_tb;
     tx_in_reset_check[1] = 1;
     tx_resync_group(1);
     repeat (40) @(posedge apb_clk);
+
+    // The turn that was open when the pin fell is abandoned, since transmit restarts at turn 0.
+    for (int p = 4; p < 8; p++)
+      clear_tx_port(p);
     tx_rst_n[1] <= 1'b1;
     tx_in_reset_check[1] = 0;
     first_access("tx_rst_n_1");
@@ -2183,6 +2328,301 @@ module pcs_top_tb;
       expect_register(lane_reg(lane, LANE_STATUS), STATUS_UP, $sformatf("lane %0d after test mode", lane));
   endtask
 
+  // A group reset holds the transmitter of each of its lanes from the GROUPn_CTRL write to the
+  // end of TX_SETTLE, and the lanes share the group reset, so they are released together. The
+  // lanes are read in turn until each shows LANE_STATUS[2] = 0, and no port of the group may offer
+  // a slot between the write's pready and the start of the last read that found [2] = 1.
+  task automatic group_reset_held(int group, bit mode, int period);
+    longint written [8];
+    longint at_read [8];
+    longint held [8];
+    bit released [8];
+    bit all_released;
+    bit seen_held;
+    longint write_cycle;
+    longint held_cycle;
+    int held_state;
+    logic [31:0] status;
+    bit error;
+    int reads;
+    string what;
+    string offered;
+
+    what = $sformatf("GROUP%0d_CTRL write", group);
+    far_restart(group, mode, period);
+    disrupt_group(group, 0);
+    tx_break[group] = 1;
+    apb_write(REG_GROUP_CTRL[group], group_ctrl_value(mode, period), error);
+    write_cycle = core_cycle;
+    for (int n = 4 * group; n < 4 * group + 4; n++) begin
+      written[n] = tx_slots[n];
+      released[n] = 0;
+    end
+    if (error)
+      fail($sformatf("%s of mode %0d M %0d answers pslverr", what, mode, period));
+    dut_mode_128[group] = mode;
+    dut_period[group] = period;
+    disrupt_group(group, 1);
+
+    // status reads
+    reads = 0;
+    seen_held = 0;
+    held_cycle = 0;
+    held_state = 0;
+    all_released = 0;
+    while (!all_released && reads < 48) begin
+      int lane;
+      longint start_cycle;
+      lane = 4 * group + reads % 4;
+      reads++;
+      @(posedge apb_clk);
+      start_cycle = core_cycle;
+      for (int n = 4 * group; n < 4 * group + 4; n++)
+        at_read[n] = tx_slots[n];
+      apb_access(0, lane_reg(lane, LANE_STATUS), 32'h0, status, error);
+      if (error) begin
+        fail($sformatf("%s: LANE_STATUS of lane %0d answers pslverr", what, lane));
+      end else if (status[2]) begin
+        if (released[lane])
+          fail($sformatf("%s: lane %0d reads LANE_STATUS[2] = 1 again after its transmitter was released", what, lane));
+        seen_held = 1;
+        held = at_read;
+        held_cycle = start_cycle;
+        held_state = int'(status[7:4]);
+      end else begin
+        released[lane] = 1;
+      end
+      all_released = 1;
+      for (int n = 4 * group; n < 4 * group + 4; n++)
+        if (!released[n])
+          all_released = 0;
+    end
+
+    // slots in the held window
+    for (int n = 4 * group; n < 4 * group + 4; n++)
+      if (!released[n])
+        fail($sformatf("%s: lane %0d still reads LANE_STATUS[2] = 1 after %0d reads", what, n, reads));
+    if (!seen_held) begin
+      fail($sformatf("%s: no read found a transmitter of group %0d held, so its ports went unchecked", what, group));
+      return;
+    end
+    offered = "";
+    for (int n = 4 * group; n < 4 * group + 4; n++)
+      offered = {offered, $sformatf(" %0d", held[n] - written[n])};
+    note($sformatf("%s: last read with LANE_STATUS[2] = 1 (state %0d) began %0d core cycles after pready, slots offered until then on ports %0d..%0d:%s",
+                   what, held_state, held_cycle - write_cycle, 4 * group, 4 * group + 3, offered));
+    for (int n = 4 * group; n < 4 * group + 4; n++)
+      if (held[n] != written[n]) begin
+        fail_shown($sformatf("%s: ports %0d..%0d offered%s slots while their lanes read LANE_STATUS[2] = 1 (transmitter held in reset), expected none",
+                             what, 4 * group, 4 * group + 3, offered));
+        break;
+      end
+  endtask
+
+  // Pulls tx_rst_n_Q low for width ns while port watch (or, with -1, any port of the quad) is in
+  // the middle of a turn, and judges the quad's ports and PMA lanes until their first turns and
+  // codewords after the reset are out.
+  // The ports must be closed from one tx_clk period and seven core_clk periods after the pin
+  // falls: the flush request rises on a tx_clk edge and reaches the core side through two flops
+  // after up to one core cycle of phase, and the units' reset, the ready register, the client
+  // port register and the bench's sampling add a cycle each. They must stay closed until two
+  // tx_clk periods after the pin rises, while the domain is still in reset or flushing.
+  task automatic tx_quad_reset(int quad, int watch, real width, string label);
+    real tx_period;
+    real close_ns;
+    real open_ns;
+    realtime fall;
+    int waited;
+    bit done;
+    string seen;
+    string expected;
+    string last;
+    bit wrong;
+
+    tx_period = dut_mode_128[quad] ? 2.0 * HALF_PERIOD_128 : 2.0 * HALF_PERIOD_64;
+    close_ns = tx_period + 7.0 * core_period;
+    open_ns = width + 2.0 * tx_period;
+
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      done = 0;
+      for (int p = 4 * quad; p < 4 * quad + 4; p++)
+        if ((watch < 0 || p == watch) && tx_partial[slot(p)].items.size() >= 16 && tx_partial[slot(p)].items.size() <= 56)
+          done = 1;
+    end while (!done && waited < 5000);
+    if (!done)
+      fail($sformatf("%s: no port of quad %0d inside a turn", label, quad));
+
+    // random phase against both clocks
+    #(0.1 * rand_range(1, 8));
+
+    // reset in mid-turn
+    fall = $realtime;
+    tx_rst_n[quad] = 1'b0;
+    tx_in_reset_check[quad] = 1;
+    tx_resync_group(quad);
+    for (int lane = 4 * quad; lane < 4 * quad + 4; lane++) begin
+      tx_restart[lane] = 1;
+      tx_first_slots[lane] = -1;
+    end
+    for (int stream = 0; stream < 10; stream++)
+      if (quad_stream(quad, stream)) begin
+        tx_first_codeword[stream] = 1;
+        tx_restart_verdict[stream] = "";
+      end
+    fork
+      begin
+        if (width >= 150.0) begin
+          logic [31:0] status;
+          bit error;
+          #20;
+          apb_read(lane_reg(4 * quad + 1, LANE_STATUS), status, error);
+          if (error || status[2] !== 1'b1)
+            fail($sformatf("%s: LANE_STATUS of lane %0d reads %h with pslverr %0d while the pin is low, expected [2] = 1 and no pslverr",
+                           label, 4 * quad + 1, status, error));
+          #(width - ($realtime - fall));
+        end else begin
+          #(width);
+        end
+        tx_rst_n[quad] = 1'b1;
+        @(posedge apb_clk);
+        first_access(label);
+      end
+      begin
+        #(close_ns);
+        for (int p = 4 * quad; p < 4 * quad + 4; p++) begin
+          clear_tx_port(p);
+          tx_first_turn[p] = 1;
+          tx_valid_hold[p] = 1;
+          tx_closed_slots[p] = 0;
+        end
+        if (open_ns > close_ns) begin
+          tx_closed[quad] = 1;
+          #(open_ns - close_ns);
+          tx_closed[quad] = 0;
+        end
+      end
+    join
+    tx_in_reset_check[quad] = 0;
+
+    // first turns and codewords
+    waited = 0;
+    do begin
+      #50;
+      waited += 50;
+      done = 1;
+      for (int n = 4 * quad; n < 4 * quad + 4; n++)
+        if (tx_first_turn[n] || tx_restart[n] != 0)
+          done = 0;
+      for (int stream = 0; stream < 10; stream++)
+        if (tx_first_codeword[stream])
+          done = 0;
+    end while (!done && waited < 6000);
+    if (!done) begin
+      for (int n = 4 * quad; n < 4 * quad + 4; n++)
+        if (tx_restart[n] != 0)
+          fail($sformatf("%s: pma_tx_data_%0d %s within %0d ns", label, n,
+                         tx_restart[n] == 1 ? "was never idle" : "never started again", waited));
+      for (int stream = 0; stream < 10; stream++)
+        if (tx_first_codeword[stream])
+          tx_restart_verdict[stream] = "missing";
+      for (int n = 4 * quad; n < 4 * quad + 4; n++) begin
+        tx_first_turn[n] = 0;
+        tx_valid_hold[n] = 0;
+        tx_restart[n] = 0;
+      end
+      for (int stream = 0; stream < 10; stream++)
+        tx_first_codeword[stream] = 0;
+      tx_resync_group(quad);
+    end
+
+    // ports closed while held
+    seen = "";
+    last = "";
+    wrong = 0;
+    for (int p = 4 * quad; p < 4 * quad + 4; p++) begin
+      seen = {seen, $sformatf(" %0d", tx_closed_slots[p])};
+      if (tx_closed_slots[p] > 0) begin
+        wrong = 1;
+        last = {last, $sformatf(" %0.2f", tx_closed_last[p] - fall)};
+      end else begin
+        last = {last, " -"};
+      end
+    end
+    if (wrong)
+      fail_shown($sformatf("%s: ports %0d..%0d offered%s slots between %0.2f and %0.2f ns after the pin fell, the last at%s ns, expected none",
+                           label, 4 * quad, 4 * quad + 3, seen, close_ns, open_ns, last));
+    else if (open_ns > close_ns)
+      note($sformatf("%s: no slot from %0.2f to %0.2f ns after the pin fell", label, close_ns, open_ns));
+
+    // first turns
+    seen = "";
+    expected = "";
+    wrong = 0;
+    for (int p = 4 * quad; p < 4 * quad + 4; p++) begin
+      seen = {seen, (tx_first_slots[p] < 0) ? " none" : $sformatf(" %0d", tx_first_slots[p])};
+      expected = {expected, $sformatf(" %0d", first_turn_slots(p))};
+      if (tx_first_slots[p] != first_turn_slots(p))
+        wrong = 1;
+    end
+    if (wrong)
+      fail_shown($sformatf("%s: the first turns on ports %0d..%0d after the reset closed after%s slots, expected%s (turns restart at 0)",
+                           label, 4 * quad, 4 * quad + 3, seen, expected));
+    else
+      note($sformatf("%s: first turns of%s slots", label, seen));
+
+    // first codewords on the PMA
+    seen = "";
+    wrong = 0;
+    for (int stream = 0; stream < 10; stream++)
+      if (quad_stream(quad, stream)) begin
+        seen = {seen, $sformatf(" stream %0d: %s;", stream, tx_restart_verdict[stream])};
+        if (tx_restart_verdict[stream] != "ok")
+          wrong = 1;
+      end
+    if (wrong)
+      fail_shown($sformatf("%s: first PMA codewords after the reset, expected a marker codeword with turn 0 from the first bit set:%s",
+                           label, seen.substr(0, seen.len() - 2)));
+    else
+      note($sformatf("%s: every stream restarts with a marker codeword that carries turn 0", label));
+  endtask
+
+  task automatic test_tx_reset();
+    real widths [6];
+
+    bring_up();
+    wait_turns(8'hFF, 2, 30000, "start");
+
+    // group resets
+    group_reset_held(0, 0, 5);
+    group_reset_held(1, 1, 5);
+    for (int p = 0; p < 8; p++)
+      tx_codewords[p] = 0;
+    wait_turns(8'hFF, 2, 30000, "after the group resets");
+    expect_transmit(8'hFF, 1, "after the group resets");
+    for (int s = 0; s < 10; s++)
+      skipped_records[s] = 0;
+
+    // tx quad 1 at 128GFC
+    tx_quad_reset(1, -1, 25.0, "tx_rst_n_1 low for 25 ns at 128GFC");
+    tx_quad_reset(1, -1, 200.0, "tx_rst_n_1 low for 200 ns at 128GFC");
+
+    // tx quad 0 at 64GFC, from a 50 ps pulse up
+    widths = '{0.05, 0.7, 1.5, 9.0, 40.0, 300.0};
+    foreach (widths[i])
+      tx_quad_reset(0, 0, widths[i], $sformatf("tx_rst_n_0 low for %0.2f ns at 64GFC", widths[i]));
+
+    for (int p = 0; p < 8; p++)
+      tx_codewords[p] = 0;
+    wait_turns(8'hFF, 2, 20000, "after the tx resets");
+    expect_transmit(8'hFF, 1, "after the tx resets");
+    expect_no_skips(10'h20F, "tx resets");
+    for (int lane = 0; lane < 8; lane++)
+      expect_register(lane_reg(lane, LOCK_LOSS), 32'h0, $sformatf("lane %0d LOCK_LOSS after the tx resets", lane));
+  endtask
+
   // MAIN
   initial begin
     for (int n = 0; n < 16; n++) begin
@@ -2230,6 +2670,7 @@ module pcs_top_tb;
       tx_next_port[g] = 0;
       tx_in_reset_check[g] = 0;
       tx_reset_cycles[g] = 0;
+      tx_closed[g] = 0;
       tx_break[g] = 0;
       disrupt_until[g] = 0;
     end
@@ -2266,6 +2707,13 @@ module pcs_top_tb;
       tx_next[n] = data_block({rand32(), rand32()});
       tx_gap_percent[n] = 8;
       tx_frame_state[n] = 0;
+      tx_slots[n] = 0;
+      tx_closed_slots[n] = 0;
+      tx_closed_last[n] = 0.0;
+      tx_first_turn[n] = 0;
+      tx_first_slots[n] = 0;
+      tx_valid_hold[n] = 0;
+      tx_restart[n] = 0;
       tx_codewords[n] = 0;
       tx_bit_count[n] = 0;
       tx_marker_gap[n] = 0;
@@ -2289,6 +2737,8 @@ module pcs_top_tb;
       tx_count[s] = 0;
       tx_serial[s] = 0;
       tx_unmatched[s] = 0;
+      tx_first_codeword[s] = 0;
+      tx_restart_verdict[s] = "";
     end
     far_restart(0, 0, 5);
     far_restart(1, 0, 5);
@@ -2308,6 +2758,7 @@ module pcs_top_tb;
       "backpressure": test_backpressure();
       "registers": test_registers();
       "capture": test_capture();
+      "tx_reset": test_tx_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
