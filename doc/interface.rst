@@ -628,7 +628,8 @@ The decoder's status arrives too late to mark a whole codeword. For an uncorrect
 - the four client blocks of its last 257-bit block are always error blocks, and the last of them carries
   ``client_rx_last_N``
 - all earlier blocks are delivered as received, unmarked, which is the first 76 client blocks, or 72 in a
-  marker codeword
+  marker codeword, except where the locator has fewer roots inside the codeword than its degree, as the
+  Kamnik-PCS specification, Decoder schedule, states
 - when the codeword is also cut by backpressure, the blocks before the cut are delivered unmarked and the
   cut is marked as below
 
@@ -865,9 +866,10 @@ is served normally.
    * - tx quad Q
      - the transmit FIFOs of lanes 4Q..4Q+3, both sides, the core-side transmit units of those lanes and,
        at 128GFC, the group's distributor
-     - ``pma_tx_data`` zero and ``client_tx_ready`` low on the four lanes, ``LANE_STATUS[2]``. Receive is
-       not affected
-     - transmit restarts at turn 0 with a marker codeword, and the far end relocks
+     - ``pma_tx_data`` zero and ``client_tx_ready`` low on the four lanes, ``LANE_STATUS[2]``. Ready is low
+       within 5 core cycles of the fall of ``tx_rst_n_Q`` (7 at 128GFC). Receive is not affected
+     - transmit restarts at turn 0 with a marker codeword, whose first slot comes 3 core cycles after the
+       flush ends, and the far end relocks
    * - apb
      - the APB slave and the APB crossing
      - pslverr on every access, including one pending when the reset starts. The registers keep their
@@ -886,8 +888,9 @@ reset and link sequencer.
 
 Each reset is run alone in mid-traffic, with an APB access in the first apb_clk cycle after it ends: the
 core reset (long, one cycle, a train of pulses, and with rx_clk_2 stopped) by the core_reset run of the
-top-level testbench, and the rx lane, tx quad and apb resets by its domain_reset run. The group reset is
-raised in mid-traffic by the negotiate run (mode writes) and by the retrain in the registers run.
+top-level testbench, the rx lane, tx quad and apb resets by its domain_reset run, and the tx quad reset
+at both rates and the settle time by its tx_reset run. The group reset is raised in mid-traffic by the
+negotiate run (mode writes) and by the retrain in the registers run.
 
 
 Test mode
@@ -957,7 +960,7 @@ Registers and APB
      - domain_reset (``LANE_STATUS`` of lane 5 read while ``rx_rst_n_5`` is held low)
    * - access to a lane's registers while its tx quad is in reset
      - Served normally. ``LANE_STATUS[2]`` reads 1.
-     - not covered: domain_reset reads only after the tx reset ends
+     - tx_reset (``LANE_STATUS`` read during the 200 ns and 300 ns tx resets)
    * - register access while the group reset of the register's group is high, including an access that
        is on the register bus when a ``GROUPn_CTRL`` write or a retrain starts the group reset
      - Served normally. The group reset clears no register. ``GROUPn_CTRL`` reads the values written last,
@@ -967,7 +970,8 @@ Registers and APB
    * - ``GROUPn_CTRL`` write while a lane's retrain request, or an earlier group reset, is active
      - One group reset, whose 64-cycle count restarts at the later event. The mode and M of the last
        accepted write take effect inside it.
-     - not covered
+     - ``ctl_link_sequencer_tb`` (a retrain 1 to 62 cycles after a group reset from a ``GROUP0_CTRL``
+       write, an owed-turn overflow or another retrain); the reverse order is not covered
    * - refused ``GROUPn_CTRL`` write (M = 0, or mode 1 with M < 5) while its group reset is high
      - Ends with pslverr. The reset runs on unchanged.
      - not covered; a refused write outside a group reset is covered by registers

@@ -128,7 +128,11 @@ The latency bound and the SRAM count rule out holding a whole codeword, so the s
 The decoder gives it no later than 8 cycles after the codeword's last corrected word, and ``rx_transcoder``
 holds each codeword's last 257-bit block until then. An uncorrectable codeword therefore always ends in four
 error blocks, and its earlier blocks reach the client as they were received (Kamnik-PCS ports and registers,
-Uncorrectable codewords).
+Uncorrectable codewords), with one exception. Where the locator has degree at most t but fewer roots inside
+the codeword than its degree (about 40% of the uncorrectable codewords with 16 to 19 errors), the error
+values at the roots already found have been applied to the earlier blocks. Keeping those blocks as received
+would need the root count before word 0 leaves, at cycle 98. It is final at cycle 185, and waiting for it
+would take the latency to about 187 cycles and the delay buffer to about 260 live words of 256.
 
 
 Buffers
@@ -237,6 +241,8 @@ pattern.
 - Once locked, a marker is good when at most two of its six symbols differ from the pattern. Three bad
   markers in a row lose lock and restart the search. Random errors that the decoder corrects can then hit
   marker symbols without unlocking the lane.
+- A lock loss discards nothing received before the third bad marker. The lane stops at that marker
+  codeword, and its deskew FIFO hands the aligner every word written before it and only then flushes.
 - A receiver locks on the first two exact markers one period apart after its release, and the first
   codeword delivered is the marker codeword of the second.
 - Codeword lock follows from the marker position.
@@ -381,7 +387,8 @@ high restarts the count.
 After the group reset falls, each lane's ``link_sequencer`` releases its lanes in two steps.
 
 - The lane's tx domain is released after ``TX_SETTLE`` = 256 core cycles, by which time the new rate and
-  the tx clock are taken as stable. It does not wait for signal detect, so both ends of a link start to
+  the tx clock are taken as stable. The transmitter is held in reset until then, so the lane's client
+  transmit port stays closed. It does not wait for signal detect, so both ends of a link start to
   transmit and neither waits for the other.
 - The lane's rx domain is held until its own synchronized ``serdes_sig_det`` and ``serdes_adapt_done`` are
   both 1, separately for each lane at both rates. An uncabled lane holds only its own receiver.
@@ -708,7 +715,7 @@ the model, and has ten runs, each named by its ``+test`` argument.
      - marker sets accepted, codeword order, ``GROUP_STATUS``, realignment with the dealing order kept
    * - uncorrectable run (``uncorrectable``)
      - t + 1 to t + 5 errors in chosen codewords at both rates
-     - last four blocks of each such codeword are error blocks, earlier blocks as received,
+     - last four blocks of each such codeword are error blocks, the count of earlier blocks,
        ``CW_UNCORRECTABLE`` and ``CW_CORRECTED``, no correctable codeword marked
    * - core reset run (``core_reset``)
      - a long core reset, a one-cycle core reset and a core reset with rx_clk_2 stopped, all in mid-traffic,
@@ -720,6 +727,12 @@ the model, and has ten runs, each named by its ``+test`` argument.
        under eight core cycles on every lane, then loss of signal detect on every lane in turn
      - the other lanes undisturbed, PMA idle while held, first access after each reset, ``LANE_STATUS``,
        relock, ``LOCK_LOSS`` 0
+   * - transmit reset run (``tx_reset``)
+     - ``tx_rst_n_0`` pulses from 50 ps to 300 ns in mid-turn at 64GFC, ``tx_rst_n_1`` pulses at 128GFC, and
+       a ``GROUPn_CTRL`` write on each group
+     - no slot while the transmitter is in reset or held by the settle time, the first turn after each
+       reset is turn 0 (76 slots at 64GFC, turn order 76, 80, 80, 80 at 128GFC), each lane's PMA stream
+       starts with its whole marker codeword, ``LANE_STATUS[2]`` during the reset, first access after it
    * - negotiation run (``negotiate``)
      - 64GFC to 128GFC and back on group 0 with its PMA transmit looped back to its receive, traffic on
        group 1, lane 3 uncabled on the way back
@@ -750,13 +763,21 @@ frames, and ``client_tx_last`` comes on the 80th or 76th slot) run in every run.
 Unit benches in ``tests/unit`` add the cases that are hard to reach from the pins:
 
 - the decoder unit bench, with random codewords at both rates, measures the latency of the table above and
-  checks the status of uncorrectable codewords
+  checks the status of uncorrectable codewords. Its run ``+case=uncorrectable_as_received`` compares the
+  earlier blocks of uncorrectable codewords with the received ones and fails on the exception of the
+  Decoder schedule. It stays out of the unit runs as a listed miss
 - the FIFO and aligner unit benches run ``deskew_fifo``, ``lane_aligner`` and ``tx_fifo`` at both clock
   ratios and both rates, with an assertion that each crossing pointer moves by at most one step a cycle
-- the flush and register unit benches run ``xing_flush`` with resets of one cycle and of many and with the
-  far clock stopped, and the APB crossing through the model's counterexamples F1 to F5
+- the flush and register unit benches run ``xing_flush`` with resets of one cycle and of many, with the
+  far clock stopped and from 160 power-up states with the reset pins released in random order, and the
+  APB crossing through the model's counterexamples F1 to F5
+- the aligner unit bench also runs a lock loss at both rates and deskew flushes that zero a dealt marker
+  codeword before its first row is read
+- the front end unit bench runs a 64GFC stream with P0 before every marker and a 128GFC stream with the
+  prefix copied shortly before every marker, with the marker at each of the 80 bit offsets
 - the receive transcoder unit bench runs the model's counterexamples T1 and T2
-- the sequencer unit bench brings two sequencers up against each other and one uncabled lane
+- the sequencer unit bench brings two sequencers up against each other and one uncabled lane, and
+  retrains a lane 1 to 62 cycles into a running group reset
 
 The partition has a bench of its own, ``pcs_lane_tb``, which is the partition's design bench in its
 sign-off; the top's bench keeps testing the partition in place under the top's sign-off. It stands in

@@ -85,8 +85,10 @@ module deskew_fifo
   logic [63:0] odd_rdata;
 
   // FLUSH HANDSHAKE
-  // A lock loss or an overflow restarts the lane through the same flush as a reset, so
-  // both halves always start again empty and at a codeword boundary.
+  // An overflow restarts the lane through the same flush as a reset, so both halves start
+  // again empty and at a codeword boundary. After a lock loss the flush waits until the read
+  // side has freed every written word. The front end stops at the first word of a marker
+  // codeword, so those words are whole codewords, and a flush any earlier would cut them.
   xing_flush u_flush (
     .clk_a   (rx_clk),
     .rst_a   (rx_rst || dsk_rst || flush_start_q),
@@ -198,7 +200,7 @@ module deskew_fifo
       flush_start_q <= 1'b0;
     end else begin
       locked_q <= dsk_locked;
-      flush_start_q <= (locked_q && !dsk_locked) || overflow;
+      flush_start_q <= (armed_q && !locked_q && even_used == 7'd0 && odd_used == 7'd0) || overflow;
     end
   end
 

@@ -69,6 +69,8 @@ module lane_aligner
   logic [1:0][4:0]   rows_q;
   logic [1:0][1:0]   target_q;
   logic [1:0]        marker_q;
+  logic [1:0]        marker_req_q;       // row 0 read at dispatch for its marker flag
+  logic [1:0]        marker_data_q;
   logic [1:0]        head_q;             // row 0 not yet loaded
   logic [1:0]        row_req_q;
   logic [1:0]        row_data_q;
@@ -263,6 +265,9 @@ module lane_aligner
   // A reader asks for a row only when all four lane words are written, loads them one cycle
   // after the request and then emits the row as four decoder words. The next row of the same
   // reader lands just as the fourth word leaves, so a codeword streams without gaps.
+  // The marker flag comes from an extra read of row 0 in the dispatch cycle, which is a free
+  // read slot. A flush can zero the codeword before its first row is loaded, and its zero words
+  // still need the flag, so a zeroed reader waits for that read before it emits.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_q <= '0;
@@ -271,6 +276,8 @@ module lane_aligner
       rows_q <= '0;
       target_q <= '0;
       marker_q <= '0;
+      marker_req_q <= '0;
+      marker_data_q <= '0;
       head_q <= '0;
       row_req_q <= '0;
       row_data_q <= '0;
@@ -280,6 +287,8 @@ module lane_aligner
       for (int r = 0; r < 2; r++) begin
         row_req_q[r] <= row_request[r];
         row_data_q[r] <= row_req_q[r];
+        marker_req_q[r] <= dispatch && deal_q[0] == 1'(r);
+        marker_data_q[r] <= marker_req_q[r];
 
         if (dispatch && deal_q[0] == 1'(r)) begin
           busy_q[r] <= 1'b1;
@@ -299,11 +308,11 @@ module lane_aligner
             pos_q[r] <= pos_q[r] + 8'd1;
             rows_q[r] <= rows_q[r] + 5'd1;
           end
+          if (marker_data_q[r]) begin
+            marker_q[r] <= fifo_rd_data[0][FLAG_MARKER];
+          end
           if (row_data_q[r] && !zero_q[r]) begin
             head_q[r] <= 1'b0;
-            if (head_q[r]) begin
-              marker_q[r] <= fifo_rd_data[0][FLAG_MARKER];
-            end
           end
           if (row_data_q[r] && !zero_q[r]) begin
             ready_words_q[r] <= 3'd4;
@@ -336,7 +345,8 @@ module lane_aligner
   // takes row symbols 6d to 6d+5.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      emit[r] = busy_q[r] && (zero_q[r] || ready_words_q[r] != 3'd0);
+      emit[r] = busy_q[r] && !marker_req_q[r] && !marker_data_q[r]
+                && (zero_q[r] || ready_words_q[r] != 3'd0);
       emit_word[r] = '0;
       if (!zero_q[r]) begin
         for (int m = 0; m < 6; m++) begin
@@ -379,7 +389,7 @@ module lane_aligner
       fifo_free_ptr <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        fifo_rd_en[lane] <= scan_start[lane] || direct_start[lane] || (|row_request);
+        fifo_rd_en[lane] <= scan_start[lane] || direct_start[lane] || (|row_request) || dispatch;
         fifo_rd_addr[lane] <= lane_addr[lane][6:0];
         fifo_free_ptr[lane] <= origin_q[lane] + free_offset;
       end

@@ -127,11 +127,15 @@ module link_sequencer
   end
 
   // GROUP RESET REQUEST
+  // A request wins over the running group reset, so a retrain that arrives while the group is
+  // in reset restarts its count. The request falls once the group reset is seen.
   always_ff @(posedge clk) begin
-    if (rst || grp_rst) begin
+    if (rst) begin
       grp_rst_req <= 1'b0;
     end else if (retrain || owed_overflow) begin
       grp_rst_req <= 1'b1;
+    end else if (grp_rst) begin
+      grp_rst_req <= 1'b0;
     end
   end
 

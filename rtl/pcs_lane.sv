@@ -121,6 +121,8 @@ module pcs_lane
   logic tx_rst_req;
   logic grp_rst_q;
   logic unit_rst;
+  logic tx_held_q;        // core half of the transmit FIFO held, retimed
+  logic tx_unit_rst;
 
   reset_sync u_core_reset (
     .clk       (core_clock),
@@ -153,6 +155,15 @@ module pcs_lane
   end
 
   assign unit_rst = core_rst || grp_rst_q;
+
+  // The transmit units are also held in reset while the core half of the transmit FIFO is held,
+  // so that a tx reset from the pin or from the sequencer restarts them at turn 0. The hold is
+  // retimed before it fans out.
+  always_ff @(posedge core_clock) begin
+    tx_held_q <= txd_hold;
+  end
+
+  assign tx_unit_rst = unit_rst || tx_held_q;
 
   // LANE CONTROL
   logic       signal_detect;
@@ -317,7 +328,7 @@ module pcs_lane
 
   tx_transcoder u_tx_transcoder (
     .clk             (core_clock),
-    .rst             (unit_rst),
+    .rst             (tx_unit_rst),
     .client_tx_data  (client_tx_data),
     .client_tx_valid (client_tx_valid),
     .client_tx_frame (client_tx_frame),
@@ -332,7 +343,7 @@ module pcs_lane
 
   tx_marker_insert u_marker_insert (
     .clk               (core_clock),
-    .rst               (unit_rst),
+    .rst               (tx_unit_rst),
     .cfg_mode_128      (cfg_mode_128),
     .cfg_marker_period (cfg_marker_period),
     .lane_id           (lane_id),
@@ -348,7 +359,7 @@ module pcs_lane
 
   rs_encoder u_encoder (
     .clk          (core_clock),
-    .rst          (unit_rst),
+    .rst          (tx_unit_rst),
     .cfg_mode_128 (cfg_mode_128),
     .msg_valid    (msg_valid),
     .msg_ready    (msg_ready),
@@ -360,7 +371,7 @@ module pcs_lane
 
   tx_repack u_repack (
     .clk           (core_clock),
-    .rst           (unit_rst),
+    .rst           (tx_unit_rst),
     .cfg_mode_128  (cfg_mode_128),
     .cw_valid      (cw_valid),
     .cw_ready      (cw_ready),

@@ -227,6 +227,7 @@ module pcs_top
   logic [7:0][5:0]      txd_wr_ptr;
   logic [7:0][5:0]      txd_rd_ptr;
   logic [7:0]           txd_hold;
+  logic [7:0]           tx_port_rst;        // group reset, or the lane's transmit FIFO held
 
   logic [7:0][65:0]     client_rx_data;
   logic [7:0]           client_rx_valid;
@@ -591,9 +592,13 @@ module pcs_top
       .pin_ready  (client_rx_ready_pin[n])
     );
 
+    // The transmit port closes as soon as the lane's FIFO is held, which is a cycle ahead of the
+    // lane's own transmit units, so no slot reaches the pins while they are in reset.
+    assign tx_port_rst[n] = group_rst[G] || txd_hold[n];
+
     client_port_tx u_client_tx (
       .clk        (core_clk_root),
-      .rst        (group_rst[G]),
+      .rst        (tx_port_rst[n]),
       .lane_data  (client_tx_data[n]),
       .lane_valid (client_tx_valid[n]),
       .lane_frame (client_tx_frame[n]),

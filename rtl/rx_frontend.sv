@@ -19,7 +19,7 @@ module rx_frontend
   output logic               lock_loss        // one cycle, as lock falls
 );
 
-  localparam int PREFIX_SPAN = 110;           // bit positions that a prefix symbol can start at
+  localparam int PATTERN_SPAN = 130;          // bit positions that a pattern symbol can start at
   localparam int LAST_544 = WORDS_544 - 1;
   localparam int LAST_SLICE = SLICE_WORDS - 1;
 
@@ -42,47 +42,86 @@ module rx_frontend
   end
 
   // MARKER SEARCH
-  // Only the four prefix symbols are searched at all 80 offsets. The full six-symbol pattern is
-  // then checked on the first word that the gearbox cuts at the candidate, which keeps the lane
-  // symbols out of the wide compare.
+  // All six pattern symbols are searched at all 80 offsets. At 128GFC the last two are the lane
+  // pattern of lane_id alone, because group lane L always arrives on lane 4g + L and the aligner
+  // never reorders lanes.
   logic [159:0]            search_window;
-  logic [3:0]              prefix_match [PREFIX_SPAN];
+  logic [9:0]              lane_symbol [2];
+  logic [3:0]              prefix_match [PATTERN_SPAN];
+  logic [1:0]              lane_match [PATTERN_SPAN];
   logic [79:0]             offset_hit;
   logic                    hit_any;
   logic [3:0]              hit_bit;     // offset modulo 10
   logic [2:0]              hit_symbol;  // offset divided by 10
 
   assign search_window = {word_now, word_last};
+  assign lane_symbol[0] = MARKER_LANE_A[lane_id];
+  assign lane_symbol[1] = MARKER_LANE_B[lane_id];
 
   always_comb begin
-    for (int p = 0; p < PREFIX_SPAN; p++)
+    for (int p = 0; p < PATTERN_SPAN; p++) begin
       for (int s = 0; s < 4; s++)
         prefix_match[p][s] = search_window[p +: SYM_W] == MARKER_PREFIX[s];
+      for (int s = 0; s < 2; s++)
+        lane_match[p][s] = search_window[p +: SYM_W] == lane_symbol[s];
+    end
   end
 
-  // P0 P1 P2 P3 at 128GFC, P0 four times at 64GFC
+  // P0 P1 P2 P3 A B at 128GFC, P0 P0 P0 P0 P1 P1 at 64GFC
   always_comb begin
     for (int k = 0; k < 80; k++) begin
       if (cfg_mode_128)
         offset_hit[k] = prefix_match[k][0] && prefix_match[k + 10][1]
-                        && prefix_match[k + 20][2] && prefix_match[k + 30][3];
+                        && prefix_match[k + 20][2] && prefix_match[k + 30][3]
+                        && lane_match[k + 40][0] && lane_match[k + 50][1];
       else
         offset_hit[k] = prefix_match[k][0] && prefix_match[k + 10][0]
-                        && prefix_match[k + 20][0] && prefix_match[k + 30][0];
+                        && prefix_match[k + 20][0] && prefix_match[k + 30][0]
+                        && prefix_match[k + 40][1] && prefix_match[k + 50][1];
     end
   end
 
-  // Two hits in one window give a mixed offset, which the full-pattern check then rejects.
+  // FIRST HIT
+  // The data can carry the pattern too, so one window can hold two hits. The earliest is taken, so
+  // that the candidate is the first hit in the stream whatever the word alignment, and the offset is
+  // encoded from that hit alone.
+  logic [7:0] symbol_hit;      // a hit at offsets 10s to 10s+9
+  logic [7:0] first_symbol;
+  logic [9:0] group_hit;       // hits of the first symbol group, by offset modulo 10
+  logic [9:0] first_bit;
+  logic       symbol_seen;
+  logic       bit_seen;
+
   always_comb begin
-    hit_any = |offset_hit;
-    hit_bit = '0;
-    hit_symbol = '0;
-    for (int k = 0; k < 80; k++) begin
-      if (offset_hit[k]) begin
-        hit_bit = hit_bit | 4'(k % 10);
-        hit_symbol = hit_symbol | 3'(k / 10);
-      end
+    for (int s = 0; s < 8; s++)
+      symbol_hit[s] = |offset_hit[10 * s +: 10];
+    hit_any = |symbol_hit;
+
+    symbol_seen = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      first_symbol[s] = symbol_hit[s] && !symbol_seen;
+      symbol_seen = symbol_seen || symbol_hit[s];
     end
+
+    group_hit = '0;
+    for (int s = 0; s < 8; s++)
+      if (first_symbol[s])
+        group_hit = group_hit | offset_hit[10 * s +: 10];
+
+    bit_seen = 1'b0;
+    for (int b = 0; b < 10; b++) begin
+      first_bit[b] = group_hit[b] && !bit_seen;
+      bit_seen = bit_seen || group_hit[b];
+    end
+
+    hit_symbol = '0;
+    for (int s = 0; s < 8; s++)
+      if (first_symbol[s])
+        hit_symbol = hit_symbol | 3'(s);
+    hit_bit = '0;
+    for (int b = 0; b < 10; b++)
+      if (first_bit[b])
+        hit_bit = hit_bit | 4'(b);
   end
 
   // SYMBOL ALIGNMENT

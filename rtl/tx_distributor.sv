@@ -23,6 +23,8 @@ module tx_distributor
   localparam logic [6:0] LAST_WORD = 7'(WORDS_528 - 1);
   localparam logic [5:0] SLICE = 6'(SLICE_WORDS);
 
+  logic              group_held_q;     // 128GFC, the FIFO of a lane of the group is held
+  logic              restart;
   logic              phase_q;
   logic [3:0]        accept;
 
@@ -62,8 +64,18 @@ module tx_distributor
 
   logic [3:0][1:0]       lane_ready_case;  // 64GFC, [lane][accepted]
 
+  // GROUP HOLD
+  // At 128GFC every codeword is spread over the four lanes, so the streams start again from their
+  // reset state while the FIFO of any lane of the group is held. At 64GFC each lane restarts on
+  // its own hold below.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    group_held_q <= mode_128 && |txd_hold;
+  end
+
+  assign restart = rst || group_held_q;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
       phase_q <= 1'b0;
     end else begin
       phase_q <= !phase_q;
@@ -84,7 +96,7 @@ module tx_distributor
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (restart) begin
       lane_pos_q <= '0;
     end else if (!mode_128) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -165,7 +177,7 @@ module tx_distributor
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (restart) begin
       pick_q <= '0;
       index_q <= 6'b001_000;
       slot_q <= {SLICE, SLICE, 6'd0, 6'd0};
@@ -234,7 +246,7 @@ module tx_distributor
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (restart) begin
       enc_out_ready <= '0;
     end else begin
       enc_out_ready <= ready_next;
@@ -245,7 +257,7 @@ module tx_distributor
   // Only the stream of the current phase can complete a row, so the phase rather than the late
   // transfer picks the row to write.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (restart) begin
       txd_wr_en <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -277,7 +289,7 @@ module tx_distributor
   assign written = slot_q[older][0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (restart) begin
       started_q <= 1'b0;
       txd_wr_ptr <= '0;
     end else begin

@@ -47,12 +47,17 @@ module xing_flush (
   // only after the reset has ended and the acknowledgement is seen.
   // The branches are ordered so that an unknown acknowledgement at power-on raises the request,
   // which lets the loop through both unreset synchronizers settle in four-state simulation.
+  // The owed flag is cleared while the request is high. Both flops can power up set, and the flag
+  // would otherwise raise a second flush once the first request falls after the release.
   assign a_raise = (rst_a || a_owed_q) && !a_req_q && !a_sees_ack;
 
   always_ff @(posedge clk_a) begin
     if (!(rst_a || a_owed_q) || a_req_q) begin
-      if (a_req_q && !rst_a && a_sees_ack) begin
-        a_req_q <= 1'b0;
+      if (a_req_q) begin
+        a_owed_q <= 1'b0;
+        if (!rst_a && a_sees_ack) begin
+          a_req_q <= 1'b0;
+        end
       end
     end else if (a_sees_ack) begin
       a_owed_q <= 1'b1;
@@ -89,8 +94,11 @@ module xing_flush (
 
   always_ff @(posedge clk_b) begin
     if (!(rst_b || b_owed_q) || b_req_q) begin
-      if (b_req_q && !rst_b && b_sees_ack) begin
-        b_req_q <= 1'b0;
+      if (b_req_q) begin
+        b_owed_q <= 1'b0;
+        if (!rst_b && b_sees_ack) begin
+          b_req_q <= 1'b0;
+        end
       end
     end else if (b_sees_ack) begin
       b_owed_q <= 1'b1;

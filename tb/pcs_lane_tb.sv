@@ -908,11 +908,18 @@ module pcs_lane_tb;
     enc_position = 0;
   endfunction
 
+  // The transmit units follow the core half of the transmit FIFO into reset, so a turn open when
+  // the FIFO is held is dropped and transmit restarts at turn 0.
+  int tx_held_cycles;
+
   always @(posedge core_root) begin
     bit valid;
     logic [65:0] data;
     if (ports_closed && (client_tx_ready === 1'b1 || client_tx_last === 1'b1))
       fail("client_tx_ready or client_tx_last while the group reset is high");
+    if (tx_held_cycles >= 2 && (client_tx_ready === 1'b1 || client_tx_last === 1'b1))
+      fail("client_tx_ready or client_tx_last while the transmit FIFO is held");
+    tx_held_cycles = (txd_hold === 1'b1) ? tx_held_cycles + 1 : 0;
 
     if (tx_stage) begin
       client_tx_frame <= tx_stage_slot[67];
@@ -925,7 +932,7 @@ module pcs_lane_tb;
     end
 
     tx_stage = 0;
-    if (grp_rst) begin
+    if (grp_rst || txd_hold === 1'b1) begin
       tx_clear();
     end else if (client_tx_ready === 1'b1) begin
       if (rand_range(0, 99) < 4)
@@ -975,9 +982,9 @@ module pcs_lane_tb;
     txd_wr_en <= 1'b0;
     txd_wr_data <= rand60();
     txd_wr_addr <= 5'(rand32());
-    if (grp_rst)
+    if (grp_rst || txd_hold === 1'b1)
       tx_clear();
-    if (enc_out_valid === 1'b1 && enc_out_ready === 1'b1 && !grp_rst) begin
+    if (enc_out_valid === 1'b1 && enc_out_ready === 1'b1 && !grp_rst && txd_hold !== 1'b1) begin
       enc_backlog.push_back(enc_out_data);
       enc_check();
       if (!mode && txd_hold !== 1'b1)

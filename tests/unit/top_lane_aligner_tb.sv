@@ -204,9 +204,13 @@ module top_lane_aligner_tb;
       odd_free_seen <= odd_now;
     end
 
+    // A flush after a lock loss may only come once the reader has taken every word written.
+    logic fifo_drained = 1'b0;
+
     always @(posedge rx_clk[lane]) begin
-      assert (!u_fifo.flush_start_q || rx_rst[lane] || dsk_rst[lane] || u_fifo.locked_q)
-        else $error("lane %0d deskew FIFO started a flush with no reset after its lock fell", lane);
+      assert (!u_fifo.flush_start_q || rx_rst[lane] || dsk_rst[lane] || u_fifo.locked_q || fifo_drained)
+        else $error("lane %0d deskew FIFO started a flush with no reset after its lock fell, with words still held", lane);
+      fifo_drained <= u_fifo.even_used == 7'd0 && u_fifo.odd_used == 7'd0;
     end
 
     // LANE SOURCE
