@@ -254,9 +254,56 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
        flat shift hold still misses (pending list).
      - flat timing (func hold +20.7 ps slow, +10.5 ps fast, run pcs_top 31a); clock report; sign-off
        slack and clocks (run pcs_top 31)
+   * - P1
+     - Power-up with the flush handshake's request and owed flag both set: a second flush follows the
+       release, and one to four lanes lose the first six or seven words of turn 0's marker codeword.
+     - high
+     - The owed flag is cleared whenever the request is high (``xing_flush``).
+     - ``ctl_xing_flush_tb`` power_up run
+   * - P2
+     - A tx quad reset in mid-turn resumes the open turn and restarts the PMA stream mid-codeword, one
+       128GFC port keeps offering slots, and each lane offers 16 slots during ``TX_SETTLE``.
+     - high
+     - The core-side transmit units, the 128GFC distributor and the client transmit port registers follow
+       the transmit FIFO's hold into reset.
+     - tx_reset run; partition bench resets run
+   * - P3
+     - An uncorrectable codeword whose locator has fewer roots inside the codeword than its degree leaves
+       with the error values found applied to its earlier blocks.
+     - medium
+     - None. The root count is final at cycle 185, and the latency bound of 101 cycles and the delay
+       buffer's 256 words rule out waiting for it. The Decoder schedule states the exception.
+     - decoder unit bench, uncorrectable_as_received run (a listed miss)
+   * - P4
+     - Three bad markers zero-complete a codeword that was received whole before the third of them.
+     - high
+     - The deskew FIFO flushes after a lock loss only once the reader has taken every word written.
+     - aligner unit bench, lock-loss runs at both rates
+   * - P5
+     - A retrain while the group reset is high is lost, and the group reset ends 64 cycles after its first
+       event.
+     - medium
+     - A retrain or an owed-turn overflow sets the request while the group reset is high.
+     - ``ctl_link_sequencer_tb`` retrain_in_group_reset run
+   * - P6
+     - A 128GFC marker codeword zeroed by a deskew flush before its first row is read loses its marker
+       flag and gives 80 error blocks.
+     - medium
+     - Each dispatch also reads row 0, and the marker flag comes from that read.
+     - aligner unit bench, repeated flushes at M = 5 and 7
+   * - P7
+     - At 64GFC a P0 symbol before the marker gives a second hit 10 bits early, and two hits in one window
+       merge into a wrong offset, so the lane never locks at 40 of 80 offsets. At 128GFC a prefix copy
+       in the data shortly before the marker takes the candidate in the same way.
+     - high
+     - The search matches the whole six-symbol pattern at both rates and takes the earliest hit of a
+       window alone.
+     - front end unit bench, P0 and prefix-copy runs
 
 The clock plan's revision (C1 to C8) was reviewed the same way as the plan, against the requirements and
-the plan alone. C9 to C13 came from the runs pcs_top 13 to 31, not from that review.
+the plan alone. C9 to C13 came from the runs pcs_top 13 to 31, not from that review. P1 to P7 are faults
+of the frozen RTL that failing tests against Kamnik-PCS ports and registers and the specification showed,
+and their fixes changed no unit's place in the architecture.
 
 The review also recomputed these and found that they close: the 128GFC receive and transmit schedules with
 two codewords in flight, the deskew FIFO (about 65 of 128 words), the transmit FIFO (about 16 of 32), the

@@ -798,8 +798,9 @@ Results of these runs are recorded in the runs folder.
 Status
 ======
 
-The RTL is frozen at commit 55b8277. From there on an RTL change needs a reason from a report, a review
-finding or a failing test, and gets the same review as the plan. The frozen RTL gives these outlines:
+The RTL was frozen at commit 55b8277. From there on an RTL change needs a reason from a report, a review
+finding or a failing test, and gets the same review as the plan. Commit bc458c5 mends the faults P1, P2 and
+P4 to P7 of Kamnik-PCS design review, which failing tests showed, and keeps these outlines:
 
 .. list-table::
    :header-rows: 1
