@@ -85,7 +85,14 @@ pcs_lane-grt: $(LANE_RESULTS)/1_2_yosys.v
 pcs_lane-route: $(LANE_RESULTS)/1_2_yosys.v
 	$(LANE_FLOW) route
 pcs_lane-finish: $(LANE_RESULTS)/1_2_yosys.v
+	$(LANE_FLOW) place
+	$(call restart_on_change,$(LANE_RESULTS),cts.stamp,4_* 5_* 6_*,$(LANE_CTS_INPUTS))
 	$(call finish_stage,$(LANE_FLOW),$(LANE_RESULTS),$(LANE_FINISH_INPUTS))
+# The partition's clock-tree stage runs the project's hooks, which ORFS does not count among the
+# stage's inputs, so a stamp of their content restarts it and the stages after it.
+LANE_CTS_INPUTS = $(LANE_RESULTS)/3_place.odb $(CURDIR)/flow/pcs_lane/config.mk $(CURDIR)/constraints/clock_offsets.csv \
+  $(addprefix $(CURDIR)/flow/scripts/,clock_prepare.tcl clock_chains.tcl clock_offsets.tcl clock_repair.tcl) \
+  $(wildcard $(CURDIR)/constraints/pcs_lane.*.sdc)
 
 # Fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or cell,
 # or an unconnected supply pin, in each mode's constraints; then holds the placed DEF to the plan.

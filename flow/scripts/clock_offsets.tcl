@@ -189,6 +189,20 @@ while {[gets $table line] >= 0} {
     }
     estimate_parasitics -placement
   }
+  # Tree nets near a corner of the partition are few, and their arrivals a level apart. A cluster
+  # still early after the moves gets a short chain ahead of its buffer (run pcs_lane 11a: the
+  # discrepancy row stayed 22.7 ps early here and left routing 32.5 ps early).
+  foreach entry $buffers {
+    lassign $entry buffer cluster cx cy
+    set arrivals [lmap iterm $cluster { clock_arrival [$iterm getName] $clock }]
+    set error [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
+    if {$error < -4} {
+      set ::delay_location [$buffer getLocation]
+      delay_pin [$buffer findITerm A] $clock [expr {-$error}] $delay_master [regsub -all {[^A-Za-z0-9]} [$buffer getName] _]
+      unset ::delay_location
+    }
+  }
+  estimate_parasitics -placement
   set errors {}
   foreach entry $buffers {
     lassign $entry buffer cluster cx cy
