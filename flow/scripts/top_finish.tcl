@@ -11,12 +11,14 @@ set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 read_sdc -mode shift $constraints/pcs_top.shift.sdc
-# The sign-off command reads the client inputs' hold in shift a little below this session, since it
-# takes the mean scan arrival among the lockup latches too: 20 to 38 ps on runs pcs_top 12 and 13,
-# 3.9 ps on run pcs_top 14, once the partitions' pins were aligned in shift. The repair takes those
-# inputs 10 ps earlier. A larger margin there only costs the same paths' setup in func.
+# The sign-off command read the client inputs' hold in shift below this session by 20 to 38 ps on
+# runs pcs_top 12 and 13 and by 3.9 ps on run pcs_top 14, once the partitions' pins were aligned in
+# shift. The repair took those inputs 10 ps earlier until the layout of commit 1c12e7a, where the
+# sign-off command read them 23 ps above this session (+49.6 ps at the fast corner) and four client
+# inputs, held back by that margin, 2.6 ps short of setup in func. The hold margin of the repair
+# (ROUTED_HOLD_MARGIN) now covers them alone.
 set scan [at_mean_arrival scan_clk]
-set_input_delay {*}$scan -min -10 [get_ports {client_rx_ready_* client_tx_data_* client_tx_valid_* client_tx_frame_*}]
+set_input_delay {*}$scan -min 0 [get_ports {client_rx_ready_* client_tx_data_* client_tx_valid_* client_tx_frame_*}]
 set_mode func
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 
