@@ -20,6 +20,12 @@ read_sdc -mode shift $constraints/pcs_top.shift.sdc
 set scan [at_mean_arrival scan_clk]
 set_input_delay {*}$scan -min 0 [get_ports {client_rx_ready_* client_tx_data_* client_tx_valid_* client_tx_frame_*}]
 set_mode func
+# The client inputs count from the mean core_clk arrival, which the sign-off command's extraction
+# puts later than this session's (long clock wires, case C12 of the design review). On the layout of
+# commit da85a7c four client_rx_ready paths read +10.4 ps here and -1.7 ps there, so the repair takes
+# those inputs 12 ps later in func.
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -max 412 [get_ports {client_rx_ready_* client_tx_data_* client_tx_valid_* client_tx_frame_*}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 
 # DON'T-USE CELLS
