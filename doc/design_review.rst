@@ -222,7 +222,8 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
      - The balance is measured with placement estimates, which read the gap between the branches within
        4 ps (``flow/scripts/clock_trim.tcl``).
      - clock report of the top (skew 48.6 ps, insertion 723.3 ps, run pcs_top 22; 64.2 ps and 752.4 ps,
-       run pcs_top 30; 48.7 ps and 744.5 ps, run pcs_top 31)
+       run pcs_top 30; 48.7 ps and 744.5 ps, run pcs_top 31; 61.3 ps and
+       721.1 ps, run pcs_top 32)
    * - C11
      - Hold cells took 25.53% of the top's cell area: the repair padded ends that already met, the
        stages before routing read hold worse than the routed layout, and setup repair took delay cells
@@ -231,8 +232,8 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
      - Hold repair pads misses only; a step on the routed layout takes back cells that paths do not
        need (``flow/scripts/hold_trim.tcl``); the flow's don't-use list holds in every repair, with the
        delay cells open to hold alone.
-     - hold-buffer report (6.51%, run pcs_top 22; 3.74%, run pcs_top 30; 4.13%, run pcs_top 31),
-       sign-off hold in both modes (runs pcs_top 30 and 31)
+     - hold-buffer report (6.51%, run pcs_top 22; 3.74%, run pcs_top 30; 4.13%, run pcs_top 31;
+       4.57%, run pcs_top 32), sign-off hold in both modes (runs pcs_top 30 to 32)
    * - C12
      - The router's extraction read the long clock wires to the partition pins faster than the sign-off
        command's (lane 3's core_clk pin 17.8 ps, the top branch 8.8 ps at the fast corner), so its routed
@@ -240,7 +241,7 @@ carry every fix. The runs named in the last column are those of Kamnik-PCS speci
        pcs_top 29).
      - high
      - The routed repair aims at 16 ps of hold in place of 8 (``flow/pcs_top/config.mk``).
-     - sign-off slack in both modes and at both corners (runs pcs_top 30 and 31)
+     - sign-off slack in both modes and at both corners (runs pcs_top 30 to 32)
    * - C13
      - The balance at the slow corner delayed the top's core_clk branch by a chain of 13 RVT buffers,
        which keep 0.51 of their delay at the fast corner where the partition tree's wires keep about

@@ -145,7 +145,7 @@ to the arrival of the latest partition ``core_clk`` pin. A partition's registers
 from its own ``scan_clk`` pin in shift, while its timing views clock them from its functional clock
 pins, so both must arrive together. These chains do not act in functional mode.
 
-Estimates from the routed layout of run pcs_top 31 (commit bbe0c9e), read with extracted wires, late
+Estimates from the routed layout of run pcs_top 32 (commit 9967899), read with extracted wires, late
 arrival with 5% OCV; they rest on the partition's abstract and the typical-only register-file views.
 
 .. list-table::
@@ -160,28 +160,28 @@ arrival with 5% OCV; they rest on the partition's abstract and the typical-only 
      - skew fast, ps
    * - ``core_clk``
      - west, north-west corner
-     - 627 to 745
-     - 49
-     - 410 to 503
-     - 80
+     - 603 to 721
+     - 61
+     - 390 to 518
+     - 105
    * - ``rx_clk_N``
      - south, under lane N
-     - 311 to 365
-     - 15 to 38
-     - 200 to 232
-     - 11 to 21
+     - 286 to 422
+     - 20 to 52
+     - 178 to 284
+     - 12 to 43
    * - ``tx_clk_Q``
      - south, under lane 4Q
-     - 325 to 343
+     - 363 to 378
+     - 9 to 10
+     - 232 to 246
      - 8 to 9
-     - 205 to 221
-     - 6 to 8
    * - ``apb_clk``
      - west
-     - 743 to 776
-     - 33
-     - 416 to 445
-     - 30
+     - 697 to 740
+     - 43
+     - 398 to 442
+     - 44
    * - ``scan_clk``
      - west
      - not reported
@@ -189,10 +189,11 @@ arrival with 5% OCV; they rest on the partition's abstract and the typical-only 
      - not reported
      -
 
-Inside the partition, from its own pins, the insertion is 213 to 288 ps for ``core_clk``, 205 to 217 ps
-for ``rx_clk`` and 125 to 133 ps for ``tx_clk`` at the slow corner (runs pcs_lane 09 and 10). The
-specification limits insertion to 595 ps and skew outside the scheduled offsets to 100 ps: ``core_clk``
-misses the insertion limit by 150 ps at the top, as the pending list says, and meets the skew limit.
+Inside the partition, from its own pins, the insertion is 206 to 293 ps for ``core_clk``, 176 to 187 ps
+for ``rx_clk`` and 161 to 169 ps for ``tx_clk`` at the slow corner (run pcs_lane 11). The specification
+limits insertion to 595 ps and skew outside the scheduled offsets to 100 ps: ``core_clk`` misses the
+insertion limit by 126 ps at the top, as the pending list says, and meets the skew limit at the slow
+corner.
 
 Scheduled offsets
 -----------------
@@ -386,26 +387,24 @@ of at least 16 um, for the IR figure to hold. ``scripts/bump_sources.py`` writes
 top's sign-off configuration.
 
 The IR limit of 3% is shared as 1.0% inside the partition and 2.0% at the top. The partition meets its
-share (0.39%, runs pcs_lane 09 and 10). On run pcs_top 15 the check drew 506.3 mW in all, on run
-pcs_top 30 503.1 mW, on run pcs_top 31 503.0 mW:
+share (0.32%, run pcs_lane 11). On run pcs_top 32 the check drew 458.6 mW in all:
 
-- each partition at the power of its own sign-off run (29.29 mW, run pcs_lane 09), drawn at its M5 supply pins
-- each register file at its Liberty power plus the sign-off limits' 2.0 mW per 128x64 and 1.2 mW per
-  64x64 file, because ``power.macro_mw`` adds to what Liberty states
+- each partition at the power of its own sign-off run (30.0 mW, run pcs_lane 11), drawn at its M5 supply pins
+- each register file at its Liberty power
 - the top's own cells at the workload's activity
 
 The kit's register-file Liberty gives 1.345 pJ on each edge of ``rclk`` and ``wclk`` and 128.9 uW of
 leakage, so at the workload a 128x64 file draws 6.21 mW and a 64x64 file (written at 722.5 MHz) 5.12 to
-5.13 mW, 181.4 mW for the 32 files. With the limits' figures added they draw 232.6 mW in the check, where
-the specification's assumption of 2.0 and 1.2 mW a file comes to 51.2 mW. The limit as read therefore
-counts the register files at about four and a half times the power that the requirement assumes.
+5.13 mW, 181.4 mW for the 32 files, where the specification assumes 2.0 and 1.2 mW a file (51.2 mW).
 
-The sign-off command reads 4.89% on VDD and 4.92% on VSS on runs pcs_top 15 and 30. On the layout of run
-pcs_top 09 (power and IR only, pad feed model) it read 4.60% on VDD and 4.63% on VSS, worst
-at the supply pins of lanes 1 and 7. The solver attaches a partition's current at the middle of each
-supply pin shape, so the whole lane current (39 mA a rail) runs along the partition's own 0.12 um M5
-straps to mid-height. The top's own cells and register files read at most 16.0 mV (2.29%). Our own
-solve of the same layout, load and feed points gives the same figures, and these with two changes:
+The sign-off command reads 4.98% on VDD and 5.01% on VSS on run pcs_top 32, worst at the supply pins of
+lanes 5 and 7. The solver attaches a partition's current at the middle of each supply pin shape, so the
+whole lane current (about 40 mA a rail) runs along the partition's own 0.12 um M5 straps to mid-height, metal
+that the partition's own run already counts. Without the partitions' current (a partial run whose build
+folder held no partition run, on the layout of commit 1c49a74) the top's cells and register files read
+1.80% and 1.83%. On the layout of run pcs_top 09, with the register files at their Liberty power plus
+the 2.0 and 1.2 mW that the limits then added, our own solve of the same load and feed points gave the
+sign-off figures, and these with two changes:
 
 .. list-table::
    :header-rows: 1

@@ -567,8 +567,8 @@ the global routes read the partition pins 45 to 52 ps late, and a trim on them d
 by 64 ps, which set the top's skew (101.5 ps) and insertion (794.0 ps) on run pcs_top 15 (C10). On the
 routed layout every offset driver's chain is read once more with the extracted wires and changes
 threshold voltage, cell by cell, until its pins lie within 4 ps of their target; nothing moves and no
-wire changes. Routed, the skew outside offsets is 48.7 ps and every offset row is met within 4.0 ps at
-the slow corner (run pcs_top 31).
+wire changes. Routed, the skew outside offsets is 61.3 ps and every offset row is met within 4.0 ps at
+the slow corner (run pcs_top 32).
 
 Hold is repaired only where it misses the margin, at the tree stage, on the global routes and on the
 routed layout, and hold cells that the routed layout does not need are taken out before the last

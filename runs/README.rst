@@ -327,6 +327,60 @@ estimate. The last column of routed runs is the sign-off command's verdict.
      - 6,391 (top cells)
      - not read
      - ``pcs_top_31_level_branch_tap.rst``
+   * - pcs_top 31d
+     - ``make`` at commit 1c49a74 (run 31's RTL, constraints and flow, six threads), ``--only sdc,ir``
+       after the limits changed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``pcs_top_32_port_defects.rst``
+   * - pcs_lane 11a
+     - ``make`` at commit bc458c5 (the RTL repairs), whole sign-off (SIGNOFF PASS)
+     - +40.0 / 0
+     - +5.8 (shift, fast)
+     - none; 0 router violations, 0 DRC beyond stock
+     - not read
+     - not read
+     - ``pcs_top_32_port_defects.rst``
+   * - pcs_lane 11
+     - ``make`` at commit 1c12e7a (delay chain for early offset clusters), whole sign-off with
+       --record (SIGNOFF PASS, 27 checks), repeated at commit 9967899 with the same figures
+     - +40.0 / 0
+     - +28.9 / +10.5 (func); +28.9 / +5.8 (shift)
+     - none; 0 router violations, 0 DRC beyond stock
+     - 8,635
+     - 53,665 synthesized
+     - ``pcs_top_32_port_defects.rst``
+   * - pcs_top 32a to 32d
+     - GDS, ``make`` at commits bc458c5 (32a), 1c12e7a and b5b5408 (32b, 32c), da85a7c (32d);
+       ``--only slack``
+     - -1.7 / not read (32a, 32d), -2.6 / not read (32b, 32c)
+     - +7.5 (32a), +9.4 (32b, 32c), +9.5 (32d)
+     - none; 0 router violations
+     - not read
+     - not read
+     - ``pcs_top_32_port_defects.rst``
+   * - pcs_top 32e
+     - GDS, ``make`` at commit 9967899, whole sign-off with --record (SIGNOFF FAIL: 28 checks pass,
+       ir failed while its row was off the pending list)
+     - +11.3 / 0
+     - +9.5 (shift, fast); +11.9 (func, fast)
+     - none; 0 router violations, 0 DRC beyond stock
+     - 6,457 (top cells)
+     - 30,260 synthesized
+     - ``pcs_top_32_port_defects.rst``
+   * - pcs_top 32
+     - run 32e's layout, rebuilt by ``make`` at eight threads with the same figures, whole sign-off
+       with --record and the ir row back on the pending list (SIGNOFF OPEN: 28 checks
+       pass; open ir)
+     - +11.3 / 0
+     - +9.5 (shift, fast); +11.9 (func, fast)
+     - none; 0 router violations, 0 DRC beyond stock
+     - 6,457 (top cells)
+     - 30,260 synthesized
+     - ``pcs_top_32_port_defects.rst``
 
 Early sign-off
 --------------
