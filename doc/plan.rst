@@ -730,17 +730,18 @@ the model, and has ten runs, each named by its ``+test`` argument.
    * - transmit reset run (``tx_reset``)
      - ``tx_rst_n_0`` pulses from 50 ps to 300 ns in mid-turn at 64GFC, ``tx_rst_n_1`` pulses at 128GFC, and
        a ``GROUPn_CTRL`` write on each group
-     - no slot while the transmitter is in reset or held by the settle time, the first turn after each
-       reset is turn 0 (76 slots at 64GFC, turn order 76, 80, 80, 80 at 128GFC), each lane's PMA stream
+     - no slot while the transmitter is in reset or held by the settle time, no slot within 320 cycles
+       of a ``GROUPn_CTRL`` access, the first turn after each reset is turn 0 (76 slots at 64GFC, turn order 76, 80, 80, 80 at 128GFC), each lane's PMA stream
        starts with its whole marker codeword, ``LANE_STATUS[2]`` during the reset, first access after it
    * - negotiation run (``negotiate``)
      - 64GFC to 128GFC and back on group 0 with its PMA transmit looped back to its receive, traffic on
        group 1, lane 3 uncabled on the way back
      - both ends transmit, the uncabled lane holds only its own receiver, group 1 undisturbed
    * - relock run (``relock``)
-     - two bad markers on lane 1, then three bad markers on every lane of both groups, one marker apart
+     - two bad markers on lane 1, then three bad markers on every lane of both groups, one marker apart,
+       then an rx lane reset of every lane
      - lock lost only after three, ``LOCK_LOSS`` of every lane, relock of every lane, dealing order kept
-       across the relock, the other group undisturbed
+       across the relock, the other group undisturbed, ``LOCK_LOSS`` 0 after the rx resets
    * - backpressure run (``backpressure``)
      - client stalls of 3 and 200 cycles in mid-codeword on ports 0 to 3 in turn, 30-cycle stalls and one
        stall of 450 cycles at 128GFC

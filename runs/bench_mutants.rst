@@ -473,3 +473,130 @@ Open points:
 - The power check takes its activity from the partition's ``traffic`` run (the first run, since none is
   named workload) instead of the top's workload.
 - The plan's verification section still describes the partition's bench as run beside the top's.
+
+Draw on the repaired RTL
+------------------------
+
+On the RTL of commit bc458c5 the top's draw (``signoff/pcs_top.toml``) caught 26 of 30 in the main draw
+and 14 of 20 in the control draw, both exactly at their bars. We worked on the six control survivors.
+Each was applied, to its own instance only, in a copy of the RTL kept outside the repository, and the
+twelve runs were repeated in the simulator with every flop of ``pcs_top`` started at 1, as the draw's
+runs start them. All six passed every run there, as in the draw.
+
+Two of them change what the pins show, and the bench now checks both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 92
+     - ``xing_flush`` of the lock-loss crossing in ``lane_regs``, lane 3: the rx side never raises a
+       flush request
+     - ``relock``: ``LOCK_LOSS`` of every lane after an rx reset of every lane
+   * - 109
+     - ``top_regs``: the group reset falls in the cycle after it starts instead of 64 cycles later
+     - ``tx_reset``: the first slot of each port of the group after a ``GROUPn_CTRL`` write
+
+With 92 a reset of the rx domain clears the lock-loss toggle without flushing the core side, so the
+core side counts the toggle's fall as a lock loss whenever the lane has lost lock an odd number of
+times since its last flush. ``LOCK_LOSS`` counts losses of marker lock and not resets of the lane
+(Kamnik-PCS ports and registers, Lane registers). At the end of the relock run every lane but lane 1
+has lost lock once, so the run now pulls every ``rx_rst_n_N`` low together for 20 ns, waits for three
+more codewords on every port and expects ``LOCK_LOSS`` at 0 on every lane, every lane locked and group 1
+aligned.
+
+With 109 the transmitter is released 63 cycles early. The group reset stays high for 64 core cycles
+after a ``GROUPn_CTRL`` write, and each lane's transmitter is then held for the 256 cycles of
+``TX_SETTLE`` (Kamnik-PCS specification, Group reset and link sequencer). The core executes the write
+after its APB access has begun, so the tx_reset run now notes the core cycle of the access's first
+apb_clk edge at both of its ``GROUPn_CTRL`` writes, and the first slot of every port of the group must
+come at least 320 core cycles later.
+
+Each check failed on its mutated copy and passed on the unchanged RTL:
+
+::
+
+   ERROR 15266 ns: lane 3 LOCK_LOSS after its rx reset: register 1318 reads 00000001, expected 00000000
+   ERROR 1896 ns: GROUP0_CTRL write: first slots on ports 0..3 came 296 296 296 296 core cycles after the access began, expected at least 320 (group reset and settle time)
+   ERROR 2456 ns: GROUP1_CTRL write: first slots on ports 4..7 came 300 300 300 300 core cycles after the access began, expected at least 320 (group reset and settle time)
+
+On the unchanged RTL the first slots come 358 cycles after the access at 64GFC (group 0) and 361 cycles
+after it at 128GFC (group 1).
+
+The other four change nothing at the pins under the stated clocks:
+
+- 96, ``xing_flush`` of the transmit FIFO, lane 7: ``a_raise`` no longer waits for the request to be
+  low. It feeds only ``clear_a``, which the raised request sets anyway, so the unit's outputs are the
+  same in every cycle.
+- 97, ``deskew_fifo``, lane 6: the odd free Gray pointer also steps while the read side is flushed. The
+  register differs only while the read side is in a core reset that waits for the acknowledgement of
+  the previous flush to fall. That acknowledgement is high only just after a core-reset flush, or while
+  the lane's rx clock stands still after one, and the read side has stayed flushed since then with no
+  word of the lane read. The free pointer and its target are both 0 then, so the step is zero. The
+  coverage report lists this branch as never taken (``rtl/deskew_fifo.sv:318``).
+- 105, ``rs_chien_forney``, lane 5: the root count also accumulates in cycles without a valid word.
+  The count is read in the cycle after the last word of a codeword leaves the norm stage, the words of
+  a codeword pass that stage in consecutive cycles, and the first word restarts the sum. An update
+  without a valid word therefore always falls between a read and the next first word.
+- 108, ``tx_repack``, lane 5: the output register skips its load when it is empty, ``enc_out_ready`` is
+  low and a word arrives. At 64GFC ready is low only while the lane's transmit FIFO is full or held. The
+  encoder runs ahead of the PMA, so a full FIFO always finds a word waiting in the register, and after
+  a hold the FIFO is empty when the first word arrives. At 128GFC lane 5 is the first encoder that its
+  distributor stream serves after every restart, and from then on its next word waits in the register
+  before the stream comes back to it, because the client cannot stop the transmitter. A monitor in the
+  trial copy found this case only on lanes 2, 3, 6 and 7, the second encoder of each stream, with their
+  first codeword after a restart.
+
+The draw after the change (``--only mutants -j 6``, ``build/h_mut_mutants``):
+
+::
+
+   PASS  mutants      2 of 2 items passed, 500 s
+   all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control pass 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Before
+     - After
+   * - mutants, main
+     - 26 of 30
+     - 26 of 30
+     - 26 of 30
+   * - mutants, control
+     - 14 of 20
+     - 14 of 20
+     - 16 of 20 (92 by ``relock``, 109 by ``tx_reset``)
+   * - bench, twelve runs together (unmutated runs of the draw)
+     - 40 s
+     - 20.6 s
+     - 20.7 s
+   * - coverage, lines / branches
+     - 90% / 90%
+     - 99.9% / 99.2%
+     - 99.9% (1,710 of 1,712) / 99.2% (769 of 775)
+   * - gatesim
+     - every run, both netlists, four starts
+     - pass
+     - 24 of 24
+
+The relock run now simulates 16 us instead of 14 us, and the tx_reset run is as long as before. The
+six checks together (``--only lock,design,bench,coverage,gatesim,mutants``, ``build/h_mut_final``) then
+passed on the same testbench with the same draw, 26 of 30 and 16 of 20, and the twelve runs of its
+bench check took 14.9 s together.
+
+::
+
+   PASS  bench        27 of 27 items passed, 245 s
+   PASS  coverage     4 of 4 items passed, 273 s
+   PASS  gatesim      24 of 24 items passed, 380 s
+   PASS  mutants      2 of 2 items passed, 704 s
+
+Open points:
+
+- The main draw still has no margin, with the survivors 12, 13, 21 and 27 described above.

@@ -20,6 +20,8 @@ module pcs_top_tb;
   localparam int WATCHDOG_NS = 60000;
   localparam int SKEW_BITS = 2790;             // 279 symbols, inside the 281-symbol window with phase
   localparam int SKEW_WORDS_BITS = 2720;       // 34 PMA words, which leaves the bit offset alone
+  localparam int GROUP_RESET_CYCLES = 64;
+  localparam int TX_SETTLE_CYCLES = 256;
 
   // DUT SIGNALS
   logic core_clk;
@@ -928,6 +930,7 @@ module pcs_top_tb;
 
   // TRANSMIT RESET WATCH
   longint tx_slots [8];         // slots offered since time 0
+  longint tx_slot_after [8];    // core cycle of the first slot once armed with -1
   bit tx_closed [2];            // the quad's ports must offer no slot
   int tx_closed_slots [8];
   realtime tx_closed_last [8];
@@ -970,8 +973,11 @@ module pcs_top_tb;
       taken = 0;
       if (core_low_cycles >= 1 && core_rst_n === 1'b0 && client_tx_ready[n] === 1'b1)
         fail($sformatf("client_tx_ready_%0d during core reset", n));
-      if (client_tx_ready[n] === 1'b1)
+      if (client_tx_ready[n] === 1'b1) begin
         tx_slots[n]++;
+        if (tx_slot_after[n] < 0)
+          tx_slot_after[n] = core_cycle;
+      end
       if (tx_closed[n / 4] && (client_tx_ready[n] === 1'b1 || client_tx_last[n] === 1'b1)) begin
         tx_closed_slots[n]++;
         tx_closed_last[n] = $realtime;
@@ -2038,6 +2044,30 @@ module pcs_top_tb;
     note($sformatf("ALIGN_FAIL %h", value));
     expect_no_skips(10'h00F, "group 0 during the relock of group 1");
     expect_order_clean("relock");
+
+    // rx reset of every lane
+    // Every lane but lane 1 has now lost lock an odd number of times. A lane reset is not a lock
+    // loss, so LOCK_LOSS must stay at 0 through it.
+    for (int group = 0; group < 2; group++) begin
+      disrupt_until[group] = core_cycle + 600;
+      if (dut_mode_128[group])
+        rx_disrupt[8 + group] = 1;
+      else
+        for (int lane = 4 * group; lane < 4 * group + 4; lane++)
+          rx_disrupt[lane] = 1;
+    end
+    for (int lane = 0; lane < 8; lane++)
+      rx_rst_n[lane] = 1'b0;
+    #20;
+    for (int lane = 0; lane < 8; lane++)
+      rx_rst_n[lane] = 1'b1;
+    wait_turns(8'hFF, 3, 30000, "relock after the rx resets");
+    for (int lane = 0; lane < 8; lane++) begin
+      expect_register(lane_reg(lane, LOCK_LOSS), 0, $sformatf("lane %0d LOCK_LOSS after its rx reset", lane));
+      expect_locked(lane, 1);
+    end
+    expect_register(REG_GROUP_STATUS, 32'h2, "GROUP_STATUS after the rx resets");
+    expect_order_clean("rx resets");
   endtask
 
   task automatic test_backpressure();
@@ -2339,6 +2369,7 @@ module pcs_top_tb;
     bit released [8];
     bit all_released;
     bit seen_held;
+    longint request_cycle;
     longint write_cycle;
     longint held_cycle;
     int held_state;
@@ -2347,16 +2378,21 @@ module pcs_top_tb;
     int reads;
     string what;
     string offered;
+    string first_slots;
+    bit early;
 
     what = $sformatf("GROUP%0d_CTRL write", group);
     far_restart(group, mode, period);
     disrupt_group(group, 0);
     tx_break[group] = 1;
-    apb_write(REG_GROUP_CTRL[group], group_ctrl_value(mode, period), error);
+    @(posedge apb_master_clk);
+    request_cycle = core_cycle;
+    apb_access(1, REG_GROUP_CTRL[group], group_ctrl_value(mode, period), status, error);
     write_cycle = core_cycle;
     for (int n = 4 * group; n < 4 * group + 4; n++) begin
       written[n] = tx_slots[n];
       released[n] = 0;
+      tx_slot_after[n] = -1;
     end
     if (error)
       fail($sformatf("%s of mode %0d M %0d answers pslverr", what, mode, period));
@@ -2397,6 +2433,33 @@ module pcs_top_tb;
         if (!released[n])
           all_released = 0;
     end
+
+    // first slot after the group reset
+    // The group reset lasts 64 cycles from the write and TX_SETTLE 256 cycles from its end, and the
+    // write is executed after its access began, so no slot may come within 320 cycles of that.
+    first_slots = "";
+    early = 0;
+    for (int n = 4 * group; n < 4 * group + 4; n++) begin
+      int waited;
+      waited = 0;
+      while (tx_slot_after[n] < 0 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (tx_slot_after[n] < 0) begin
+        fail($sformatf("%s: port %0d offered no slot within 2000 core cycles of its release", what, n));
+        tx_slot_after[n] = 0;
+        continue;
+      end
+      first_slots = {first_slots, $sformatf(" %0d", tx_slot_after[n] - request_cycle)};
+      if (tx_slot_after[n] - request_cycle < GROUP_RESET_CYCLES + TX_SETTLE_CYCLES)
+        early = 1;
+    end
+    if (early)
+      fail_shown($sformatf("%s: first slots on ports %0d..%0d came%s core cycles after the access began, expected at least %0d (group reset and settle time)",
+                           what, 4 * group, 4 * group + 3, first_slots, GROUP_RESET_CYCLES + TX_SETTLE_CYCLES));
+    else
+      note($sformatf("%s: first slots on ports %0d..%0d%s core cycles after the access began", what, 4 * group, 4 * group + 3, first_slots));
 
     // slots in the held window
     for (int n = 4 * group; n < 4 * group + 4; n++)
@@ -2708,6 +2771,7 @@ module pcs_top_tb;
       tx_gap_percent[n] = 8;
       tx_frame_state[n] = 0;
       tx_slots[n] = 0;
+      tx_slot_after[n] = 0;
       tx_closed_slots[n] = 0;
       tx_closed_last[n] = 0.0;
       tx_first_turn[n] = 0;
