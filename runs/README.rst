@@ -381,6 +381,16 @@ estimate. The last column of routed runs is the sign-off command's verdict.
      - 6,457 (top cells)
      - 30,260 synthesized
      - ``pcs_top_32_port_defects.rst``
+   * - pcs_top 32r
+     - run 32's layout, whole sign-off with --record at commit 8fe2bdf, whose top-level testbench
+       catches control mutants 92 and 109 (SIGNOFF OPEN: 28 checks pass; open ir; mutants 26 of 30
+       and 16 of 20)
+     - +11.3 / 0
+     - +9.5 (shift, fast); +11.9 (func, fast)
+     - as run 32
+     - 6,457 (top cells)
+     - 30,260 synthesized
+     - ``bench_mutants.rst``
 
 Early sign-off
 --------------
@@ -408,9 +418,9 @@ their reasons alone.
 Clean-checkout rehearsal
 ------------------------
 
-``make signoff`` ran on a fresh clone of commit 8f24520 with an empty ``build/`` and an empty HOME, at
-eight threads, in 63 min 1 s. It rebuilt both levels from the RTL. Their synthesized netlists, final
-netlists and DEFs are identical to the last byte to those of runs pcs_lane 10 and pcs_top 31, the
+``make signoff`` ran on a fresh clone of commit f43a79e with an empty ``build/`` and an empty HOME, at
+eight threads, in 44 min 42 s. It rebuilt both levels from the RTL. Their synthesized netlists, final
+netlists and DEFs are identical to the last byte to those of runs pcs_lane 11 and pcs_top 32, the
 acceptance reports equal the working copy's line for line but for the checkout and date lines, and
 every figure below equals the one that those runs gave:
 
@@ -420,16 +430,16 @@ every figure below equals the one that those runs gave:
    * - step
      - result on the clean checkout
    * - sign-off command, ``pcs_lane``
-     - SIGNOFF PASS, 27 checks pass (setup +40.4 ps, hold +9.4 ps, 29.29 mW)
+     - SIGNOFF PASS, 27 checks pass (setup +40.0 ps, hold +5.8 ps, 29.97 mW)
    * - sign-off command, ``pcs_top``
-     - SIGNOFF OPEN, 27 checks pass, open: ir, sdc (setup +13.9 ps, hold +7.7 ps, 503.0 mW)
+     - SIGNOFF OPEN, 28 checks pass, open: ir (setup +11.3 ps, hold +9.5 ps, 458.6 mW)
    * - own reports, ``pcs_lane``
      - all pass
    * - own reports, ``pcs_top``
-     - skew, offsets, hold cells, SLVT, outline and layers pass; core_clk insertion 744.5 ps, missed
+     - skew, offsets, hold cells, SLVT, outline and layers pass; core_clk insertion 721.1 ps, missed
    * - flat timing
-     - setup met in both modes and corners, func hold met at both corners (+20.7 ps slow, +10.5 ps
-       fast); shift hold missed (-8.7 ps slow, -30.7 ps fast)
+     - setup met in both modes and corners, func hold met at both corners (+13.3 ps slow, +1.4 ps
+       fast); shift hold missed (-34.3 ps slow, -43.1 ps fast)
    * - scan shift, four-state reset check, decoder latency, static configuration proof
      - 6 and 53 chains shift, no unknown control output in 2,249 cycles, 98 cycles, proof passes
    * - bad inputs of the own checks and of the proof
@@ -439,6 +449,7 @@ every figure below equals the one that those runs gave:
 check had nothing to compare in the clone, which stands apart from the specification's lock folder,
 and says so (not applicable); in the working copy it passes. The hand-off load check's bad inputs
 (``make handoff-bad-input``, not part of ``make signoff``) were run in the working copy on the same
-hand-off views and rejected both cases. The earlier rehearsals, at commits 4197904 (86 minutes) and
-8c4d77d (93 minutes), gave the figures of runs pcs_lane 10 and pcs_top 30, and pcs_lane 09 and
-pcs_top 15.
+hand-off views and rejected both cases. The top-level testbench changed after this commit (commit
+8fe2bdf, two more control mutants caught), which touches no layout. The earlier rehearsals, at
+commits 8f24520 (63 minutes), 4197904 (86 minutes) and 8c4d77d (93 minutes), gave the figures of runs
+pcs_lane 10 and pcs_top 31, pcs_lane 10 and pcs_top 30, and pcs_lane 09 and pcs_top 15.

@@ -89,6 +89,11 @@ runs.
      - the same layout, rebuilt; ir row back on the pending list
      - +11.3 / +9.5 (SIGNOFF OPEN, 28 checks)
      - as run 32e
+   * - pcs_top 32r
+     - 8fe2bdf
+     - the same layout; two more control mutants caught by the top-level testbench
+     - +11.3 / +9.5 (SIGNOFF OPEN, 28 checks)
+     - as run 32e
 
 Uncorrectable codewords with too few roots
 ------------------------------------------
@@ -138,11 +143,12 @@ fast). Shift hold misses by -34.3 ps at the slow corner (client outputs, TNS -5,
 at the fast corner (PMA inputs into the copies' receive registers, TNS -26,882.9 ps), against -8.7 and
 -30.7 ps on run pcs_top 31. It stays on the pending list with its cause.
 
-Not checked
+Open points
 -----------
 
-- ``make signoff`` was not rehearsed from a clean checkout at these commits (see runs/README.rst).
-- The control draw's survivors on the new RTL were not worked on: 92 and 96 (the owed request of
-  ``xing_flush``), 97 (``deskew_fifo`` read flush), 105 (``rs_chien_forney`` root count), 108
-  (``tx_repack`` output valid) and 109 (``top_regs`` group reset count). The main draw's survivors
-  12, 13, 21 and 27 lie in the same units as those of earlier runs (runs/bench_mutants.rst).
+- The control draw's survivors on the new RTL, 92, 96, 97, 105, 108 and 109, were worked on after
+  this run: the top-level testbench now catches 92 and 109, and the other four change nothing at the
+  pins (runs/bench_mutants.rst, Draw on the repaired RTL). The whole sign-off of the same layout at
+  commit 8fe2bdf (run pcs_top 32r) gave SIGNOFF OPEN with the same figures and 16 of 20 in the control
+  draw. The main draw's survivors 12, 13, 21 and 27
+  lie in the same units as those of earlier runs and were not worked on.

@@ -49,7 +49,7 @@ typical-only SRAM views, so they are estimates.
 | decoder latency, last symbol in to first corrected symbol out | at most 101 cycles (16 slices) | 98 cycles | `make decoder-bench` | bc458c5 |
 | core cycles per corrected codeword at the client port, worst lane | at most 106 | 105.89 | testbench workload run, pcs_top 32 | 9967899 |
 | coverage of lines and branches, all runs | 90% | top 99.9% / 99.2%, partition 99.4% / 98.4% (its own bench alone) | pcs_lane 11, pcs_top 32 | 1c12e7a, 9967899 |
-| mutants caught (main, control draws) | 26 of 30, 14 of 20 | partition 27 of 30, 19 of 20 (its own bench alone); top 26 of 30, 14 of 20 | pcs_lane 11, pcs_top 32 | 1c12e7a, 9967899 |
+| mutants caught (main, control draws) | 26 of 30, 14 of 20 | partition 27 of 30, 19 of 20 (its own bench alone); top 26 of 30, 16 of 20 | pcs_lane 11, pcs_top 32r | 1c12e7a, 8fe2bdf |
 | port-level faults P1, P2, P4 to P7 (design review) | a testbench case fails before the repair and passes after it | each case fails on commit bc458c5's parent and passes on bc458c5 (unit benches, the top's tx_reset and domain_reset runs, the partition's resets run) | `make unit`, bench runs | bc458c5 |
 | uncorrectable codeword with fewer roots than its locator's degree (P3) | earlier blocks as received | missed: 50 of 140 uncorrectable codewords leave with changed words ahead of their last block (listed miss, run `+case=uncorrectable_as_received` of the decoder bench) | decoder bench | bc458c5 |
 | `pcs_lane` outline and utilization | 1:2, 58% | 86.4 x 172.8 um, 60.9% routed | pcs_lane 11 | 1c12e7a |
@@ -64,12 +64,14 @@ typical-only SRAM views, so they are estimates.
 Run names refer to [runs/README.rst](runs/README.rst), where each run that decided something has its
 record. Both levels were built by `make` at eight threads: the partition at commit 1c12e7a (run
 pcs_lane 11) and the top at commit 9967899 (run pcs_top 32), and the sign-off command judged each with
-`--record` ([runs/signoff.csv](runs/signoff.csv)). The own reports (clock, offsets, hold cells, SLVT,
+`--record` ([runs/signoff.csv](runs/signoff.csv)). Run pcs_top 32r is the same layout judged again,
+whole, at commit 8fe2bdf, whose top-level testbench catches two more control mutants. It gave the same
+verdict and figures. The own reports (clock, offsets, hold cells, SLVT,
 outline, flat timing, scan shift) were read on the same layouts, and the pictures in `doc/` are written
 by `make images` from their routed DEFs. Every repair of these layouts is a stage of the flow that
-`make` runs, so there is no ECO or metal-change script to keep beside it. `make signoff` was not rehearsed on a clean checkout of these
-commits; the last rehearsal, on commit 8f24520 (runs pcs_lane 10 and pcs_top 31), rebuilt both levels
-with identical netlists and DEFs (runs/README.rst, Clean-checkout rehearsal).
+`make` runs, so there is no ECO or metal-change script to keep beside it. `make signoff` on a clean checkout of commit f43a79e rebuilt both
+levels in 45 minutes with netlists and DEFs identical to those of runs pcs_lane 11 and pcs_top 32, and
+gave the same verdicts and figures (runs/README.rst, Clean-checkout rehearsal).
 
 ## Release 1.0
 
